@@ -1,0 +1,500 @@
+Macrame-MSCH interface
+======================
+
+Macrame-MSCH schedules the commands of one LPDDR5X-6400 x16 channel with two
+ranks of 16 banks. It takes 64-bit requests from eight NoC ports, issues one
+DRAM command per 800 MHz cycle to the PHY over DFI at a 1:1 clock ratio, tells
+the data path of every column command on the issue bus, and returns a
+completion tag to each port when its request has been issued in full. This
+note defines everything that is visible at the ports and registers. It is the
+document the testbench is written from.
+
+All cycle counts are cycles of ``clk`` (1.25 ns) unless a register says
+otherwise. "Edge k" is the k-th rising edge of ``clk``.
+
+Ports
+-----
+
+Clocks, resets and test (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ====  =====  ==============================================
+port               dir   bits   function
+=================  ====  =====  ==============================================
+``clk``            in    1      core clock, 800 MHz
+``cfg_clk``        in    1      configuration clock, 400 MHz, rising edges on
+                                every second ``clk`` rising edge
+``rst_n``          in    1      core reset, active low
+``cfg_rst_n``      in    1      configuration reset, active low
+``scan_en``        in    1      scan shift enable
+``test_mode``      in    1      test mode, bypasses the reset synchronizers
+``scan_in``        in    16     scan chain inputs
+``scan_out``       out   16     scan chain outputs (low until chains are
+                                stitched)
+=================  ====  =====  ==============================================
+
+In functional use ``scan_en`` and ``test_mode`` are held low. The rising edges
+of ``clk`` and ``cfg_clk`` must meet at the block's clock ports within 30 ps.
+This skew is added to the uncertainty of every path between the two clocks.
+
+NoC request ports (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+There are eight ports, ``<p>`` being, in index order, 0 ``disp``, 1 ``cam``,
+2 ``gpu``, 3 ``cpu``, 4 ``vid``, 5 ``npu``, 6 ``dsp`` and 7 ``sys``.
+
+=========================  ====  =====  =======================================
+port                       dir   bits   function
+=========================  ====  =====  =======================================
+``noc_<p>_req_valid``      in    1      request valid
+``noc_<p>_req_ready``      out   1      request ready
+``noc_<p>_req_data``       in    64     request word
+``noc_<p>_cpl_valid``      out   1      completion valid, one cycle
+``noc_<p>_cpl_tag``        out   12     ID of the completed request
+=========================  ====  =====  =======================================
+
+A request is accepted at a rising edge of ``clk`` where both valid and ready
+are high. Ready does not depend combinationally on valid. A completion has no
+ready, because the NoC always accepts it.
+
+Issue bus (north edge, between ports 3 and 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ====  =====  ==========================================
+port                   dir   bits   function
+=====================  ====  =====  ==========================================
+``dp_issue_valid``     out   1      a column command is on DFI in this cycle
+``dp_issue_write``     out   1      1 for WR16, 0 for RD16
+``dp_issue_port``      out   3      port index of the request
+``dp_issue_id``        out   12     ID of the request
+``dp_issue_rank``      out   1      rank
+``dp_issue_bank``      out   4      bank (bank group in bits 3:2)
+``dp_issue_row``       out   17     row
+``dp_issue_col``       out   6      burst address within the page
+``dp_issue_last``      out   1      last burst of the request
+``dp_issue_ap``        out   1      the command carries auto-precharge
+=====================  ====  =====  ==========================================
+
+The issue bus has 47 pins. ``dp_issue_valid`` is high in exactly the cycles in
+which ``dfi_address`` carries RD16 or WR16, and the other fields describe that
+command.
+
+DFI (south edge)
+~~~~~~~~~~~~~~~~
+
+=======================  ====  =====  ========================================
+port                     dir   bits   function
+=======================  ====  =====  ========================================
+``dfi_address``          out   14     command word: bits 6:0 the rising half,
+                                      bits 13:7 the falling half of CA
+``dfi_cs``               out   2      chip select per rank, active high; both
+                                      low is a deselect
+``dfi_wck_en``           out   2      WCK running per rank, as tracked
+``dfi_init_start``       out   1      start PHY and DRAM initialization
+``dfi_init_complete``    in    1      initialization done
+``dfi_phyupd_req``       in    1      PHY update request
+``dfi_phyupd_type``      in    2      PHY update type (recorded, not used)
+``dfi_phyupd_ack``       out   1      PHY update acknowledge
+=======================  ====  =====  ========================================
+
+All DFI outputs come straight from registers. With ``dfi_cs`` low the value of
+``dfi_address`` carries no meaning, and the block drives it to zero.
+
+Command word
+^^^^^^^^^^^^
+
+``R`` is ``dfi_address[6:0]`` and ``F`` is ``dfi_address[13:7]``. Exactly one
+bit of ``dfi_cs`` is high with every command. ``b`` is the 4-bit bank, ``c``
+the 6-bit burst address and ``r`` the 17-bit row.
+
+==========  ========  ==============================  =======================
+command     R[2:0]    R[6:3]                          F[6:0]
+==========  ========  ==============================  =======================
+ACT-1       ``111``   ``r[16:13]``                    ``{r[12:10], b}``
+ACT-2       ``011``   ``r[9:6]``                      ``{1'b0, r[5:0]}``
+RD16        ``100``   ``{c[5:3], ap}``                ``{c[2:0], b}``
+WR16        ``110``   ``{c[5:3], ap}``                ``{c[2:0], b}``
+CAS         ``001``   ``4'b0001`` (WCK sync)          ``7'b0``
+PRE         ``000``   ``4'b0001``                     ``{3'b0, b}``
+PREab       ``000``   ``4'b0011``                     ``7'b0``
+REFpb       ``000``   ``4'b0100``                     ``{4'b0, b[2:0]}``
+==========  ========  ==============================  =======================
+
+ACT-2 always follows its ACT-1 in the next cycle, to the same rank, and no
+other command is sent in that cycle. REFpb refreshes the bank pair ``b[2:0]``
+and ``b[2:0] + 8``. ``ap`` set on RD16 or WR16 closes the bank after the
+burst.
+
+``dfi_wck_en[k]`` is high while the block tracks WCK of rank ``k`` as
+running (see WCK below).
+
+AXI4-Lite (west edge)
+~~~~~~~~~~~~~~~~~~~~~
+
+The slave runs on ``cfg_clk``. It has a 12-bit byte address, 32-bit data and
+the five channels of AXI4-Lite: ``axil_awaddr[11:0]``, ``axil_awprot[2:0]``,
+``axil_awvalid``, ``axil_awready``, ``axil_wdata[31:0]``,
+``axil_wstrb[3:0]``, ``axil_wvalid``, ``axil_wready``, ``axil_bresp[1:0]``,
+``axil_bvalid``, ``axil_bready``, ``axil_araddr[11:0]``,
+``axil_arprot[2:0]``, ``axil_arvalid``, ``axil_arready``,
+``axil_rdata[31:0]``, ``axil_rresp[1:0]``, ``axil_rvalid`` and
+``axil_rready``, 112 pins in all. The protection bits are ignored. The slave
+handles one write and one read at a time. Byte strobes are honoured. A
+register address that is not in the map answers DECERR (``2'b11``), reads as
+zero and ignores writes. Read-only registers ignore writes and answer OKAY.
+
+Pin count
+~~~~~~~~~
+
+==========================  =====
+group                       pins
+==========================  =====
+NoC ports                   632
+issue bus                   47
+DFI                         24
+AXI4-Lite                   112
+clocks, resets, scan, test  38
+total                       853
+==========================  =====
+
+Request word
+------------
+
+=========  =======  ==========================================================
+field      bits     use
+=========  =======  ==========================================================
+column     5:0      burst address within the 2 KB page (32-byte bursts)
+bank       9:6      bank group in bits 9:8, bank in bits 7:6
+rank       10       rank (chip select)
+row        27:11    row
+write      28       1 for a write
+id         40:29    returned as the completion tag
+length     44:41    bursts minus one (1 to 16 bursts)
+class      46:45    priority class, 3 highest
+budget     62:47    latency budget in cycles from acceptance
+precharge  63       close the row after the last burst
+=========  =======  ==========================================================
+
+Both ranks and all 16 banks always exist, so no rank or bank value is out of
+range. A request whose bursts would cross the end of the page
+(``column + length > 63``) is clipped: its bursts stop at column 63, it
+completes as usual, and the CLIP counter counts it.
+
+Deadline stamp
+~~~~~~~~~~~~~~
+
+The scheduler keeps a 16-bit time base ``now4`` that counts in units of four
+cycles. It is cleared by the core reset. When a request is accepted, its
+budget is replaced by the stamp ``now4 + budget[15:2]`` (modulo 2^16), and the
+FIFO and queue hold the stamp. The slack of an entry is ``stamp - now4``
+(modulo 2^16). Because no legal budget gives a slack above 16383, a slack
+above 16383 means that the deadline has passed. A display or camera entry is
+urgent when its slack is zero or above 16383. Its urgent bit is set at queue
+entry if the deadline has already passed, and is then held until the entry
+leaves. No time base crosses a port, so a core reset alone changes no stamp's
+meaning for the NoC.
+
+Normal operation
+----------------
+
+Request path and latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port has a 64-entry request FIFO. ``noc_<p>_req_ready`` is high while
+the FIFO has room and the core is out of reset. A port's requests enter the
+command queue in acceptance order. One request per cycle moves from the
+FIFO heads into the queue, chosen by the port arbiter. A head waits while its
+bandwidth regulator has too few tokens.
+
+On an idle channel a request accepted at edge k has its ACT-1 on DFI in the
+cycle after edge k+8, that is within 10 cycles of acceptance. The channel is
+idle when no port holds a request, the queue is empty, no refresh is in
+flight, every bank is closed and every timer that delays an ACT has expired.
+The bound does not hold for a request to a bank pair that is in tRFCpb, nor
+for a bank whose row is open (its PRE comes first).
+
+Idle precharge
+~~~~~~~~~~~~~~
+
+Once no port holds a request and the queue is empty, the block precharges
+every open bank as its timers allow (PRE per bank). So the channel returns to
+the idle state by itself after traffic stops.
+
+Command selection
+~~~~~~~~~~~~~~~~~
+
+One command is granted per cycle among the legal ones. The key, highest
+first:
+
+1. a refresh at its postponement limit;
+2. urgency (a display or camera entry whose deadline has passed);
+3. age past the entry's class threshold (AGING register);
+4. the entry's class;
+5. row hit (a column command to the open row) over row miss;
+6. the same direction as the last column command (read or write batching).
+
+Round robin breaks ties. A row miss in a bank whose open row still has a
+queued hit waits until the hits are served, unless the miss is urgent or
+aged, or a refresh at its limit needs that bank. While a refresh at its limit
+is pending, no ACT and no column command goes to its bank pair.
+
+Ordering
+~~~~~~~~
+
+Wherever two requests meet on one address or resource, the outcome is:
+
+=================================  ===========================================
+case                               outcome
+=================================  ===========================================
+same rank, bank and row            issued in queue order, reads and writes
+                                   alike; a read sees every earlier write of
+                                   the queue to its row and column
+bursts of one request              issued in order of column, first to last
+same bank, different rows          order free
+same port and ID outstanding       not allowed; an initiator keeps IDs unique
+                                   per port. If broken, tags still return once
+                                   per request, in issue order
+completions of one port            in issue order, not acceptance order
+two ports, same cycle              the port arbiter picks; queue order follows
+refresh against traffic            traffic first until the refresh reaches
+                                   its limit; then the refresh first
+configuration write in traffic     takes effect for commands granted from the
+                                   eighth ``clk`` cycle after the write
+                                   response; a rule from command A to command
+                                   B uses the value in effect when A was
+                                   granted
+=================================  ===========================================
+
+Queue order is the order in which requests enter the command queue. A port's
+requests enter in acceptance order.
+
+Auto-precharge
+~~~~~~~~~~~~~~
+
+A request's last burst carries auto-precharge when its precharge bit is set,
+unless another valid queue entry hits the same row when the burst is granted.
+Auto-precharge counts as a PRE to the bank: WR16 with auto-precharge closes
+the bank tWR after the command, RD16 with auto-precharge tRTP after it, and
+the next ACT to that bank waits a further tRPpb.
+
+Refresh
+~~~~~~~
+
+Each rank owes one REFpb for every tREFIpb cycles. The block keeps a refresh
+debt per rank, increased every tREFIpb cycles and decreased by each REFpb to
+that rank, and refreshes bank pairs 0 to 7 of a rank in rotation. A REFpb
+needs both banks of its pair closed.
+
+* With a debt of 1 or more, a REFpb is issued when its pair has no queued
+  request.
+* A debt at the postponement limit makes the refresh urgent (first in the
+  key). Its pair is then closed by PRE if needed, whatever hits are queued.
+* With no port holding a request and the queue empty, refresh is pulled in
+  down to a debt of minus the pull-in limit.
+
+The debt never exceeds the postponement limit plus one, and never falls
+below minus the pull-in limit. With CTRL.refresh_en low, no REFpb is issued
+and the debt still counts.
+
+WCK
+~~~
+
+WCK of a rank is stopped at reset. A CAS (WCK sync) to a rank starts it: a
+column command to that rank is legal from tWCKSYNC cycles after the CAS.
+WCK keeps running while column commands go to the rank, and stops tWCKIDLE
+cycles after the last column command to it (or after the CAS, if none
+followed). ``dfi_wck_en[k]`` is high from the CAS until WCK stops.
+
+Timing rules
+~~~~~~~~~~~~
+
+Every rule counts whole cycles between the DFI cycles of two commands, which
+equals the distance between their grants. An ACT is timed from its ACT-1.
+
+=====================================  ============  ========================
+from, to                               scope         at least
+=====================================  ============  ========================
+ACT, RD16 or WR16                      bank          tRCD
+ACT, PRE                               bank          tRAS
+PRE, ACT                               bank          tRPpb
+PREab, ACT                             rank          tRPab
+ACT, ACT                               bank          tRC
+ACT, ACT                               rank          tRRD
+five ACTs                              rank          more than tFAW from the
+                                                     first to the fifth
+column, column, same bank group        rank          tCCD_L
+column, column, other bank group       rank          tCCD_S
+column, column                         other rank    tRTRS
+WR16, RD16, same bank group            rank          tWTR_L
+WR16, RD16, other bank group           rank          tWTR_S
+RD16, WR16                             channel       tRTW
+WR16, PRE                              bank          tWR
+RD16, PRE                              bank          tRTP
+WR16 with ap, ACT                      bank          tWR + tRPpb
+RD16 with ap, ACT                      bank          tRTP + tRPpb
+PRE, REFpb to its pair                 bank pair     tRPpb
+PREab, REFpb                           rank          tRPab
+REFpb, ACT to its pair                 bank pair     tRFCpb
+REFpb, REFpb                           rank          tpbR2pbR
+REFpb, ACT to another pair             rank          tpbR2act
+CAS, column                            rank          tWCKSYNC
+=====================================  ============  ========================
+
+A column command needs its bank open on the right row and WCK running for
+its rank. PREab needs every bank of the rank past tRAS from its last ACT, tWR
+from its last WR16 and tRTP from its last RD16, auto-precharged banks
+included. An auto-precharge counts as a PRE at the cycle given under
+Auto-precharge (tWR after a WR16, tRTP after a RD16), also for the PRE to
+REFpb rule.
+Only one command goes out per cycle on the channel, and ACT-2 takes the
+cycle after ACT-1.
+
+Registers
+---------
+
+All registers are 32 bits wide at word addresses. Reset values are the
+power-on defaults. Fields not listed read as zero.
+
+=======  ============  ====  ===================================================
+address  name          type  fields
+=======  ============  ====  ===================================================
+0x000    CTRL          RW    [0] enable (0), [1] refresh_en (1),
+                             [2] init_start (0)
+0x004    STATUS        RO    [0] dfi_init_complete, [1] reset recovery in
+                             progress, [2] queue empty, [3] PHY update in
+                             progress, [14:8] queue occupancy
+0x010    TIMING0       RW    [7:0] tRCD (15), [15:8] tRPpb (15),
+                             [23:16] tRAS (34), [31:24] tRC (48)
+0x014    TIMING1       RW    [7:0] tRRD (4), [15:8] tFAW (16),
+                             [23:16] tCCD_S (2), [31:24] tCCD_L (4)
+0x018    TIMING2       RW    [7:0] tWTR_S (16), [15:8] tWTR_L (21),
+                             [23:16] tRTW (12), [31:24] tWR (39)
+0x01C    TIMING3       RW    [7:0] tRTP (8), [15:8] tpbR2act (6),
+                             [23:16] tpbR2pbR (72), [31:24] tRPab (17)
+0x020    TIMING4       RW    [8:0] tRFCpb (224), [23:16] tWCKSYNC (6),
+                             [31:24] tWCKIDLE (32)
+0x024    TIMING5       RW    [7:0] tRTRS (4)
+0x028    REFRESH       RW    [15:0] tREFIpb (97), [19:16] postponement limit
+                             (8), [23:20] pull-in limit (8)
+0x030    PORT_CLASS    RW    [2p+1:2p] priority group of port p (0x169F)
+0x034    GROUP_WEIGHT  RW    [8g+7:8g] grants in a row for group g (0x08080800)
+0x038    GROUP_HOLD    RW    [7:0] cycles a group stays disabled (4)
+0x040    REGULATOR0-7  RW    at 0x040 + 4p: [11:0] rate in 1/256 bursts per
+                             cycle, [27:16] bucket depth in bursts, [31]
+                             enable (all 0)
+0x060    AGING         RW    [8c+7:8c] age threshold of class c in units of
+                             16 cycles (0x10204080: class 3 16, class 2 32,
+                             class 1 64, class 0 128)
+0x100    RD_COUNT      RO    RD16 commands issued
+0x104    WR_COUNT      RO    WR16 commands issued
+0x108    ACT_COUNT     RO    ACT commands issued
+0x10C    REF_COUNT     RO    REFpb commands issued
+0x110    CLIP_COUNT    RO    requests clipped at the page end
+=======  ============  ====  ===================================================
+
+The PORT_CLASS reset value puts the display and camera ports in group 3, the
+CPU and video ports in group 2, the GPU, NPU and DSP ports in group 1 and the
+system port in group 0.
+
+The timing defaults are the slowest legal values for LPDDR5X-6400 at a
+1.25 ns cycle, with WL 9, RL 17 and BL16 in bank-group mode folded into the
+command-to-command spacings (tWTR_S, tWTR_L, tRTW, tWR and tRTP count from
+the command, not from the end of the data). The refresh default, 97 cycles,
+is tREFI / 4 / 8, the shortest interval that any temperature needs. The
+counters are 32 bits, wrap, and are cleared by the configuration reset.
+
+Port arbitration
+~~~~~~~~~~~~~~~~
+
+The port arbiter follows the arbitration unit of the reference article on
+DDR3 memory controllers ("Core Controller Module"). Each port's head belongs
+to the priority group given by PORT_CLASS. The highest group with an eligible
+head wins, and inside a group the ports take turns in round robin. When a
+group has won GROUP_WEIGHT[g] grants in a row while a lower group held an
+eligible head, it is disabled for GROUP_HOLD cycles. A weight of 0 never
+disables the group.
+
+Bandwidth regulator
+~~~~~~~~~~~~~~~~~~~
+
+Each port's regulator is a token bucket in 1/256 bursts. With the enable bit
+set, it gains ``rate`` each cycle up to ``depth * 256``, and a head request
+of ``n`` bursts is eligible only while the bucket holds at least ``n * 256``.
+The bucket loses ``n * 256`` when the request wins arbitration. With the
+enable bit clear the head is always eligible and the bucket stays full.
+
+Aging
+~~~~~
+
+Each queue entry counts its age in units of 16 cycles from queue entry,
+saturating at 255. It is aged once the count reaches its class's AGING
+threshold.
+
+DFI handshakes
+~~~~~~~~~~~~~~
+
+``dfi_init_start`` follows CTRL.init_start. No command is sent before
+``dfi_init_complete`` is high and CTRL.enable is set. Clearing CTRL.enable
+stops new grants after any ACT pair in flight.
+
+When ``dfi_phyupd_req`` rises, the block finishes any ACT pair, grants no
+further command, and raises ``dfi_phyupd_ack`` no later than 4 cycles after
+the last command on DFI. It holds the acknowledge while the request stays
+high, drops it in the cycle after the request falls, and resumes granting
+after that. Timers and refresh debt keep counting during the update.
+
+Resets
+------
+
+Each reset is synchronized by two flops of its own clock, for assertion and
+for release alike, and all logic uses the synchronized reset. In
+``test_mode`` the raw reset pins are used.
+
+Core reset alone (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The ingress FIFOs and the command queue are emptied, and no completion is
+  returned for the requests that they held. The NoC initiators are reset with
+  the core.
+* ``noc_<p>_req_ready`` is low from the second ``clk`` edge after
+  ``rst_n`` falls until reset is released. This is the edge at which the
+  synchronized reset reaches the ingress logic, so no transfer is accepted
+  while that logic is in reset.
+* DFI sends deselects, except that an ACT-2 whose ACT-1 is already on DFI is
+  still sent in the next cycle.
+* The configuration registers keep their values.
+* After release, the ports accept requests from the first cycle in which the
+  synchronized reset has ended: ``noc_<p>_req_ready`` is high from the second
+  ``clk`` edge after ``rst_n`` rises. Commands wait for recovery: the block waits out tRAS, tWR and tRFCpb at the
+  programmed values, sends PREab to rank 0 and then rank 1, and starts the
+  refresh debt of each rank at the postponement limit. STATUS[1] is high
+  until recovery ends. Recovery itself also waits for ``dfi_init_complete``
+  and CTRL.enable. It runs after every release of the core reset, power-on
+  included, so the first two commands after any core reset are PREab to rank
+  0 and PREab to rank 1.
+
+Configuration reset alone (``cfg_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The AXI4-Lite slave and its transfers in flight are reset, and the
+  counters are cleared. ``axil_awready``, ``axil_wready`` and
+  ``axil_arready`` are low while the reset lasts, and ``axil_bvalid`` and
+  ``axil_rvalid`` are low.
+* The registers that control the DRAM (CTRL, TIMING0 to TIMING5, REFRESH,
+  PORT_CLASS, GROUP_WEIGHT, GROUP_HOLD, REGULATOR0 to REGULATOR7, AGING) keep
+  their values, so traffic and refresh go on.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+Every register returns to its power-on default. With CTRL.enable low no
+command is sent. Both resets must be held low together for at least four
+``cfg_clk`` cycles for the registers to see them together.
+
+Scan
+----
+
+Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. In shift
+both clocks run at 100 MHz from the tester, ``test_mode`` bypasses the reset
+synchronizers and ``scan_en`` holds every clock gate open. Flops clocked by
+``clk`` and by ``cfg_clk`` are in separate chains.

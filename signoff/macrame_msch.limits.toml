@@ -1,0 +1,97 @@
+kind = "block"
+kit = "asap7"
+
+# twice the planned 50,000 cells, as a ceiling for synthesis
+cells = 100000
+
+# cfg_clk is divided from the core clock's source outside the block
+related_clocks = [["clk", "cfg_clk"]]
+
+[limits]
+# 3% at 1.25 times peak power, which is 2.4% at the peak workload's own power
+ir_drop_pct = 2.4
+
+[routing]
+# M8 and M9 carry power only
+top_layer = "M7"
+
+# CLOCKS
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
+
+# FUNCTIONAL PORTS
+
+[[timing.port]]
+name = "noc_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "dp_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "dfi_*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "axil_*"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# SCAN SHIFT
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# BENCH FIGURES
+
+[[goal]]
+# a column command every second cycle on row-hit traffic, 12.8 GB/s
+figure = "bench_hit_columns_per_kcycle"
+min = 500
+
+[[goal]]
+# request accepted to its ACT on DFI, idle channel
+figure = "bench_act_latency_cycles"
+max = 10
