@@ -208,8 +208,8 @@ bandwidth regulator has too few tokens.
 
 On an idle channel a request accepted at edge k has its ACT-1 on DFI in the
 cycle after edge k+8, that is within 10 cycles of acceptance. The channel is
-idle when no port holds a request, the queue is empty, no refresh is in
-flight, every bank is closed and every timer that delays an ACT has expired.
+idle when reset recovery has ended (STATUS[1] low), no port holds a request,
+the queue is empty, no refresh is in flight, every bank is closed and every timer that delays an ACT has expired.
 The bound does not hold for a request to a bank pair that is in tRFCpb, nor
 for a bank whose row is open (its PRE comes first).
 
@@ -396,7 +396,9 @@ The PORT_CLASS reset value puts the display and camera ports in group 3, the
 CPU and video ports in group 2, the GPU, NPU and DSP ports in group 1 and the
 system port in group 0.
 
-The timing defaults are the slowest legal values for LPDDR5X-6400 at a
+tCCD_S and tCCD_L must be programmed to 2 or more, because a bank granted in
+one cycle is not considered again in the next. The timing defaults are the
+slowest legal values for LPDDR5X-6400 at a
 1.25 ns cycle, with WL 9, RL 17 and BL16 in bank-group mode folded into the
 command-to-command spacings (tWTR_S, tWTR_L, tRTW, tWR and tRTP count from
 the command, not from the end of the data). The refresh default, 97 cycles,
@@ -471,7 +473,8 @@ Core reset alone (``rst_n``)
   until recovery ends. Recovery itself also waits for ``dfi_init_complete``
   and CTRL.enable. It runs after every release of the core reset, power-on
   included, so the first two commands after any core reset are PREab to rank
-  0 and PREab to rank 1.
+  0 and PREab to rank 1. A recovery PREab may reach a bank that is still
+  precharging, which the DRAM takes as a no-op, so it waits for no tRP.
 
 Configuration reset alone (``cfg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
