@@ -1,0 +1,32 @@
+source flow/config.tcl
+set start_db $result_dir/1_floorplan.odb
+source flow/setup.tcl
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+source flow/scan_stitch.tcl
+source flow/scan_enable.tcl
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement -effort $improve_effort
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set report_file $result_dir/2_place_timing.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count $report_path_count -format end -digits 1 > $report_file
+report_checks -path_delay max -sort_by_slack -group_path_count 3 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $report_file
+report_worst_slack -max -digits 1 >> $report_file
+report_tns -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_design_area >> $report_file
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $result_dir/2_place.odb
+write_def $result_dir/2_place.def
