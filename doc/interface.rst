@@ -200,7 +200,9 @@ Normal operation
 Request path and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port has a 64-entry request FIFO. ``noc_<p>_req_ready`` is high while
+Each port has a 64-entry request FIFO, and the command queue has 48 entries.
+The queue depth was set from the first cell count (see the specification,
+Sizing). ``noc_<p>_req_ready`` is high while
 the FIFO has room and the core is out of reset. A port's requests enter the
 command queue in acceptance order. One request per cycle moves from the
 FIFO heads into the queue, chosen by the port arbiter. A head waits while its
@@ -411,10 +413,13 @@ Port arbitration
 The port arbiter follows the arbitration unit of the reference article on
 DDR3 memory controllers ("Core Controller Module"). Each port's head belongs
 to the priority group given by PORT_CLASS. The highest group with an eligible
-head wins, and inside a group the ports take turns in round robin. When a
-group has won GROUP_WEIGHT[g] grants in a row while a lower group held an
-eligible head, it is disabled for GROUP_HOLD cycles. A weight of 0 never
-disables the group.
+head wins, and inside a group the ports take turns in round robin. Each
+group counts its grants while a lower group holds an eligible head. When the
+count of group g reaches GROUP_WEIGHT[g], the count clears and group g and
+every group above it are barred for GROUP_HOLD cycles, so that the groups
+below g win in that time. A weight of 0 never bars the group. With the
+defaults and every port saturated, each group below 3 therefore wins at
+least GROUP_HOLD grants in every few hundred cycles.
 
 Bandwidth regulator
 ~~~~~~~~~~~~~~~~~~~
