@@ -1,0 +1,805 @@
+  // HELPERS
+  function automatic int live_to_row(int p, int rank, int bank, int row);
+    int n;
+    n = 0;
+    foreach (u_model.live_of_port[p][i]) begin
+      int k;
+      k = u_model.live_of_port[p][i];
+      if (u_model.req[k].rank == rank[0] && u_model.req[k].bank == bank && u_model.req[k].row == row &&
+          u_model.req[k].done < u_model.req[k].bursts)
+        n++;
+    end
+    return n;
+  endfunction
+
+  function automatic bit all_rows_open();
+    for (int p = 0; p < 8; p++) begin
+      int bank;
+      bank = 4 * (p % 4) + p / 4;
+      if (!u_model.bk_open[0][bank]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // One port sends row hits to one bank as fast as it is allowed.
+  task automatic hit_stream(int p, int rank, int bank, int row, int len);
+    @(negedge clk);
+    gen_defaults(p);
+    g_rank[p] = rank;
+    g_banks[p] = 1 << bank;
+    g_hit[p] = 100;
+    g_rowbase[p] = row;
+    g_rows[p] = 1;
+    cur_row[rank][bank] = row;
+    g_len[p] = len;
+    g_colseq[p] = 1;
+    g_write[p] = 0;
+    g_pre[p] = 0;
+    g_budget[p] = 65535;
+    g_on[p] = 1;
+  endtask
+
+  // Moderate random traffic: short requests with idle gaps of up to gap cycles.
+  task automatic random_traffic(int p, int gap);
+    @(negedge clk);
+    gen_defaults(p);
+    g_gap[p] = gap;
+    g_lenmax[p] = 3;
+    g_on[p] = 1;
+  endtask
+
+  task automatic finish_idle_figure();
+    foreach (u_model.req[i]) begin
+      if (u_model.req[i].idle_ok && u_model.req[i].act_t < 0)
+        bench_fail($sformatf("idle-channel request port %0d ID 0x%h got no ACT", u_model.req[i].port, u_model.req[i].id));
+    end
+  endtask
+
+  // WORKLOAD
+  // All eight ports saturated with a random row-hit and row-miss mix, refresh at its default interval.
+  task automatic test_workload();
+    logic [31:0] status;
+    watchdog_cycles = 60000;
+    power_on(1, 1);
+    @(negedge clk);
+    for (int p = 0; p < 8; p++) begin
+      gen_defaults(p);
+      g_rows[p] = 16;
+      g_on[p] = 1;
+    end
+    cycles(6000);
+    reg_read(A_STATUS, status);
+    $display("queue occupancy %0d in mid-run", status[14:8]);
+    if (status[14:8] < 46) bench_fail($sformatf("queue holds only %0d entries with every port saturated", status[14:8]));
+    cycles(6000);
+    drain(30000);
+    cycles(100);
+    check_counters();
+  endtask
+
+  // ROWHIT
+  // Row-hit reads over all four bank groups of rank 0, refresh off.
+  task automatic test_rowhit();
+    longint n;
+    longint window;
+    watchdog_cycles = 20000;
+    window = 4000;
+    power_on(0, 1);
+    // One priority group for all ports, so that every stream opens its row early.
+    reg_write(A_PORT_CLASS, 32'h0000_5555);
+    for (int p = 0; p < 8; p++) begin
+      hit_stream(p, 0, 4 * (p % 4) + p / 4, 200 + p, 15);
+      g_count[p] = 32;
+    end
+    cycles(300);
+    while (!all_rows_open()) @(negedge clk);
+    cycles(200);
+    @(negedge clk);
+    window_start = tb_cyc;
+    window_len = window;
+    repeat (window + 2) begin
+      @(negedge clk);
+      bank_group_check();
+    end
+    n = (window_cols * 1000) / window;
+    $display("FIGURE hit_columns_per_kcycle %0d", n);
+    if (n < 500) bench_fail($sformatf("row-hit throughput %0d columns per kcycle, below 500", n));
+    if (bg_low_cycles > 0) bench_fail($sformatf("%0d cycles with hits pending in fewer than two bank groups", bg_low_cycles));
+    drain(20000);
+  endtask
+
+  // IDLE
+  // Requests on an idle channel, with row changes in one bank after idle precharge.
+  task automatic test_idle();
+    int idx;
+    int bank;
+    int rank;
+    int row;
+    int p;
+    longint t0;
+    watchdog_cycles = 30000;
+    power_on(1, 1);
+    reg_write(A_REFRESH, {8'h00, 4'd8, 4'd8, 16'd600});
+    bank = 3;
+    rank = 0;
+    row = 100;
+    for (int i = 0; i < 40; i++) begin
+      wait_idle(3000);
+      if (!u_model.idle_global) bench_fail("the channel did not return to idle (idle precharge)");
+      p = i % 8;
+      if (i % 3 != 1) begin
+        bank = rnd(16);
+        rank = rnd(2);
+      end
+      row = 1000 + rnd(5000);
+      send_wait(p, next_req(p, rnd(64), bank, rank, row, rnd(2), rnd(4), g_cls[p], 65535, i % 5 == 0), idx);
+      wait_done(idx, 3000);
+      // Open rows are closed once the channel has nothing to do.
+      t0 = u_model.cyc;
+      while (u_model.cyc - t0 < 200) begin
+        @(negedge clk);
+        if (u_model.n_live == 0 && !u_model.bk_open[0].or() && !u_model.bk_open[1].or()) break;
+      end
+      if (u_model.bk_open[0].or() || u_model.bk_open[1].or())
+        bench_fail("a bank is still open 200 cycles after the last request completed");
+    end
+    finish_idle_figure();
+    $display("idle-channel requests measured %0d", u_model.idle_measured);
+    $display("FIGURE act_latency_cycles %0d", u_model.worst_idle_latency);
+    if (u_model.idle_measured < 20) bench_fail($sformatf("only %0d requests met the idle definition", u_model.idle_measured));
+    if (u_model.worst_idle_latency > 10) bench_fail("idle-channel ACT latency above 10 cycles");
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    int idx;
+    longint n0;
+    logic [31:0] status;
+    watchdog_cycles = 40000;
+    power_on(1, 1);
+    reg_write(A_TIMING0, {8'd52, 8'd36, 8'd16, 8'd16});
+
+    // ACT pair in flight: the reset lands a few cycles after an idle-channel acceptance. A long refresh interval
+    // keeps the channel idle, so the ACT comes at a known time.
+    reg_write(A_REFRESH, {8'h00, 4'd8, 4'd8, 16'd600});
+    for (int offset = 3; offset <= 10; offset++) begin
+      wait_idle(3000);
+      send_wait(P_CPU, next_req(P_CPU, 0, rnd(16), rnd(2), 300 + offset, 0, 3, 2, 65535, 0), idx);
+      cycles(offset);
+      core_reset(10, P_CPU);
+      cycles(400);
+    end
+    $display("ACT-2 sent during core reset %0d times", u_model.n_act2_in_reset);
+    if (u_model.n_act2_in_reset == 0) bench_fail("no core reset landed between ACT-1 and ACT-2");
+    reg_write(A_REFRESH, 32'h0088_0061);
+
+    // In traffic: during a refresh, after a write, and at random points.
+    for (int p = 2; p < 8; p++) random_traffic(p, 100);
+    cycles(1500);
+    n0 = u_model.n_ref;
+    while (u_model.n_ref == n0) @(negedge clk);
+    core_reset(12, P_GPU);
+    cycles(1200);
+    n0 = u_model.n_wr;
+    while (u_model.n_wr == n0) @(negedge clk);
+    core_reset(8, P_DSP);
+    cycles(1200);
+
+    // Right after a WR16 with auto-precharge, so recovery meets a bank that is still precharging.
+    for (int p = 2; p < 8; p++) g_pre[p] = 60;
+    n0 = u_model.n_wr_ap;
+    while (u_model.n_wr_ap == n0) @(negedge clk);
+    core_reset(8, P_NPU);
+    for (int p = 2; p < 8; p++) g_pre[p] = 10;
+    cycles(1200);
+    for (int k = 0; k < 3; k++) begin
+      cycles(300 + rnd(700));
+      core_reset(6 + rnd(20), k);
+    end
+    cycles(1000);
+    drain(6000);
+
+    // Recovery waits for CTRL.enable.
+    reg_write(A_CTRL, 32'h0000_0006);
+    cycles(20);
+    core_reset(10, -1);
+    cycles(60);
+    reg_read(A_STATUS, status);
+    if (!status[1]) bench_fail("STATUS[1] low while recovery waits for CTRL.enable");
+    send_wait(P_VID, next_req(P_VID, 8, 5, 1, 77, 0, 1, 2, 65535, 0), idx);
+    cycles(100);
+    if (u_model.req[idx].done != 0) bench_fail("request served with CTRL.enable low");
+    reg_write(A_CTRL, 32'h0000_0007);
+    wait_done(idx, 1000);
+    cycles(20);
+    reg_read(A_STATUS, status);
+    if (status[1]) bench_fail("STATUS[1] still high after recovery");
+    check_registers();
+    drain(4000);
+    check_counters();
+  endtask
+
+  // CONFIGURATION RESET
+  task automatic test_cfg_reset();
+    watchdog_cycles = 30000;
+    power_on(1, 1);
+    reg_write(A_REFRESH, {8'h00, 4'd8, 4'd8, 16'd80});
+    reg_write(A_AGING, 32'h0810_2040);
+    reg_write(A_GROUP_HOLD, 32'd6);
+    reg_write(A_TIMING1, {8'd4, 8'd2, 8'd20, 8'd4});
+    for (int p = 0; p < 8; p++) random_traffic(p, 100);
+    cycles(3000);
+
+    // A read in flight when the reset falls.
+    @(negedge clk);
+    axil_araddr = A_TIMING2;
+    axil_arvalid = 1'b1;
+    axil_rready = 1'b0;
+    cfg_sample();
+    while (!axil_arready) begin
+      @(negedge clk);
+      cfg_sample();
+    end
+    @(negedge clk);
+    axil_arvalid = 1'b0;
+    cfg_reset(10);
+    check_registers();
+    cycles(2500);
+    check_counters();
+    cfg_reset(7);
+    cycles(2500);
+    drain(6000);
+    cycles(50);
+    check_counters();
+    check_registers();
+  endtask
+
+  // INIT AND PHY UPDATE
+  task automatic test_init_phyupd();
+    int idx [6];
+    longint t0;
+    watchdog_cycles = 30000;
+    init_auto = 0;
+    @(negedge clk);
+    cfg_rst_n = 1'b0;
+    core_reset_req = 1;
+    cycles(12);
+    cfg_rst_n = 1'b1;
+    core_reset_req = 0;
+    cycles(4);
+    reg_expect(A_CTRL, 32'h0000_0002);
+    reg_expect(A_TIMING4, 32'h2006_00E0);
+    for (int p = 0; p < 6; p++) send_wait(p, next_req(p, 4 * p, p, p % 2, 10 + p, p % 2, 1, g_cls[p], 65535, 0), idx[p]);
+    cycles(100);
+    reg_write(A_CTRL, 32'h0000_0003);
+    cycles(100);
+    if (dfi_init_start) bench_fail("dfi_init_start high with CTRL.init_start low");
+    reg_write(A_CTRL, 32'h0000_0007);
+    t0 = u_model.cyc;
+    while (!dfi_init_start && u_model.cyc - t0 < 16) @(negedge clk);
+    if (!dfi_init_start) bench_fail("dfi_init_start does not follow CTRL.init_start");
+    cycles(80);
+    for (int p = 0; p < 6; p++) if (u_model.req[idx[p]].done != 0) bench_fail("request served before dfi_init_complete");
+    @(negedge clk);
+    init_delay = 0;
+    init_auto = 1;
+    for (int p = 0; p < 6; p++) wait_done(idx[p], 1000);
+    reg_write(A_CTRL, 32'h0000_0003);
+    t0 = u_model.cyc;
+    while (dfi_init_start && u_model.cyc - t0 < 16) @(negedge clk);
+    if (dfi_init_start) bench_fail("dfi_init_start stays high after CTRL.init_start is cleared");
+
+    // PHY updates in traffic, of several lengths, then one on an idle channel.
+    for (int p = 0; p < 8; p++) random_traffic(p, 100);
+    for (int k = 0; k < 6; k++) begin
+      int length [6] = '{20, 60, 100, 5, 150, 40};
+      cycles(300 + rnd(300));
+      @(negedge clk);
+      dfi_phyupd_type = 2'(k);
+      phy_req_want = 1;
+      cycles(length[k]);
+      phy_req_want = 0;
+    end
+    cycles(500);
+    drain(6000);
+    cycles(200);
+    phy_req_want = 1;
+    cycles(30);
+    phy_req_want = 0;
+    cycles(100);
+    check_counters();
+  endtask
+
+  // URGENCY AND AGING
+  task automatic urgent_over_hits(int budget, int bound);
+    int idx;
+    int waiting;
+    hit_stream(P_GPU, 0, 5, 'h100, 3);
+    cycles(600);
+    send_wait(P_DISP, next_req(P_DISP, 0, 5, 0, 'h200 + budget % 256, 0, 0, 3, budget, 0), idx);
+    wait_done(idx, 3000);
+    waiting = live_to_row(P_GPU, 0, 5, 'h100);
+    $display("display request with budget %0d done %0d cycles after acceptance, %0d GPU hits still waiting",
+             budget, u_model.req[idx].cpl_t - u_model.req[idx].accept_t, waiting);
+    if (u_model.req[idx].cpl_t - u_model.req[idx].accept_t > bound)
+      bench_fail($sformatf("urgent display request took %0d cycles, more than %0d", u_model.req[idx].cpl_t - u_model.req[idx].accept_t, bound));
+    if (waiting == 0) bench_fail("urgency case not exercised: no GPU hit was waiting");
+    all_ports_off();
+    drain(6000);
+  endtask
+
+  task automatic test_urgency();
+    int idx;
+    int idx2;
+    int most;
+    watchdog_cycles = 50000;
+    power_on(1, 1);
+    // Refresh off, so that only urgency or aging can close a row that still has queued hits.
+    reg_write(A_CTRL, 32'h0000_0005);
+    reg_write(A_AGING, 32'hFFFF_FFFF);
+
+    // Deadline passes in the queue.
+    urgent_over_hits(40, 40 + 250);
+    urgent_over_hits(3, 250);
+
+    // Budgets at the top of the range are not urgent: the miss waits for the queued hits.
+    hit_stream(P_GPU, 0, 5, 'h100, 3);
+    cycles(600);
+    send_wait(P_DISP, next_req(P_DISP, 0, 5, 0, 'h300, 0, 0, 3, 65535, 0), idx);
+    send_wait(P_DISP, next_req(P_DISP, 8, 5, 0, 'h301, 0, 0, 3, 65532, 0), idx2);
+    most = 0;
+    fork
+      begin
+        cycles(1500);
+        g_on[P_GPU] = 0;
+      end
+      begin
+        while (u_model.req[idx].first_t < 0 || u_model.req[idx2].first_t < 0) begin
+          @(negedge clk);
+          if (u_model.req[idx].first_t == u_model.cyc || u_model.req[idx2].first_t == u_model.cyc) begin
+            int n;
+            n = live_to_row(P_GPU, 0, 5, 'h100);
+            if (n > most) most = n;
+          end
+        end
+      end
+    join
+    $display("non-urgent display misses issued with up to %0d GPU hits outstanding", most);
+    if (most > 70) bench_fail("a display miss with budget near 65535 passed queued row hits");
+    drain(8000);
+
+    // Aging lets a system-port miss through. The system port first shows that it gets into the queue.
+    reg_write(A_AGING, 32'hFFFF_FF04);
+    hit_stream(P_GPU, 0, 5, 'h100, 3);
+    cycles(600);
+    send_wait(P_SYS, next_req(P_SYS, 0, 6, 0, 'h500, 0, 0, 0, 65535, 0), idx);
+    wait_done(idx, 4000);
+    if (u_model.req[idx].cpl_t >= 0)
+      $display("system request to an idle bank done %0d cycles after acceptance", u_model.req[idx].cpl_t - u_model.req[idx].accept_t);
+    send_wait(P_SYS, next_req(P_SYS, 0, 5, 0, 'h500, 0, 0, 0, 65535, 0), idx);
+    wait_done(idx, 4000);
+    if (u_model.req[idx].cpl_t >= 0)
+      $display("aged system request done %0d cycles after acceptance", u_model.req[idx].cpl_t - u_model.req[idx].accept_t);
+    if (u_model.req[idx].cpl_t - u_model.req[idx].accept_t > 800) bench_fail("aged request not promoted over row hits");
+    if (live_to_row(P_GPU, 0, 5, 'h100) == 0) bench_fail("aging case not exercised: no GPU hit was waiting");
+    all_ports_off();
+    drain(8000);
+    reg_write(A_AGING, 32'hFFFF_FFFF);
+
+    // Deadline passes while the request waits in its FIFO behind a full queue.
+    hit_stream(P_GPU, 0, 5, 'h100, 3);
+    cycles(600);
+    for (int k = 0; k < 10; k++) send(P_DISP, next_req(P_DISP, 0, 9, 1, 'h40, 0, 15, 3, 65535, 0));
+    send_wait(P_DISP, next_req(P_DISP, 0, 5, 0, 'h600, 0, 0, 3, 8, 0), idx);
+    wait_done(idx, 4000);
+    $display("display request late in its FIFO done %0d cycles after acceptance", u_model.req[idx].cpl_t - u_model.req[idx].accept_t);
+    if (u_model.req[idx].cpl_t - u_model.req[idx].accept_t > 900) bench_fail("request whose deadline passed in its FIFO not served as urgent");
+    if (live_to_row(P_GPU, 0, 5, 'h100) == 0) bench_fail("FIFO deadline case not exercised: no GPU hit was waiting");
+    all_ports_off();
+    drain(8000);
+
+    // Across a core reset the time base restarts and budgets keep their meaning.
+    hit_stream(P_GPU, 0, 5, 'h100, 3);
+    cycles(800);
+    core_reset(10, -1);
+    urgent_over_hits(40, 40 + 250);
+    urgent_over_hits(0, 250);
+  endtask
+
+  // ORDERING
+  task automatic test_ordering();
+    int row_queue_count;
+    int e1;
+    int e2;
+    int e3;
+    watchdog_cycles = 60000;
+    row_queue_count = 100;
+    void'($value$plusargs("row_queue=%d", row_queue_count));
+    power_on(1, 1);
+
+    // Reads of class 1 from two ports and a write of class 2 from a third, to one row and column.
+    for (int round = 0; round < 2; round++) begin
+      hit_stream(P_DSP, 0, 6, 'h10, 15);
+      g_count[P_DSP] = 20;
+      cycles(40);
+      if (round == 0) begin
+        send_wait(P_GPU, next_req(P_GPU, 5, 6, 0, 'h20, 0, 0, 1, 65535, 0), e1);
+        cycles(30);
+        send_wait(P_NPU, next_req(P_NPU, 5, 6, 0, 'h20, 0, 0, 1, 65535, 0), e2);
+        cycles(30);
+        send_wait(P_CPU, next_req(P_CPU, 5, 6, 0, 'h20, 1, 0, 2, 65535, 0), e3);
+      end else begin
+        send_wait(P_CPU, next_req(P_CPU, 9, 6, 0, 'h21, 1, 1, 2, 65535, 0), e1);
+        cycles(30);
+        send_wait(P_GPU, next_req(P_GPU, 9, 6, 0, 'h21, 0, 1, 1, 65535, 0), e2);
+        cycles(30);
+        send_wait(P_NPU, next_req(P_NPU, 10, 6, 0, 'h21, 0, 0, 1, 65535, 0), e3);
+      end
+      wait_done(e3, 6000);
+      wait_done(e2, 100);
+      wait_done(e1, 100);
+      $display("same-row round %0d issued at %0d %0d %0d", round, u_model.req[e1].first_t, u_model.req[e2].first_t, u_model.req[e3].first_t);
+      if (!(u_model.req[e1].last_t < u_model.req[e2].first_t && u_model.req[e2].last_t < u_model.req[e3].first_t))
+        bench_fail("same-row requests not issued in queue order");
+      drain(4000);
+    end
+
+    // A full queue of one row from two ports, reads and writes mixed.
+    for (int p = P_GPU; p <= P_CPU; p++) begin
+      @(negedge clk);
+      gen_defaults(p);
+      g_rank[p] = 1;
+      g_banks[p] = 1 << 10;
+      g_hit[p] = 100;
+      g_rowbase[p] = 'h77;
+      g_rows[p] = 1;
+      g_len[p] = 3;
+      g_write[p] = 50;
+      g_pre[p] = 20;
+      g_budget[p] = 65535;
+      g_count[p] = row_queue_count;
+      g_on[p] = 1;
+    end
+    drain(12000);
+
+    // A write and a read of one row from two ports, the read accepted 0 to 10 cycles after the write on an idle
+    // channel, so that it enters the queue around the write's ACT and last grant. Both enter the queue in
+    // acceptance order, so the read must see the write.
+    for (int offset = 0; offset <= 10; offset++) begin
+      int a;
+      int b;
+      cycles(60);
+      @(negedge clk);
+      txq[P_CPU].push_back(next_req(P_CPU, 7, offset % 16, offset % 2, 'h400 + offset, 1, 0, 2, 65535, 0));
+      if (offset > 0) cycles(offset);
+      txq[P_GPU].push_back(next_req(P_GPU, 7, offset % 16, offset % 2, 'h400 + offset, 0, 0, 1, 65535, 0));
+      drain(1000);
+      a = u_model.req.size() - 2;
+      b = u_model.req.size() - 1;
+      if (offset > 0 && !(u_model.req[a].last_t < u_model.req[b].first_t))
+        bench_fail($sformatf("read accepted %0d cycles after a write to its row issued first", offset));
+    end
+
+    // A full queue of one-burst requests: every issue-bus transfer must carry its own request's fields.
+    for (int p = 0; p < 8; p++) begin
+      @(negedge clk);
+      gen_defaults(p);
+      g_len[p] = 0;
+      g_count[p] = 150;
+      g_on[p] = 1;
+    end
+    drain(12000);
+
+    // One port reuses an ID: the row hit may pass the miss, and each tag returns once.
+    @(negedge clk);
+    txq[P_SYS].push_back(next_req(P_SYS, 0, 13, 0, 3, 0, 3, 0, 65535, 0));
+    txq[P_SYS].push_back(make_req(0, 12, 0, 9, 0, 'h5, 15, 0, 65535, 0));
+    txq[P_SYS].push_back(make_req(16, 13, 0, 3, 0, 'h5, 0, 0, 65535, 0));
+    drain(2000);
+
+    // Same-row requests arriving at every spacing, so some enter as the last burst before them is granted. The
+    // load stays below what one bank can serve, because the key lets hits of one row starve a row miss.
+    for (int p = P_VID; p <= P_NPU; p++) begin
+      @(negedge clk);
+      gen_defaults(p);
+      g_rank[p] = 0;
+      g_banks[p] = 1 << 3;
+      g_hit[p] = 90;
+      g_rowbase[p] = 'h55;
+      g_rows[p] = 2;
+      g_len[p] = -1;
+      g_lenmax[p] = 3;
+      g_write[p] = 40;
+      g_pre[p] = 30;
+      g_gap[p] = 48;
+      g_count[p] = 150;
+      g_on[p] = 1;
+    end
+    drain(20000);
+    for (int p = P_VID; p <= P_NPU; p++) begin
+      @(negedge clk);
+      g_len[p] = 0;
+      g_count[p] = 150;
+      g_gap[p] = 20;
+      g_on[p] = 1;
+    end
+    drain(20000);
+  endtask
+
+  // PROTOCOL
+  task automatic test_protocol();
+    int idx;
+    int x;
+    longint n0;
+    watchdog_cycles = 40000;
+    power_on(1, 1);
+    reg_write(A_REFRESH, {8'h00, 4'd8, 4'd8, 16'd390});
+    reg_write(A_TIMING0, {8'd48, 8'd16, 8'd15, 8'd15});
+
+    // Column then PRE at the minimum tRTP and tWR: a row miss right behind a column.
+    for (int k = 0; k < 8; k++) begin
+      wait_idle(3000);
+      send(P_CPU, next_req(P_CPU, 0, 1 + k, k % 2, 'h100, k >= 4, 0, 2, 65535, 0));
+      send(P_CPU, next_req(P_CPU, 0, 1 + k, k % 2, 'h101, 0, 0, 2, 65535, 0));
+      drain(2000);
+    end
+    $display("RD16 to PRE %0d cycles (tRTP %0d), WR16 to PRE %0d cycles (tWR %0d)",
+             u_model.min_rd_pre, u_model.lo[12], u_model.min_wr_pre, u_model.lo[11]);
+    if (u_model.min_rd_pre != u_model.lo[12]) bench_fail("no PRE at the minimum tRTP after RD16");
+    if (u_model.min_wr_pre != u_model.lo[11]) bench_fail("no PRE at the minimum tWR after WR16");
+
+    // Write with auto-precharge, then a read of the same row at several spacings.
+    for (int gap = 0; gap < 48; gap += 6) begin
+      send(P_CPU, next_req(P_CPU, 4, 2, 0, 'h40, 1, 1, 2, 65535, 1));
+      cycles(gap);
+      send(P_GPU, next_req(P_GPU, 4, 2, 0, 'h40, 0, 1, 1, 65535, gap % 12 == 0));
+      drain(2000);
+    end
+
+    // A request with its precharge bit to an open row, and another to that row entering the queue around its
+    // last grant: either outcome of auto-precharge is legal, and both must complete.
+    for (int offset = 0; offset <= 10; offset++) begin
+      cycles(60);
+      send(P_VID, next_req(P_VID, 0, 6, 0, 'h90, 0, 3, 2, 65535, 0));
+      cycles(20);
+      send(P_CPU, next_req(P_CPU, 8, 6, 0, 'h90, 1, 0, 2, 65535, 1));
+      if (offset > 0) cycles(offset);
+      send(P_GPU, next_req(P_GPU, 9, 6, 0, 'h90, 0, 0, 1, 65535, 0));
+      drain(2000);
+    end
+
+    // WCK stops after tWCKIDLE and restarts with a CAS.
+    n0 = u_model.n_cas;
+    for (int k = 0; k < 6; k++) begin
+      send_wait(P_VID, next_req(P_VID, 2 * k, 4, 1, 'h33, 0, 0, 2, 65535, 0), idx);
+      wait_done(idx, 500);
+      cycles(60);
+    end
+    $display("CAS for six reads 60 cycles apart: %0d", u_model.n_cas - n0);
+    if (u_model.n_cas - n0 < 6) bench_fail("WCK did not stop between reads spaced beyond tWCKIDLE");
+    n0 = u_model.n_cas;
+    for (int k = 0; k < 6; k++) begin
+      send_wait(P_VID, next_req(P_VID, 2 * k, 4, 1, 'h33, 0, 0, 2, 65535, 0), idx);
+      wait_done(idx, 500);
+      cycles(12);
+    end
+    $display("CAS for six reads 12 cycles apart: %0d", u_model.n_cas - n0);
+
+    // Turnarounds, ranks and the four-activate window under mixed traffic.
+    reg_write(A_TIMING1, {8'd4, 8'd2, 8'd32, 8'd4});
+    for (int p = 0; p < 8; p++) begin
+      random_traffic(p, 40);
+      g_hit[p] = 20;
+      g_len[p] = 1;
+      g_write[p] = 50;
+    end
+    cycles(4000);
+    drain(6000);
+  endtask
+
+  // REFRESH
+  task automatic test_refresh();
+    longint rank_base [2];
+    watchdog_cycles = 40000;
+    power_on(1, 1);
+
+    // Pull-in on an idle channel, then requests arriving one by one.
+    cycles(1500);
+    for (int p = 0; p < 8; p++) random_traffic(p, 300);
+    cycles(3000);
+    drain(4000);
+    $display("refresh after pull-in: spread %0.2f", u_model.ref_worst_range);
+
+    // Saturated row hits with a short refresh interval.
+    reg_write(A_REFRESH, {8'h00, 4'd8, 4'd8, 16'd80});
+    for (int p = 0; p < 8; p++) begin
+      hit_stream(p, 0, 4 * (p % 4) + p / 4, 300 + p, 15);
+      g_count[p] = 40;
+    end
+    drain(20000);
+
+    // Row hits to bank 2 and misses to bank 10, one bank pair, while its refresh reaches the postponement limit.
+    hit_stream(P_DISP, 0, 2, 'h21, 15);
+    g_count[P_DISP] = 40;
+    @(negedge clk);
+    gen_defaults(P_CPU);
+    g_rank[P_CPU] = 0;
+    g_banks[P_CPU] = 1 << 10;
+    g_hit[P_CPU] = 0;
+    g_rows[P_CPU] = 64;
+    g_gap[P_CPU] = 40;
+    g_count[P_CPU] = 40;
+    g_on[P_CPU] = 1;
+    drain(20000);
+    $display("longest time between refreshes of one pair %0.2f tREFIpb", u_model.max_pair_gap);
+
+    // After a core reset the debt starts at the postponement limit, and an idle channel pulls refresh in to
+    // minus the pull-in limit: 8 + 8 REFpb per rank beyond the interval's own.
+    reg_write(A_REFRESH, {8'h00, 4'd8, 4'd8, 16'd600});
+    cycles(200);
+    core_reset(10, -1);
+    while (u_model.need_preab1) @(negedge clk);
+    for (int r = 0; r < 2; r++) rank_base[r] = u_model.n_ref_rank[r];
+    cycles(3000);
+    for (int r = 0; r < 2; r++) begin
+      longint n;
+      n = u_model.n_ref_rank[r] - rank_base[r];
+      $display("rank %0d: %0d REFpb in 3000 idle cycles after recovery, 21 expected", r, n);
+      if (n < 8 + 8 + 3000 / 600 - 1 || n > 8 + 8 + 3000 / 600 + 2)
+        bench_fail($sformatf("rank %0d issued %0d REFpb after recovery, expected about 21", r, n));
+    end
+    check_counters();
+  endtask
+
+  // CONFIGURATION
+  // Random register contents that keep the channel legal: timings at or above their defaults, regulators off.
+  function automatic logic [31:0] safe_value(int idx);
+    logic [31:0] v;
+    v = rand32();
+    case (idx)
+      4, 5, 6, 7: begin
+        for (int b = 0; b < 4; b++) v[8*b +: 8] = u_model.reg_default(idx) >> (8 * b);
+        for (int b = 0; b < 4; b++) v[8*b +: 8] = v[8*b +: 8] + 8'(rnd(6));
+      end
+      8:       v = {8'(32 + rnd(8)), 8'(6 + rnd(4)), 7'd0, 9'(224 + rnd(30))};
+      9:       v = 32'(4 + rnd(5));
+      10:      v = {8'h00, 4'(rnd(9)), 4'(1 + rnd(8)), 16'(90 + rnd(200))};
+      16, 17, 18, 19, 20, 21, 22, 23: v[31] = 1'b0;
+      default: ;
+    endcase
+    return v;
+  endfunction
+
+  task automatic test_config();
+    int regulator_window;
+    int rates [8] = '{8, 12, 16, 20, 6, 10, 14, 4};
+    int sweep [18] = '{4, 5, 6, 7, 8, 9, 10, 12, 13, 14, 16, 17, 18, 19, 20, 21, 22, 23};
+    longint port_base [8];
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint ta;
+    longint tr;
+    longint n0;
+    longint n1;
+    longint total;
+    watchdog_cycles = 60000;
+    regulator_window = 4000;
+    void'($value$plusargs("regulator_window=%d", regulator_window));
+    power_on(1, 1);
+
+    // Register access rules.
+    axi_write(12'h0FC, 32'h1234_5678, 4'hF, resp);
+    if (resp !== 2'b11) bench_fail($sformatf("write to an unmapped address answered %b", resp));
+    axi_read(12'h0FC, data, resp, ta, tr);
+    if (resp !== 2'b11 || data !== 32'd0) bench_fail($sformatf("read of an unmapped address answered %b with 0x%h", resp, data));
+    axi_write(A_STATUS, 32'hFFFF_FFFF, 4'hF, resp);
+    if (resp !== 2'b00) bench_fail("write to STATUS not answered OKAY");
+    axi_write(A_GROUP_WT, 32'hAABB_CCDD, 4'b0100, resp);
+    reg_expect(A_GROUP_WT, 32'h08BB_0800);
+    reg_write(A_GROUP_WT, 32'h0808_0800);
+
+    // Timing writes in traffic.
+    for (int p = 0; p < 8; p++) random_traffic(p, 60);
+    for (int k = 0; k < 12; k++) begin
+      cycles(400);
+      case (rnd(7))
+        0: reg_write(A_TIMING0, {8'(48 + rnd(8)), 8'(34 + rnd(8)), 8'(15 + rnd(6)), 8'(15 + rnd(6))});
+        1: reg_write(A_TIMING1, {8'(4 + rnd(3)), 8'(2 + rnd(3)), 8'(16 + rnd(12)), 8'(4 + rnd(3))});
+        2: reg_write(A_TIMING2, {8'(39 + rnd(6)), 8'(12 + rnd(6)), 8'(21 + rnd(6)), 8'(16 + rnd(6))});
+        3: reg_write(A_TIMING3, {8'(17 + rnd(6)), 8'(72 + rnd(10)), 8'(6 + rnd(6)), 8'(8 + rnd(6))});
+        4: reg_write(A_TIMING4, {8'(32 + rnd(10)), 8'(6 + rnd(4)), 7'd0, 9'(224 + rnd(20))});
+        5: reg_write(A_TIMING5, 32'(4 + rnd(5)));
+        default: reg_write(A_REFRESH, {8'h00, 4'(4 + rnd(5)), 4'(4 + rnd(5)), 16'(90 + rnd(30))});
+      endcase
+    end
+    check_registers();
+    drain(8000);
+
+    // Bandwidth regulator: 16/256 bursts per cycle, depth 4, default timing. Refresh is off meanwhile, because a
+    // refresh stalls the bank for longer than the bucket can hold tokens.
+    reg_write(A_CTRL, 32'h0000_0005);
+    reg_write(A_TIMING0, 32'h3022_0F0F);
+    reg_write(A_TIMING1, 32'h0402_1004);
+    reg_write(A_TIMING2, 32'h270C_1510);
+    reg_write(A_TIMING3, 32'h1148_0608);
+    reg_write(A_TIMING4, 32'h2006_00E0);
+    reg_write(A_TIMING5, 32'h0000_0004);
+    reg_write(A_REGULATOR + 12'd8, 32'h8004_0010);
+    hit_stream(P_GPU, 0, 7, 'h5, 0);
+    cycles(800);
+    n0 = u_model.n_port_bursts[P_GPU];
+    cycles(regulator_window);
+    n1 = u_model.n_port_bursts[P_GPU] - n0;
+    $display("regulated GPU port: %0d bursts in %0d cycles, %0d expected", n1, regulator_window, regulator_window / 16);
+    if (n1 < regulator_window / 16 - 8 || n1 > regulator_window / 16 + 4 + 8)
+      bench_fail($sformatf("regulator passes %0d bursts in %0d cycles, expected %0d", n1, regulator_window, regulator_window / 16));
+    reg_write(A_REGULATOR + 12'd8, 32'h0000_0000);
+    cycles(200);
+    n0 = u_model.n_port_bursts[P_GPU];
+    cycles(1000);
+    n0 = u_model.n_port_bursts[P_GPU] - n0;
+    $display("unregulated GPU port: %0d bursts in 1000 cycles", n0);
+    if (n0 * regulator_window < n1 * 1000 * 3 / 2) bench_fail("port still limited after its regulator was disabled");
+    drain(8000);
+    reg_write(A_CTRL, 32'h0000_0007);
+
+    // Regulators on every port at once, each port saturated with one-burst hits to a bank of its own.
+    reg_write(A_CTRL, 32'h0000_0005);
+    for (int p = 0; p < 8; p++) reg_write(A_REGULATOR + 12'(4 * p), {1'b1, 3'd0, 12'd4, 4'd0, 12'(rates[p])});
+    for (int p = 0; p < 8; p++) hit_stream(p, 1, 4 * (p % 4) + p / 4, 'h60 + p, 0);
+    cycles(800);
+    for (int p = 0; p < 8; p++) port_base[p] = u_model.n_port_bursts[p];
+    cycles(4000);
+    for (int p = 0; p < 8; p++) begin
+      longint n;
+      longint expected;
+      n = u_model.n_port_bursts[p] - port_base[p];
+      expected = (longint'(rates[p]) * 4000) / 256;
+      $display("port %0d regulated at %0d/256: %0d bursts in 4000 cycles, %0d expected", p, rates[p], n, expected);
+      if (n < expected - 8 || n > expected + 4 + 8) bench_fail($sformatf("port %0d regulator passes %0d bursts, expected %0d", p, n, expected));
+    end
+    drain(8000);
+    for (int p = 0; p < 8; p++) reg_write(A_REGULATOR + 12'(4 * p), 32'd0);
+    reg_write(A_CTRL, 32'h0000_0007);
+
+    // Every read-write register takes random values through full and partial byte strobes, on an idle channel.
+    for (int pass = 0; pass < 3; pass++) begin
+      foreach (sweep[i]) begin
+        logic [31:0] value;
+        logic [1:0] resp;
+        value = safe_value(sweep[i]);
+        axi_write(12'(4 * sweep[i]), value, pass == 0 ? 4'hF : 4'(1 + rnd(15)), resp);
+        if (resp !== 2'b00) bench_fail($sformatf("write to 0x%h answered %b", 12'(4 * sweep[i]), resp));
+      end
+      cycles(20);
+      check_registers();
+    end
+    foreach (sweep[i]) reg_write(12'(4 * sweep[i]), u_model.reg_default(sweep[i]));
+    check_registers();
+
+    // Group weights: with weight 0 the display group never yields, with weight 2 it yields for GROUP_HOLD cycles.
+    reg_write(A_GROUP_WT, 32'h0008_0800);
+    hit_stream(P_DISP, 0, 8, 'h3, 0);
+    cycles(600);
+    hit_stream(P_SYS, 0, 12, 'h4, 0);
+    cycles(400);
+    n0 = u_model.n_port_bursts[P_SYS];
+    cycles(2000);
+    n1 = u_model.n_port_bursts[P_SYS] - n0;
+    $display("system port bursts with display weight 0: %0d", n1);
+    if (n1 != 0) bench_fail("a group of weight 0 yielded to a lower group");
+    reg_write(A_GROUP_HOLD, 32'd16);
+    reg_write(A_GROUP_WT, 32'h0208_0800);
+    cycles(200);
+    n0 = u_model.n_port_bursts[P_SYS];
+    total = u_model.n_port_bursts[P_DISP] + n0;
+    cycles(2000);
+    n1 = u_model.n_port_bursts[P_SYS] - n0;
+    total = u_model.n_port_bursts[P_DISP] + u_model.n_port_bursts[P_SYS] - total;
+    $display("system port bursts with display weight 2 and hold 16: %0d of %0d", n1, total);
+    if (n1 * 5 < total) bench_fail("the lower group got less than a fifth of the grants while the display group was held");
+    drain(12000);
+    reg_write(A_GROUP_WT, 32'h0808_0800);
+    reg_write(A_GROUP_HOLD, 32'd4);
+    check_counters();
+  endtask
