@@ -1,0 +1,12 @@
+module slvt_truncated(a, b, y);
+  input a;
+  input b;
+  output y;
+  wire n1;
+  wire n2;
+  NAND2x1_ASAP7_75t_SL u_nand (
+    .A(a),
+    .B(b),
+    .Y(n1)
+  );
+  INVx2_ASAP7_75t_SL u_inv (
