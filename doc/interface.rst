@@ -93,7 +93,7 @@ port                     dir   bits   function
 ``dfi_init_start``       out   1      start PHY and DRAM initialization
 ``dfi_init_complete``    in    1      initialization done
 ``dfi_phyupd_req``       in    1      PHY update request
-``dfi_phyupd_type``      in    2      PHY update type (recorded, not used)
+``dfi_phyupd_type``      in    2      PHY update type (not used)
 ``dfi_phyupd_ack``       out   1      PHY update acknowledge
 =======================  ====  =====  ========================================
 
@@ -237,7 +237,9 @@ first:
 
 Round robin breaks ties. A row miss in a bank whose open row still has a
 queued hit waits until the hits are served, unless the miss is urgent or
-aged, or a refresh at its limit needs that bank. While a refresh at its limit
+aged, or a refresh at its limit needs that bank. For this rule a request
+counts as queued from the second cycle after it enters the queue, because
+its row-hit bit is linked one cycle after the write. While a refresh at its limit
 is pending, no ACT and no column command goes to its bank pair.
 
 Ordering
@@ -416,8 +418,8 @@ to the priority group given by PORT_CLASS. The highest group with an eligible
 head wins, and inside a group the ports take turns in round robin. Each
 group counts its grants while a lower group holds an eligible head. When the
 count of group g reaches GROUP_WEIGHT[g], the count clears and group g and
-every group above it are barred for GROUP_HOLD cycles, so that the groups
-below g win in that time. A weight of 0 never bars the group. With the
+every group above it are barred for the next GROUP_HOLD cycles in which the
+queue can take a request, so that the groups below g win in that time. A weight of 0 never bars the group. With the
 defaults and every port saturated, each group below 3 therefore wins at
 least GROUP_HOLD grants in every few hundred cycles.
 

@@ -523,6 +523,8 @@ module msch_cmd_queue
   logic [31:0] rescan_request;
   logic [31:0] rescan_request_next;
   logic [31:0] rescan_first;
+  logic [31:0] rescan_above;      // banks above the one scanned last
+  logic [31:0] waiting_above;
   logic [4:0]  scan_bank;
   logic [4:0]  sweep_bank;
   logic [4:0]  scan_bank_next;
@@ -556,7 +558,14 @@ module msch_cmd_queue
     if (link_missed) begin
       rescan_request_next[link_bank_id] = 1'b1;
     end
-    rescan_first = first_bank(rescan_request_next);
+    // Requests that already waited a cycle are served round robin, so a bank with a high number is not held
+    // off by lower banks that keep being invalidated. New requests go by bank order when none waits above.
+    waiting_above = rescan_request & rescan_above;
+    if (|waiting_above) begin
+      rescan_first = first_bank(waiting_above);
+    end else begin
+      rescan_first = first_bank(rescan_request_next);
+    end
     scan_bank_next = sweep_bank;
     for (int b = 0; b < 32; b++) begin
       if (rescan_first[b]) begin
@@ -569,12 +578,16 @@ module msch_cmd_queue
     if (!rst_n) begin
       slow_set_late  <= '0;
       rescan_request <= '0;
+      rescan_above   <= '0;
       scan_bank      <= '0;
       sweep_bank     <= '0;
     end else begin
       slow_set_late  <= slow_set;
       rescan_request <= rescan_request_next & ~rescan_first;
       scan_bank      <= scan_bank_next;
+      if (rescan_first != '0) begin
+        rescan_above <= ~(rescan_first | (rescan_first - 32'd1));
+      end
       if (rescan_first == '0) begin
         sweep_bank <= sweep_bank + 5'd1;
       end

@@ -242,8 +242,8 @@ module msch_ingress
   assign head_fits = bucket_holds(over_capacity, depth, bucket_sum[20:8], {1'b0, head_bursts});
   assign out_fits = bucket_holds(over_capacity, depth, bucket_sum[20:8], {1'b0, out_bursts});
   assign both_fit = bucket_holds(over_capacity, depth, bucket_sum[20:8], both_bursts);
-  assign spent_sum = {2'b00, bucket} + {10'd0, rate} - {4'd0, head_bursts, 8'd0};
-  assign spent_capacity = {1'b0, capacity} - {3'd0, head_bursts, 8'd0};
+  assign spent_sum = {2'b00, bucket} + {10'd0, rate} - {9'd0, head_bursts, 8'd0};
+  assign spent_capacity = {1'b0, capacity} - {8'd0, head_bursts, 8'd0};
 
   always_comb begin
     if (!limited) begin
