@@ -9,6 +9,7 @@ proc setting_from_env {name default} {
 set design_top macrame_msch
 set netlist_file [setting_from_env NETLIST build/synth/macrame_msch.v]
 set sdc_file [setting_from_env SDC constraints/func.sdc]
+set signoff_sdc_file [setting_from_env SIGNOFF_SDC constraints/func.sdc]
 set result_dir [setting_from_env PNR_DIR build/pnr]
 set thread_count 8
 
@@ -93,6 +94,58 @@ set place_density 0.55
 set place_seed 1
 set improve_effort 2       ;# from 2 on, the last annealing pass is judged by the timer
 set report_path_count 10
+
+# TIMING CORNERS
+# Setup is repaired at the slow corner and hold at both. The SRAM has a
+# typical view only, so the same file serves every corner.
+set timing_corners {slow fast}
+set corner_process {slow SS fast FF typical TT}
+proc corner_libs {process} {
+  global platform_dir
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]] 0]
+    }
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  return $libs
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_slew 45             ;# at SS, so that TT stays under 60 ps
+set clock_max_skew 30
+set clock_balance_tolerance 8     ;# about half a delay stage
+set cts_options {}
+set hold_margin 5
+set setup_margin 10
+
+# ROUTING
+set global_route_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+set route_seed 1
+set bottom_routing_layer M2
+set top_routing_layer M7
+set route_slack_allowance 25      ;# 2 % of the clk period
+
+# FINISH
+# Rows hold cells of three thresholds, and a gap takes fill of the threshold
+# beside it.
+set filler_cells [lmap cell $fill_cells {regsub {_R$} $cell {_*}}]
+set physical_cells [concat $filler_cells $tap_cell]
+set view_corners {slow fast typical}
+
+# GDS
+set layer_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap vt {R L SL} {format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform_dir $vt}]
+set gds_allow_empty {fakeregfile_.*}   ;# the kit ships no layout for its register files
+
+# ECO
+set eco_setup_margin 0
+set eco_hold_margin 0
 
 # TRIAL SETTINGS
 if {[setting_from_env PNR_TRIAL ""] ne ""} {

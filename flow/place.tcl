@@ -7,6 +7,11 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 source flow/scan_stitch.tcl
 source flow/scan_enable.tcl
 
+# PORT BUFFERS
+# Every port that switches meets a buffer first. Ports held by case analysis
+# are left out here, and scan_en already drives its own buffer tree.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
@@ -30,3 +35,4 @@ report_design_area
 
 write_db $result_dir/2_place.odb
 write_def $result_dir/2_place.def
+write_verilog -remove_cells $physical_cells $result_dir/2_place.v

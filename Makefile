@@ -1,0 +1,41 @@
+# Macrame-MSCH build. Tool invocations live in tools/*.mk.
+
+BUILD   ?= build
+DESIGN  := macrame_msch
+SIGNOFF := signoff/$(DESIGN).toml
+
+.PHONY: all function early slvt eqcheck-place ci signoff signoff-record clean
+
+all: pnr
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
+include tools/checks.mk
+-include model/model.mk
+
+# SIGN-OFF GROUPS
+function:
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+early: $(BUILD)/pnr/2_place.def
+	signoff run $(SIGNOFF) --early $(BUILD)/pnr/2_place.def --out $(BUILD)/signoff/early
+
+signoff: all
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full
+
+signoff-record: all
+	signoff run $(SIGNOFF) --record --out $(BUILD)/signoff/full
+
+# OWN CHECKS
+slvt: $(BUILD)/synth/$(DESIGN).v
+	scripts/slvt_share.tcl $(BUILD)/synth/$(DESIGN).v
+
+eqcheck-place: $(BUILD)/pnr/2_place.v
+	$(MAKE) eqcheck NETLIST=$(BUILD)/pnr/2_place.v
+
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/ci
