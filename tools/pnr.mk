@@ -2,33 +2,117 @@ LAYPNR ?= laypnr
 OPENROAD ?= openroad
 PNR_DIR ?= build/pnr
 PNR_NETLIST ?= build/synth/macrame_msch.v
-PNR_SDC ?= constraints/func.sdc
+PNR_PLACE_SDC ?= constraints/func.sdc
+PNR_SDC ?= constraints/flow.sdc
+PNR_SIGNOFF_SDC ?= constraints/func.sdc
+PNR_STAGE_SDCS = $(sort $(PNR_SDC) $(PNR_SIGNOFF_SDC))   # the layout SDC sources the sign-off one
 PNR_BUMPS ?= flow/bumps.csv
-PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) BUMPS=$(PNR_BUMPS) PNR_DIR=$(PNR_DIR)
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+PNR_ENV = NETLIST=$(PNR_NETLIST) SIGNOFF_SDC=$(PNR_SIGNOFF_SDC) BUMPS=$(PNR_BUMPS) PNR_DIR=$(PNR_DIR) \
+	PNR_HOOKS=$(PNR_HOOKS)
+PNR_TIME = /usr/bin/time -f '%e s wall, %M kB peak'
 
 PNR_SETUP = flow/config.tcl flow/setup.tcl
+PNR_CORNERS = flow/config.tcl flow/corners.tcl $(PNR_HOOKS)
 PNR_FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pin_order.tcl flow/macros.tcl flow/grid.tcl \
 	flow/landings.tcl flow/pins.tcl flow/scan_swap.tcl $(PNR_BUMPS)
-PNR_PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl
+PNR_PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
+PNR_VIEW_CORNERS = slow fast typical
 
-.PHONY: floorplan place ir-bare check-floorplan place-picture
+# CONTENT STAMPS
+# The build folder outlives the checkout, whose files get new dates whenever it
+# is laid out again. Each stage therefore hangs on a stamp that holds the
+# checksums and paths of its inputs and is rewritten only when one of them
+# changes.
+define pnr_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out pnr-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# $(call pnr_stage,script,log,sdc) runs one stage, keeps its log and run time,
+# and shows the log's end on failure.
+define pnr_stage
+	SDC=$(3) $(PNR_ENV) $(PNR_TIME) -o $(PNR_DIR)/$(2).time $(LAYPNR) -exit $(1) > $(PNR_DIR)/$(2).log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$(2).log; exit 1; }
+	@echo "$(2): $$(cat $(PNR_DIR)/$(2).time)"
+endef
+
+.PHONY: floorplan place cts route eco finish gds views pnr ir-bare check-floorplan place-picture final-picture pnr-force
+pnr-force:
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
+cts: $(PNR_DIR)/3_cts.odb
+route: $(PNR_DIR)/4_route.odb
+eco: $(PNR_DIR)/5_eco.odb
+finish: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds
+views: $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_DIR)/views/macrame_msch_$(corner).lib)
+pnr: gds views final-picture
 
-$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_NETLIST) $(PNR_SDC) $(PNR_SETUP) $(PNR_FLOORPLAN_SCRIPTS)
-	@mkdir -p $(PNR_DIR)
-	$(PNR_ENV) $(LAYPNR) -exit flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 \
-	  || { tail -20 $(PNR_DIR)/1_floorplan.log; exit 1; }
+# FLOORPLAN AND PLACEMENT
+$(PNR_DIR)/1_floorplan.stamp: $(PNR_NETLIST) $(PNR_PLACE_SDC) $(PNR_SETUP) $(PNR_FLOORPLAN_SCRIPTS) pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_DIR)/1_floorplan.stamp
+	$(call pnr_stage,flow/floorplan.tcl,1_floorplan,$(PNR_PLACE_SDC))
 	@grep -E '^(floorplan|pins|scan swap):' $(PNR_DIR)/1_floorplan.log
 
-$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def &: $(PNR_DIR)/1_floorplan.odb $(PNR_SDC) $(PNR_SETUP) $(PNR_PLACE_SCRIPTS)
-	$(PNR_ENV) $(LAYPNR) -exit flow/place.tcl > $(PNR_DIR)/2_place.log 2>&1 \
-	  || { tail -20 $(PNR_DIR)/2_place.log; exit 1; }
+$(PNR_DIR)/2_place.stamp: $(PNR_DIR)/1_floorplan.odb $(PNR_PLACE_SDC) $(PNR_SETUP) $(PNR_PLACE_SCRIPTS) pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v &: $(PNR_DIR)/2_place.stamp
+	$(call pnr_stage,flow/place.tcl,2_place,$(PNR_PLACE_SDC))
 	@grep -E '^(worst slack|tns|Design area)' $(PNR_DIR)/2_place.log
 
+# CLOCK TREE, ROUTING, ECO AND FILL
+$(PNR_DIR)/3_cts.stamp: $(PNR_DIR)/2_place.odb $(PNR_STAGE_SDCS) $(PNR_CORNERS) flow/cts.tcl pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def &: $(PNR_DIR)/3_cts.stamp
+	$(call pnr_stage,flow/cts.tcl,3_cts,$(PNR_SDC))
+	@grep -E '^(cts:|worst slack|tns|Design area)' $(PNR_DIR)/3_cts.log
+
+$(PNR_DIR)/4_route.stamp: $(PNR_DIR)/3_cts.odb $(PNR_STAGE_SDCS) $(PNR_CORNERS) flow/route.tcl pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.def $(PNR_DIR)/4_route.spef &: $(PNR_DIR)/4_route.stamp
+	$(call pnr_stage,flow/route.tcl,4_route,$(PNR_SDC))
+	@grep -E '^(groute:|route:|worst slack|tns|Design area)|Number of violations' $(PNR_DIR)/4_route.log | tail -7
+
+$(PNR_DIR)/5_eco.stamp: $(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.spef $(PNR_STAGE_SDCS) $(PNR_CORNERS) flow/eco.tcl pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco.def &: $(PNR_DIR)/5_eco.stamp
+	$(call pnr_stage,flow/eco.tcl,5_eco,$(PNR_SDC))
+	@grep -E '^eco:' $(PNR_DIR)/5_eco.log
+
+$(PNR_DIR)/final.stamp: $(PNR_DIR)/5_eco.odb $(PNR_STAGE_SDCS) $(PNR_CORNERS) flow/finish.tcl pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.spef $(PNR_DIR)/final.v &: $(PNR_DIR)/final.stamp
+	$(call pnr_stage,flow/finish.tcl,6_final,$(PNR_SDC))
+	@grep -E '^(finish:|worst slack|tns|Design area)|Number of violations' $(PNR_DIR)/6_final.log | tail -8
+
+# HAND-OFF VIEWS
+$(PNR_DIR)/final.gds.stamp: $(PNR_DIR)/final.def flow/config.tcl scripts/gds_merge.py pnr-force
+	$(pnr_stamp)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.gds.stamp
+	python3 scripts/gds_merge.py --config flow/config.tcl $(PNR_DIR)/final.def $@.part && mv $@.part $@
+
+$(PNR_DIR)/views.stamp: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_SIGNOFF_SDC) $(PNR_CORNERS) flow/views.tcl pnr-force
+	$(pnr_stamp)
+
+# Each corner's view is written in a session of its own.
+$(PNR_DIR)/views/macrame_msch_%.lib: $(PNR_DIR)/views.stamp
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(call pnr_stage,flow/views.tcl,views_$*,$(PNR_SIGNOFF_SDC))
+
+# CHECKS AND PICTURES
 ir-bare: $(PNR_DIR)/1_floorplan.odb scripts/ir_bare.tcl $(PNR_BUMPS)
-	$(PNR_ENV) $(LAYPNR) -exit scripts/ir_bare.tcl > $(PNR_DIR)/ir_bare.log 2>&1 \
+	SDC=$(PNR_PLACE_SDC) $(PNR_ENV) $(LAYPNR) -exit scripts/ir_bare.tcl > $(PNR_DIR)/ir_bare.log 2>&1 \
 	  || { cat $(PNR_DIR)/ir_bare.rpt 2>/dev/null || tail -20 $(PNR_DIR)/ir_bare.log; exit 1; }
 	@cat $(PNR_DIR)/ir_bare.rpt
 
@@ -36,6 +120,7 @@ check-floorplan: $(PNR_DIR)/2_place.def $(PNR_DIR)/1_floorplan.def
 	python3 scripts/check_floorplan.py $(PNR_DIR)/2_place.def --floorplan $(PNR_DIR)/1_floorplan.def
 
 place-picture: $(PNR_DIR)/2_place.png $(PNR_DIR)/1_floorplan_grid.png
+final-picture: $(PNR_DIR)/final.png
 
 $(PNR_DIR)/2_place.png: $(PNR_DIR)/2_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -exit -no_init flow/picture.tcl \
@@ -44,3 +129,11 @@ $(PNR_DIR)/2_place.png: $(PNR_DIR)/2_place.def flow/picture.tcl
 $(PNR_DIR)/1_floorplan_grid.png: $(PNR_DIR)/1_floorplan.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_GRID=1 PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -exit -no_init flow/picture.tcl \
 	  > $(PNR_DIR)/1_floorplan_picture.log 2>&1 && test -s $@
+
+$(PNR_DIR)/final_picture.stamp: $(PNR_DIR)/final.def flow/config.tcl flow/picture.tcl pnr-force
+	$(pnr_stamp)
+
+# About 800 pixels across the 198 um die, small enough for the README.
+$(PNR_DIR)/final.png: $(PNR_DIR)/final_picture.stamp
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.25 PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_init flow/picture.tcl \
+	  > $(PNR_DIR)/final_picture.log 2>&1 && test -s $@

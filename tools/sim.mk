@@ -5,14 +5,15 @@ SIM_TESTS := workload rowhit idle core_reset cfg_reset init_phyupd urgency order
 TEST      ?= $(SIM_TESTS)
 SEED      ?= 1
 SIM_DIR   := build/tb/sim
-SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS := $(addprefix -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+               asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 SIM_FILES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 .PHONY: sim
 
 sim:
 	mkdir -p $(SIM_DIR)
-	printf '%s\n' -v $(SIM_CELLS) models/fakeregfile_64x64.sv $(SIM_FILES) > $(SIM_DIR)/files.f
+	printf '%s\n' $(SIM_CELLS) models/fakeregfile_64x64.sv $(SIM_FILES) > $(SIM_DIR)/files.f
 	failed=""; \
 	for test in $(TEST); do \
 	  poppy sim -f $(SIM_DIR)/files.f +incdir+tb --timescale 1ns/1ps --top msch_tb --seed $(SEED) \

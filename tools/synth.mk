@@ -27,8 +27,18 @@ $(SYNTH_LIB_DIR)/.unpacked:
 	cp $(ASAP7_NLDM)/fakeregfile_64x64.lib $(@D)/
 	touch $@
 
+# Synthesis reruns when the content of its inputs changes, not their dates, because the build folder
+# outlives the checkout.
+.PHONY: synth-force
+synth-force:
+
+$(SYNTH_DIR)/synth.stamp: tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES) synth-force
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out synth-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+
 # The stage folder guides the equivalence check and must come from the same run as the netlist.
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES) $(SYNTH_LIB_DIR)/.unpacked
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp $(SYNTH_LIB_DIR)/.unpacked
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_LIB_DIR) constraints/func.sdc \
 	  $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
