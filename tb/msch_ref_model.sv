@@ -38,10 +38,8 @@ module msch_ref_model (
   input  logic        axil_wready,
   input  logic        axil_bvalid,
   input  logic        axil_bready,
-  input  logic        axil_arvalid,
   input  logic        axil_arready,
-  input  logic        axil_rvalid,
-  input  logic        axil_rready
+  input  logic        axil_rvalid
 );
 
   // PARAMETER INDICES
@@ -402,7 +400,6 @@ module msch_ref_model (
   longint ref_track_since;
 
   longint cmd_last_t;
-  longint ref_last_t;
   longint init_seen_t;
   longint en_seen_t;
   longint ref_en_seen_t;
@@ -524,7 +521,6 @@ module msch_ref_model (
   function automatic void do_refpb(int r, int q);
     n_ref++;
     n_ref_rank[r]++;
-    ref_last_t = cyc;
     if (!ref_en_any && cyc - ref_en_seen_t > 4) fail("REFpb with CTRL.refresh_en low");
     for (int k = 0; k < 2; k++) begin
       int b;
@@ -565,7 +561,7 @@ module msch_ref_model (
   endfunction
 
   // COLUMN COMMANDS
-  function automatic void do_col(int r, int b, bit write, bit ap, int col);
+  function automatic void do_col(int r, int b, bit write, bit ap);
     int bg;
     int other;
     bg = b / 4;
@@ -724,7 +720,7 @@ module msch_ref_model (
         col_rank = r;
         col_bank = int'(cmd_f[3:0]);
         col_col = int'({cmd_r[6:4], cmd_f[6:4]});
-        do_col(r, col_bank, col_write, col_ap, col_col);
+        do_col(r, col_bank, col_write, col_ap);
       end
       3'b001: begin
         if (cmd_r[6:3] != 4'b0001 || cmd_f != 7'd0) fail($sformatf("malformed CAS R=0x%h F=0x%h", cmd_r, cmd_f));
@@ -928,7 +924,6 @@ module msch_ref_model (
     int p;
     int rb;
     int k;
-    request_t x;
     if (!dp_issue_valid && !col_now) return;
     if (dp_issue_valid != col_now) begin
       fail($sformatf("dp_issue_valid %0d does not match the DFI command (column %0d)", dp_issue_valid, col_now));
@@ -1234,7 +1229,6 @@ module msch_ref_model (
     n_completed = 0;
     n_issued_bursts = 0;
     cmd_last_t = NEVER;
-    ref_last_t = NEVER;
     init_seen_t = NEVER;
     en_seen_t = NEVER;
     ref_en_seen_t = NEVER;

@@ -182,10 +182,8 @@ module msch_tb;
     .axil_wready         (axil_wready),
     .axil_bvalid         (axil_bvalid),
     .axil_bready         (axil_bready),
-    .axil_arvalid        (axil_arvalid),
     .axil_arready        (axil_arready),
-    .axil_rvalid         (axil_rvalid),
-    .axil_rready         (axil_rready)
+    .axil_rvalid         (axil_rvalid)
   );
 
   // REGISTER ADDRESSES
@@ -204,10 +202,6 @@ module msch_tb;
   localparam logic [11:0] A_REGULATOR  = 12'h040;
   localparam logic [11:0] A_AGING      = 12'h060;
   localparam logic [11:0] A_RD_COUNT   = 12'h100;
-  localparam logic [11:0] A_WR_COUNT   = 12'h104;
-  localparam logic [11:0] A_ACT_COUNT  = 12'h108;
-  localparam logic [11:0] A_REF_COUNT  = 12'h10C;
-  localparam logic [11:0] A_CLIP_COUNT = 12'h110;
 
   localparam int P_DISP = 0;
   localparam int P_CAM  = 1;
@@ -294,7 +288,7 @@ module msch_tb;
     g_rank[p] = 2;
     g_banks[p] = 16'hFFFF;
     g_hit[p] = 60;
-    g_rowbase[p] = 64 * p;
+    g_rowbase[p] = 64 * p + 1024 * rnd(120);
     g_rows[p] = 8;
     g_len[p] = -1;
     g_lenmax[p] = 15;
@@ -635,11 +629,9 @@ module msch_tb;
 
   // CORE RESET
   task automatic core_reset(int length, int access_port);
-    longint t_fall;
     @(negedge clk);
     noc_enable = 0;
     core_reset_req = 1;
-    t_fall = u_model.cyc;
     cycles(length);
     first_access_port = access_port;
     if (access_port >= 0)

@@ -386,6 +386,21 @@
     drain(8000);
     reg_write(A_AGING, 32'hFFFF_FFFF);
 
+    // An urgent request behind a non-urgent one to the same row promotes the head of its chain.
+    hit_stream(P_GPU, 0, 5, 'h100, 3);
+    cycles(600);
+    send_wait(P_NPU, next_req(P_NPU, 0, 5, 0, 'h700, 0, 0, 1, 65535, 0), idx2);
+    cycles(30);
+    send_wait(P_CAM, next_req(P_CAM, 8, 5, 0, 'h700, 0, 0, 3, 40, 0), idx);
+    wait_done(idx, 3000);
+    if (u_model.req[idx].cpl_t >= 0) begin
+      $display("urgent request behind its chain head done %0d cycles after acceptance", u_model.req[idx].cpl_t - u_model.req[idx].accept_t);
+      if (u_model.req[idx].cpl_t - u_model.req[idx].accept_t > 40 + 300) bench_fail("urgent request did not promote the head of its chain");
+    end
+    if (live_to_row(P_GPU, 0, 5, 'h100) == 0) bench_fail("chain promotion case not exercised: no GPU hit was waiting");
+    all_ports_off();
+    drain(8000);
+
     // Deadline passes while the request waits in its FIFO behind a full queue.
     hit_stream(P_GPU, 0, 5, 'h100, 3);
     cycles(600);
@@ -529,7 +544,6 @@
   // PROTOCOL
   task automatic test_protocol();
     int idx;
-    int x;
     longint n0;
     watchdog_cycles = 40000;
     power_on(1, 1);
@@ -659,11 +673,11 @@
     case (idx)
       4, 5, 6, 7: begin
         for (int b = 0; b < 4; b++) v[8*b +: 8] = u_model.reg_default(idx) >> (8 * b);
-        for (int b = 0; b < 4; b++) v[8*b +: 8] = v[8*b +: 8] + 8'(rnd(6));
+        for (int b = 0; b < 4; b++) v[8*b +: 8] = v[8*b +: 8] + 8'(rnd(40));
       end
-      8:       v = {8'(32 + rnd(8)), 8'(6 + rnd(4)), 7'd0, 9'(224 + rnd(30))};
-      9:       v = 32'(4 + rnd(5));
-      10:      v = {8'h00, 4'(rnd(9)), 4'(1 + rnd(8)), 16'(90 + rnd(200))};
+      8:       v = {8'(32 + rnd(64)), 8'(6 + rnd(40)), 7'd0, 9'(224 + rnd(280))};
+      9:       v = 32'(4 + rnd(40));
+      10:      v = {8'h00, 4'(rnd(9)), 4'(1 + rnd(8)), 16'(120 + rnd(4000))};
       16, 17, 18, 19, 20, 21, 22, 23: v[31] = 1'b0;
       default: ;
     endcase
