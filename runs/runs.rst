@@ -1,0 +1,70 @@
+Runs
+====
+
+One row per run that decided something. Times are of 2026-12-20. Slack is
+the worst setup slack at SS and the worst hold slack at FF, in ps. Area is the
+standard-cell area without the 2,341 um2 of the ten SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - input
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - 05:36 grant loop
+     - select and tracker alone
+     - synthesis
+     - -122, then 0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,091
+     - r01_grant_loop.rst
+   * - 05:45 first count
+     - whole RTL, depth 64
+     - synthesis
+     - +1 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 7,536
+     - r02_first_count.rst
+   * - 06:04 first placement
+     - 05:45 netlist, depth 64
+     - placement
+     - +63.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - r03_first_placement.rst
+   * - 06:52 first sign-off
+     - 06:46 netlist, depth 64
+     - GDS, whole sign-off (FAIL)
+     - +52
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 9,366
+     - r04_first_signoff.rst
+   * - 08:14 second sign-off
+     - commit ce2aa65, depth 48
+     - GDS, whole sign-off (PASS)
+     - +72.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 8,491
+     - r04_first_signoff.rst
