@@ -116,6 +116,17 @@ ir-bare: $(PNR_DIR)/1_floorplan.odb scripts/ir_bare.tcl $(PNR_BUMPS)
 	  || { cat $(PNR_DIR)/ir_bare.rpt 2>/dev/null || tail -20 $(PNR_DIR)/ir_bare.log; exit 1; }
 	@cat $(PNR_DIR)/ir_bare.rpt
 
+# The power report comes from the whole sign-off run on this layout.
+PNR_POWER_REPORT ?= build/signoff/full/power/instances.tsv
+
+.PHONY: ir-peak
+ir-peak: $(PNR_DIR)/final.odb scripts/ir_peak.tcl $(PNR_BUMPS)
+	IR_POWER=$(PNR_POWER_REPORT) SDC=$(PNR_SIGNOFF_SDC) $(PNR_ENV) $(PNR_TIME) -o $(PNR_DIR)/ir_peak.time \
+	  $(LAYPNR) -exit scripts/ir_peak.tcl > $(PNR_DIR)/ir_peak.log 2>&1 \
+	  || { cat $(PNR_DIR)/ir_peak.rpt 2>/dev/null; grep '^ir_peak' $(PNR_DIR)/ir_peak.log || tail -20 $(PNR_DIR)/ir_peak.log; exit 1; }
+	@cat $(PNR_DIR)/ir_peak.rpt
+	@echo "ir_peak: $$(cat $(PNR_DIR)/ir_peak.time)"
+
 check-floorplan: $(PNR_DIR)/2_place.def $(PNR_DIR)/1_floorplan.def
 	python3 scripts/check_floorplan.py $(PNR_DIR)/2_place.def --floorplan $(PNR_DIR)/1_floorplan.def
 
