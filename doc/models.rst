@@ -1,19 +1,21 @@
 Protocol models
 ===============
 
-Reordering and the DRAM protocol are the main job of the scheduler, so two
-small Murphi models check them ahead of the command queue and select RTL. One
-holds the DRAM commands against bank state, the other the select pipeline
-cycle by cycle. Both are checked with Rumur 2025.02.02 (Debian package
+Reordering and the DRAM protocol are the main job of the scheduler, so three
+small Murphi models check them. One holds the DRAM commands against bank
+state, one the select pipeline cycle by cycle, and one the queue's upkeep of
+the bank candidates. All three are checked with Rumur 2025.02.02 (Debian package
 ``rumur``). ``make model`` generates each verifier, compiles it with
 ``gcc -O2 -mcx16``, and runs it with two threads and a limit of five minutes
 in ``build/model/``. It is not part of CI.
 
-In both models one rule firing is one ``clk`` edge. Requests, refresh
+In every model one rule firing is one ``clk`` edge. Requests, refresh
 intervals, promotion and core reset are environment rules that fire between
 edges at any time. Each model has switches, constants that are true in the
 design. ``make model`` also builds each model with one switch turned off and
-requires a counterexample from it. So every rule that the models rest on is
+requires a counterexample from it. A variant that needs a size constant
+changed as well names it in front of the switch, and each named constant is
+inverted. So every rule that the models rest on is
 seen to matter, and every check is seen to fail on a bad design.
 
 Bank protocol model
@@ -173,6 +175,199 @@ auto-precharge, the second rank, the priority key and the ACT-2 slot, which
 the bank protocol model covers. Four queue entries ran past 8 million states
 in 290 s without finishing, so the model has three.
 
+Candidate rescan model
+----------------------
+
+``model/candidate_rescan.m`` follows the queue's own upkeep of the bank
+candidates cycle by cycle, with the queue's tables, stalls and bypasses as
+they stand in ``msch_cmd_queue``. Each bank keeps one hit and one miss
+candidate register and a stale bit.
+
+A grant of ACT, PRE or a burst with auto-precharge invalidates both
+registers of its bank. Its rescan request is raised a cycle late, with the
+broadcast, so that the search sees the new hit bits. A plain last burst
+invalidates only the hit register and asks for a search at once.
+
+A single rescan engine starts one bank per cycle. Requests that have waited
+a cycle are served round robin, from the bank after the one scanned last.
+When none of them is above that bank, the lowest requested bank goes first,
+new requests included. With no request a sweep steps through the banks. The
+search takes two stages. The first filters the entries of the bank into the
+``found_*`` registers, and the second picks the chain head and the best miss
+and loads the registers. A result is dropped, and its bank requested again,
+when the bank takes a grant or a broadcast in either stage, or a write or a
+link in the first. It is also dropped when its bank takes a new entry's
+offer in the same cycle. An accepted result clears the stale bit unless the
+bank is requested again in that cycle.
+
+A request is written in one cycle and linked in the next:
+
+====  ==============================================================
+edge  event
+====  ==============================================================
+t     written; a request to a closed bank is offered to the miss
+      register
+t+1   linked: same-row predecessor and hit bit, taken with the
+      broadcast of this cycle; a request to an open bank is offered,
+      as a hit when it has no predecessor and as a miss otherwise
+t+2   first scan stage that sees the entry as linked
+====  ==============================================================
+
+An offer compares against the register only. An offer that meets a stale
+bank, or a bank invalidated in the same cycle, is not taken and asks for a
+search instead. The select grants a hit from the hit register while the
+miss does not outrank the hit chain in urgency. It grants a miss only while
+the bank is not stale, and only when there is no hit candidate or the miss
+outranks it.
+
+The model holds the queue entries (valid, done, predecessor pointer, tail,
+hit bit, bursts issued), the link register, the found registers, the
+candidate registers, the stale and request bits, the round-robin mask
+(``rescan_above``), the scan and sweep pointers, the grant register, the
+broadcast register (which also stands for the late invalidation), the
+queue's open-row table, the arbiter's winner, and the DRAM bank state. The
+select may grant any legal command from the candidate registers, or none. A
+bank takes a command at most every second cycle, and the cycle after an ACT
+grants nothing. The precharge bit of a request is read only with its last
+burst, so the model chooses it there. One precharge for a refresh at its
+limit may go to any open bank with entries queued, and idle precharges go to
+open banks of an empty queue.
+
+The checks are:
+
+* ownership: a grant names a valid entry of its bank with bursts left, a
+  column names an entry whose predecessor has no burst left, and an entry is
+  written only when no pointer, candidate, scan result or grant register
+  names it;
+* order: entries of one row are granted in queue order, and the bursts of a
+  request in turn;
+* no stale grant: a column goes to the open row of its entry, and a PRE from
+  a miss candidate never closes its own row;
+* a PRE for a miss that is not urgent waits while its bank holds a queued
+  hit, where an entry counts as queued from its link;
+* no lost candidate: a stale bank always has a search requested or under
+  way, and a settled bank holds a hit candidate whenever it has a hit chain
+  head, and a miss candidate whenever it has a miss;
+* no stale candidate: in a settled bank each candidate names a valid,
+  unfinished entry of the bank with the right hit bit, and a hit candidate
+  has no predecessor;
+* bounded wait, turned on by ``STALE_BOUND``: a stale bank takes a scan
+  result within ``STALE_LIMIT`` cycles.
+
+A bank is settled when it is not stale and no invalidating grant, broadcast
+or link is in flight for it.
+
+======================  =================================
+size or timing          value
+======================  =================================
+queue entries           3
+banks                   2
+rows                    2
+bursts per request      1
+least command spacing   2 cycles within a bank
+urgent or aged entries  not in the main run
+======================  =================================
+
+The urgent and aged bits are one bit here, and the class is left out, so
+the key is urgency alone. PREab is not modelled, so its broadcast, which
+clears the hit bits of a rank without invalidating the candidates, is not
+checked here. Urgent entries with their promotion, and a third bank, are
+left out to keep the run short.
+
+The main run has one burst per request, so every column is the last burst
+of its entry. This leaves out:
+
+* a column that leaves its entry in the queue, with the hit candidate kept
+  and the bank not stale;
+* the order of the bursts of one request (the check "bursts of a request
+  out of order" cannot fail);
+* a link whose same-row predecessor has had a column but still has a burst
+  left.
+
+With two bursts per request the model did not finish in 300 s on two
+threads (13.2 million states explored, no error). With the bank order of
+rescan requests (``FIXED_ORDER``) it passed with two bursts, 13,029,836
+states in 245 s. These cases are therefore checked with the bank order
+only, and the round robin changes nothing but the bank scanned next.
+
+An entry to the open row written at edge t reaches the hit register at
+t+1, so a PRE for another row can be chosen at t+1 and the entry needs a new
+ACT. The interface therefore counts a request as queued for the miss-wait
+rule from the second cycle after its write, and the check does the same.
+With the entry counted from its write, the model fails in 11 edges. This
+costs a PRE and an ACT, and no data or protocol rule is broken.
+
+Several terms of the queue protect nothing in this model (see Results).
+The second stage's broadcast term (SCAN_DROP_BROADCAST) repeats the first
+stage's grant term, because a broadcast always follows its grant by one
+cycle. Its grant term (SCAN_DROP_GRANT) only changes which request follows,
+because an invalidation in the same cycle wins over the result anyway. A
+write offer never meets a link offer to the same bank (OFFER_ONE_PER_BANK),
+because the link was written while the bank was open and the write sees it
+closed, which takes a close grant that makes the bank stale. The collision
+with a link offer (COLLIDE_LINK) repeats the first stage's write term. A
+link offer that is not taken needs no request of its own
+(REQUEST_MISSED_LINK), because the write and the link spoil every scan that
+could miss the entry. The collision with a write offer (COLLIDE_WRITE), the
+stale block on offers (OFFER_SKIP_STALE) and the single offer of an entry
+(OFFER_ONCE) keep only the key order of the miss register, which the checks
+do not cover, and urgent entries are not in these runs.
+
+Bounded wait
+~~~~~~~~~~~~
+
+A scan is dropped by every grant, broadcast, write or link of its bank, so
+a stale bank can wait through several scans for a result. We count the
+cycles each bank stays stale (``STALE_BOUND``), and the count restarts
+whenever the bank takes a scan result. The check fails when the count
+passes ``STALE_LIMIT``.
+
+With the rescan requests in bank order alone (``FIXED_ORDER``), a lower bank
+whose scans keep being dropped takes the engine every cycle and holds a
+higher bank off. No limit we tried passed in that form. With the round
+robin, a request that has waited a cycle above the bank scanned last goes
+ahead of new requests from lower banks.
+All runs below have one burst per request:
+
+===========  =====  =======  =========  ======  ===============
+order        limit  threads  states     time    result
+===========  =====  =======  =========  ======  ===============
+round robin  8      1        105,741    3 s     fails, 11 edges
+round robin  12     1        2,015,209  59 s    fails, 15 edges
+round robin  13     1        4,803,423  197 s   fails, 21 edges
+round robin  14     1        5,030,599  212 s   fails, 22 edges
+round robin  15     1        5,121,144  214 s   no error
+round robin  16     1        5,121,144  188 s   no error
+bank order   15     1        3,339,083  119 s   fails, 18 edges
+bank order   16     1        3,831,619  139 s   fails, 19 edges
+===========  =====  =======  =========  ======  ===============
+
+The longest wait in the model is therefore 15 cycles. Limits 15 and 16 give
+the same state count, because no count goes past 15. ``make model`` checks
+the limit of 15 with the round robin, and the same check with
+``FIXED_ORDER`` as a variant that must fail.
+
+In the shortest trace at limit 14, bank 1 is stale from edge 8, after the
+only burst of its first request, to edge 22. Its scans are dropped by its
+own traffic:
+
+* the writes of three more bank 1 requests (edges 10, 17 and 20) and the
+  link of the last one (edge 21);
+* a refresh precharge to bank 1 at edge 13, which drops the result in the
+  second stage, and its broadcast at edge 14.
+
+Bank 0 takes every second scan in between. After bank 1, the top bank, is
+scanned, no request waits above it, so a new bank 0 request goes first by
+bank order, and bank 1 follows in the next cycle. A stale bank takes no
+traffic command, so every further write to it takes a free entry, and these
+writes stop once the queue is full.
+
+The bound in the queue RTL grows with the queue depth and the bank count.
+Each write to the waiting bank can drop a scan with its write and one with
+its link, and after each drop up to 31 other waiting banks can come first in
+the round robin. The 15 cycles of the model do not carry over to 48 entries
+and 32 banks.
+
 Rules decided
 -------------
 
@@ -211,16 +406,20 @@ Results
 -------
 
 The run is ``make model``. Its logs are ``build/model/<model>.log`` and
-``build/model/<model>--<switch>.log``. Times include the liveness check and
-varied by a few seconds over three runs. The whole target, with the six
-variants and compilation, took 91 s.
+``build/model/<model>--<switch>.log``. Times of the first two models include
+the liveness check. The whole target took 443 s with compilation, on a
+machine with other jobs running. Of this, the first two models and their six variants took 102 s, the two
+candidate rescan runs 152 s, its twelve switch variants 63 s, and the
+bounded wait with ``FIXED_ORDER`` 126 s.
 
-===================  =========  ===========  ======  ==========
-model                states     rules fired  time    result
-===================  =========  ===========  ======  ==========
-bank_protocol        1,378,628  5,461,193    17 s    no error
-select_pipeline        391,085  2,031,315    49 s    no error
-===================  =========  ===========  ======  ==========
+=============================  =========  ===========  ====  ========
+model                          states     rules fired  time  result
+=============================  =========  ===========  ====  ========
+bank_protocol                  1,378,628  5,461,193    21 s  no error
+select_pipeline                391,085    2,031,315    53 s  no error
+candidate_rescan               1,801,158  4,040,383    41 s  no error
+candidate_rescan--STALE_BOUND  5,121,144  10,201,024   99 s  no error
+=============================  =========  ===========  ====  ========
 
 Every variant with a switch off ends in a counterexample. These runs use one
 thread, so each trace is a shortest one:
@@ -236,6 +435,48 @@ select_pipeline  PRED_SKIP_GRANT   a waiting entry has a chain head       7
 select_pipeline  BYPASS_HEAD_ONLY  same-row entries out of queue order    4
 select_pipeline  FREE_AFTER_READ   payload read of a free entry           6
 ===============  ================  =====================================  =====
+
+The candidate rescan variants, also on one thread:
+
+====================  ====================================================  =====
+switch off            failed check                                          edges
+====================  ====================================================  =====
+PRED_SKIP_DONE        two tails of one row                                  9
+PRED_SKIP_GRANT       entry written while a pointer names it                10
+BYPASS_HEAD_ONLY      a settled bank holds no stale candidate               7
+BROADCAST_TO_NEW      stale miss candidate granted                          12
+BROADCAST_TO_LINK     stale miss candidate granted                          11
+INVAL_ON_LAST         a settled bank holds no stale candidate               8
+MISS_WAITS_STALE      PRE while its bank has a queued hit                   9
+SPOIL_ON_GRANT        a settled bank holds no stale candidate               9
+SPOIL_ON_BROADCAST    a settled bank holds the candidates of its entries    5
+SPOIL_ON_WRITE        a settled bank holds the candidates of its entries    2
+SPOIL_ON_LINK         a settled bank holds no stale candidate               6
+REQUEST_MISSED_WRITE  a settled bank holds the candidates of its entries    12
+====================  ====================================================  =====
+
+The bounded wait with ``FIXED_ORDER`` fails "a stale bank waits a bounded
+time for a scan result" in 18 edges (3,339,083 states, 120 s).
+
+The terms that protect nothing here are not in ``make model``. Each was run
+once with its switch off, on one thread:
+
+====================  =========  ================================
+switch off            states     result
+====================  =========  ================================
+SCAN_DROP_BROADCAST   1,801,158  no error, same count as main run
+COLLIDE_LINK          1,801,158  no error, same count as main run
+OFFER_ONE_PER_BANK    1,801,158  no error, same count as main run
+SCAN_DROP_GRANT       1,741,427  no error
+COLLIDE_WRITE         1,749,737  no error
+REQUEST_MISSED_LINK   1,786,057  no error
+OFFER_ONCE            1,823,484  no error
+OFFER_SKIP_STALE      2,266,465  no error
+====================  =========  ================================
+
+With two bursts per request and the bank order, COLLIDE_WRITE,
+OFFER_ONE_PER_BANK and REQUEST_MISSED_LINK ran 300 s on one thread (7.5 to
+8 million states) without a counterexample, but did not finish.
 
 With PRED_SKIP_DONE off and the deadlock invariant taken out, the same
 model fails the ownership check instead: the waiting entry's predecessor is
@@ -297,3 +538,44 @@ the watchdog must not fire.
        bank still precharging, and the next ACT to that bank waits for
        tRPab and for tWR plus tRPpb from the write. Bench run
        ``core_reset``.
+   * - second entry behind a finishing head
+     - A (one burst) is activated at edge 2 and its last burst granted at 6.
+       B to the same row enters the queue at edge 7 and C at edge 8, while
+       A is still valid.
+     - C follows B only, and A, B and C are issued in that order. Bench run
+       ``ordering``.
+   * - predecessor in the grant register
+     - As above, with C written at edge 9 into A's freed entry.
+     - B does not wait for C. Bench run ``ordering``.
+   * - hit bypass after the hit bit lands
+     - A to a closed bank is activated at edge 2, and its hit bit is set at
+       edge 4. B to the same row enters the queue at edge 5, before A's
+       column.
+     - A's column comes before B's. Bench run ``ordering``.
+   * - new entry during the ACT broadcast
+     - A is activated at edge 2. B to the same row enters the queue at
+       edge 3, 4 or 5, so that its link, its write or the scan of its link
+       cycle meets the ACT broadcast.
+     - One ACT serves both, with no PRE between the two columns. Bench run
+       ``rowhit``.
+   * - last burst leaves the hit candidate
+     - One request alone, activated at edge 2 with its only burst granted
+       at edge 7, while a scan of its bank is in its first stage.
+     - Exactly one column carries its ID. Bench run ``ordering``.
+   * - miss behind a rescanned hit
+     - A (row r1) is activated at edge 2 and its last burst granted at 6. B
+       (row r0) enters the queue at edge 6 and C (row r1) at edge 7.
+     - C's column comes before the PRE for B, unless B is urgent or aged.
+       Bench run ``rowhit``.
+   * - rescan during the ACT broadcast
+     - A goes to a closed bank and is activated at edge 2. The first scan
+       stage of its bank falls in the cycle of the ACT broadcast.
+     - A's column follows tRCD after its ACT, with no PRE between and no
+       wait for the sweep. Bench run ``idle``.
+   * - write while the rescan lands
+     - A (one burst, precharge bit set) is activated at edge 2 and its burst
+       granted at edge 7 with auto-precharge. B to the same bank enters the
+       queue at edge 11, the edge at which the rescan of the bank lands.
+       Sweep B's acceptance over 10 cycles.
+     - B's ACT follows the auto-precharge by tRPpb and the idle ACT latency,
+       without waiting up to 32 cycles for the sweep. Bench run ``idle``.

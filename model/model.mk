@@ -9,11 +9,21 @@ MODEL_THREADS := 2
 MODEL_TIMEOUT := 300
 
 # Each model must pass. Each variant, named model--SWITCH, is the model with
-# one of the design's rules switched off and must end in a counterexample.
-MODEL_PASS := bank_protocol select_pipeline
+# one of the design's rules switched off and must end in a counterexample. A
+# variant may name more constants, and each named constant is inverted.
+# STALE_BOUND turns on a check instead, that a stale bank takes a scan result
+# within STALE_LIMIT cycles. It must pass, and fail with FIXED_ORDER.
+MODEL_PASS := bank_protocol select_pipeline candidate_rescan candidate_rescan--STALE_BOUND
 MODEL_FAIL := bank_protocol--AP_BROADCAST bank_protocol--REF_BLOCK \
               select_pipeline--PRED_SKIP_DONE select_pipeline--PRED_SKIP_GRANT \
-              select_pipeline--BYPASS_HEAD_ONLY select_pipeline--FREE_AFTER_READ
+              select_pipeline--BYPASS_HEAD_ONLY select_pipeline--FREE_AFTER_READ \
+              candidate_rescan--PRED_SKIP_DONE candidate_rescan--PRED_SKIP_GRANT \
+              candidate_rescan--BYPASS_HEAD_ONLY candidate_rescan--BROADCAST_TO_NEW \
+              candidate_rescan--BROADCAST_TO_LINK candidate_rescan--INVAL_ON_LAST \
+              candidate_rescan--MISS_WAITS_STALE candidate_rescan--SPOIL_ON_GRANT \
+              candidate_rescan--SPOIL_ON_BROADCAST candidate_rescan--SPOIL_ON_WRITE \
+              candidate_rescan--SPOIL_ON_LINK candidate_rescan--REQUEST_MISSED_WRITE \
+              candidate_rescan--STALE_BOUND--FIXED_ORDER
 
 .PHONY: model
 model: $(MODEL_PASS:%=$(MODEL_BUILD)/%.pass) $(MODEL_FAIL:%=$(MODEL_BUILD)/%.fail)
@@ -30,12 +40,13 @@ $(MODEL_BUILD):
 
 .SECONDEXPANSION:
 $(MODEL_BUILD)/%.m: $(MODEL_DIR)/$$(firstword $$(subst --, ,$$*)).m | $(MODEL_BUILD)
-	switch=$(word 2,$(subst --, ,$*)); \
-	if [ -z "$$switch" ]; then cp $< $@; \
-	else \
-	  sed "s/^  $$switch: true;/  $$switch: false;/" $< > $@; \
-	  grep -q "^  $$switch: false;" $@ || { echo "$<: no switch $$switch"; rm -f $@; exit 1; }; \
-	fi
+	cp $< $@
+	for switch in $(wordlist 2,9,$(subst --, ,$*)); do \
+	  before=$$(grep "^  $$switch: " $@); \
+	  sed -i "s/^  $$switch: true;/  $$switch: false;/;t;s/^  $$switch: false;/  $$switch: true;/" $@; \
+	  after=$$(grep "^  $$switch: " $@); \
+	  [ -n "$$before" ] && [ "$$before" != "$$after" ] || { echo "$<: no switch $$switch"; rm -f $@; exit 1; }; \
+	done
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $@ $<
