@@ -1,21 +1,28 @@
 Macrame-MSCH design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and
-reported only faults that they could show. Findings R1 to R16 came from that
-review. A second review of the plan added cases S1 to S5. Every case below
-held for the plan, and each fix is now in the specification or in
-*Macrame-MSCH interface*. Later changes to the architecture get the same
-review.
+The plan was reviewed before any design work. The review worked concrete
+cases through the plan and reported only faults that it could show.
+Findings R1 to R16 came from that review, and a second review of the plan
+added cases S1 to S5. Every case below held for the plan, and each fix is
+now in *Macrame-MSCH specification* or in *Macrame-MSCH interface*. Later
+changes to the architecture get the same review (see Changes after the plan
+review).
 
-The status column says where the fix stands. The run column names the bench
-run (``+test=NAME``) or flow run that covers the case, and says "miss" until
-that run exists and passes.
+The "covered by" column names the testbench run (``+test=NAME``) and the
+case within it, or the flow run or check. Every testbench run passed in the
+sign-off run of commit ce2aa65 (``runs/signoff.csv``), on the RTL and on the
+synthesized and routed netlists. The models pass in ``make model`` (see
+*Macrame-MSCH protocol models*), and our own checks pass on the layout of
+that sign-off run. A case is marked "fixed, passes" when the named runs
+pass.
+
+Plan review
+-----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 17 10 6
+   :widths: 5 28 8 27 24 8
 
    * - id
      - case
@@ -23,7 +30,6 @@ that run exists and passes.
      - fix
      - covered by
      - status
-     - run
    * - R1
      - A RD16 read its payload a cycle after the grant and reached DFI on the
        same edge as a PRE granted a cycle later. Timers loaded at the grant
@@ -32,54 +38,53 @@ that run exists and passes.
      - Every command takes two stages from grant to DFI, and timers count
        from the grant. An entry is freed a cycle after its last payload
        read.
-     - protocol checker in every run, ``protocol`` (column then PRE at
-       minimum tRTP and tWR)
-     - fixed in the design
-     - miss
+     - protocol checker in every run; ``protocol`` (column then PRE at the
+       minimum tRTP and tWR, which the run requires to be reached exactly)
+     - fixed, passes
    * - R2
      - A row hit with the same port and ID issued about 30 cycles before an
        older miss, and its tag retired the wrong request.
      - serious
      - Tags leave in issue order, and an initiator keeps the IDs of its
        outstanding requests unique on its port.
-     - scoreboard in every run, ``ordering``
-     - fixed in the design
-     - miss
+     - scoreboard in every run; ``ordering`` (one port reuses an ID)
+     - fixed, passes
    * - R3
      - With WCK stopped, the CAS in front of a RD16 landed in the slot of a
        PRE granted a cycle later.
      - serious
      - The CAS is granted in a slot of its own, and a column command waits
        tWCKSYNC after it.
-     - ``protocol`` (WCK stop and restart)
-     - fixed in the design
-     - miss
+     - protocol checker in every run; ``protocol`` (WCK stops after
+       tWCKIDLE and restarts with a CAS)
+     - fixed, passes
    * - R4
      - Refresh pull-in sent REFpb to two bank pairs on consecutive cycles,
        and an ACT broke tpbR2act.
      - serious
      - Per-rank tpbR2pbR and tpbR2act counters gate REFpb and ACT.
-     - ``refresh`` (pull-in with requests arriving)
-     - fixed in the design
-     - miss
+     - ``refresh`` (pull-in on an idle channel, then requests arriving one
+       by one)
+     - fixed, passes
    * - R5
      - A RD16 with auto-precharge closed its bank without clearing the
        row-hit bits, and a second hit to the row waited forever.
      - serious
      - Auto-precharge is broadcast as a PRE, and a last burst drops it while
        another valid entry hits the same row.
-     - ``protocol`` (write with auto-precharge, then a read to the row)
-     - fixed in the design
-     - miss
+     - ``protocol`` (write with auto-precharge, then a read of the row at
+       several spacings); bank protocol model (AP_BROADCAST variant fails)
+     - fixed, passes
    * - R6
      - Under saturated row hits the PRE for a refresh at its limit never
        became legal.
      - serious
      - A refresh at its limit heads the key, bars ACT and column commands to
        its pair, and its PRE is exempt from the row-hit rule.
-     - ``refresh`` (saturated row hits, short tREFI)
-     - fixed in the design
-     - miss
+     - ``refresh`` (saturated row hits with a short tREFI, and row hits to
+       bank 2 with misses to bank 10 while their pair's refresh reaches its
+       limit); bank protocol model (REF_BLOCK variant fails)
+     - fixed, passes
    * - R7
      - One same-row pointer could not keep three entries in order, and a
        pointer cleared from the valid bit could name a reused entry and
@@ -88,130 +93,178 @@ that run exists and passes.
      - Chains of predecessor pointers, each cleared when its predecessor's
        last burst is granted. An urgent or aged entry promotes its chain's
        head.
-     - ``ordering`` (three ports, full queue of one row with the watchdog)
-     - fixed in the design
-     - miss
+     - ``ordering`` (three ports to one row in two rounds, and a full queue
+       of one row from two ports, under the run's watchdog);
+       ``urgency`` (chain-head promotion); select pipeline model
+     - fixed, passes
    * - R8
      - A core reset alone during an ACT pair lost ACT-2, restarted with all
        banks closed and forgot the refresh debt.
      - serious
      - ACT-2 is still sent. After release the core waits out tRAS, tWR and
        tRFCpb, sends PREab to each rank and starts refresh at its limit.
-     - ``core_reset``
-     - fixed in the design
-     - miss
+     - ``core_reset`` (resets between ACT-1 and ACT-2, which the run
+       requires to happen, during a REFpb and after writes);
+       ``refresh`` (REFpb count after recovery)
+     - fixed, passes
    * - R9
      - A configuration reset alone could stop refresh, or a default of
        refresh on sent REFpb before DRAM init.
      - serious
      - DRAM-control registers are reset only by both resets together. No
        command goes out before ``dfi_init_complete`` and the enable bit.
-     - ``cfg_reset``, ``init_phyupd``
-     - fixed in the design
-     - miss
+     - ``cfg_reset`` (in traffic with a short tREFI, registers and counters
+       checked after it); ``init_phyupd`` (defaults after both resets, no
+       command before init and enable)
+     - fixed, passes
    * - R10
      - After a core reset alone the NoC's copy of the time base ran ahead,
        and urgency never fired.
      - serious
-     - Requests carry a budget, the input register adds the time base, and
+     - Requests carry a budget, the deadline stamp adds the time base, and
        the urgent bit is latched.
-     - ``urgency`` (across a core reset, budgets near the wrap)
-     - fixed in the design
-     - miss
+     - ``urgency`` (deadlines across a core reset alone, budgets at the top
+       of the range)
+     - fixed, passes
    * - R11
      - With bump columns alternating by rail, 75 um one-sided M8 runs took
        1.4% against a 0.6% share.
      - serious
      - Checkerboard bumps, 1.2% on M8 and M9 and 1.2% below, M8 filled close
        to its spacing limit.
-     - bare-grid IR run at the floorplan, sign-off IR on ``workload``
-     - fixed in the design
-     - miss
+     - bare-grid IR at the first floorplan (``runs/r03_first_placement.rst``,
+       1.46% and 1.53%); sign-off IR on ``workload`` (2.04%);
+       ``make ir-peak`` (2.76% at 1.25 times power)
+     - fixed, passes
    * - R12
      - The SRAM Liberty gives about 4.3 mW a macro on ungated clocks, 44 mW
        for ten against 20 mW planned.
      - serious
      - SRAM clocks are gated by their enables. No SRAM counts under 2.0 mW,
        and the IR figure is also given with each at exactly 2.0 mW.
-     - sign-off power and IR on ``workload``, the project's IR script
-     - fixed in the design
-     - miss
+     - sign-off power on ``workload`` (SRAMs 22.1 mW of 31.5 mW);
+       ``make ir-peak`` (2.73% with each SRAM at 2.0 mW)
+     - fixed, passes (estimate)
    * - R13
      - The per-entry grant loop came to 33 to 48 gate stages, 1,400 to
        1,950 ps at SS.
      - serious
-     - Each bank's best hit and miss are picked a cycle ahead, and the loop
-       picks among 64 candidates in about 23 stages.
-     - synthesis of the select and tracker at SS, placed timing at SS
-     - fixed in the design
-     - miss
+     - Each bank's best hit and miss are held in candidate registers, and
+       the loop picks among 64 candidates in about 23 stages.
+     - synthesis of the select and tracker at SS
+       (``runs/r01_grant_loop.rst``, -122 ps, then met); sign-off timing
+       at SS (+72.3 ps, worst path outside the loop)
+     - fixed, passes
    * - R14
      - A REFpb pulled in at a request's queue entry put its ACT-1 on DFI in
        cycle 13.
      - serious
      - Refresh pulls in only while no port holds a request and the queue is
        empty. The bound excludes a bank pair in tRFCpb.
-     - ``idle`` with refresh enabled
-     - fixed in the design
-     - miss
+     - ``idle`` with refresh enabled (worst 9 cycles)
+     - fixed, passes
    * - R15
      - Row hits in one bank group give 250 columns per 1,000 cycles.
      - minor
      - The row-hit run spreads its hits over all four bank groups, and the
        single-group rate is stated.
-     - ``rowhit``
-     - fixed in the design
-     - miss
+     - ``rowhit`` (500 per 1,000 cycles, hits pending in two bank groups or
+       more throughout)
+     - fixed, passes
    * - R16
      - The unit estimates add up to more than 50,000 cells.
      - minor
      - None needed. The count at first synthesis sets ``QUEUE_DEPTH``.
-     - first synthesis cell count
+     - first whole synthesis (``runs/r02_first_count.rst``, 55,019 cells at
+       64 entries, depth set to 48); 50,556 cells in the sign-off run
      - already handled
-     - miss
    * - S1
      - A new entry written in the cycle after its row's last burst was
        granted pointed at that entry and never issued.
      - serious
      - The predecessor search skips every entry whose last burst has been
        granted, in the same cycle too.
-     - ``ordering`` (predecessor granted in the cycle of the write), select
-       pipeline model
-     - fixed in the design
-     - miss
+     - ``ordering`` (a write and a read of one row accepted 0 to 10 cycles
+       apart, and same-row requests at every spacing); select pipeline and
+       candidate rescan models (PRED_SKIP_DONE and PRED_SKIP_GRANT variants
+       fail)
+     - fixed, passes
    * - S2
      - An asynchronously asserted reset reached synchronous-reset flops at
        different edges and could corrupt a command on DFI.
      - serious
      - Each reset passes through two flops without asynchronous clear for
        assertion and release, and all logic takes their output.
-     - ``core_reset``, four-state reset simulation, sign-off crossings
-     - fixed in the design
-     - miss
+     - sign-off crossings (10 reset crossings, raw pins reach only first
+       stages); ``make xcheck``; ``core_reset``. The testbench changes
+       resets on the falling edge only, so the late assertion itself is not
+       simulated.
+     - fixed, passes
    * - S3
      - Shift and the configuration paths relied on zero skew between the
        ``clk`` and ``cfg_clk`` ports. At 150 ps a mixed chain lost a bit.
      - serious
      - Each clock has its own chains. The port skew is limited to 30 ps and
        added to the uncertainty of paths between the clocks.
-     - scan shift simulation, sign-off timing
-     - fixed in the design
-     - miss
+     - ``make scan-shift`` on placed, clock tree and routed netlists;
+       ``scripts/check_floorplan.py`` (15 ``clk`` chains, 1 ``cfg_clk``
+       chain); sign-off timing with 70 and 38 ps between the clocks
+     - fixed, passes
    * - S4
      - A display request whose deadline passed in its FIFO entered the queue
        with a slack that read as about 82 us.
      - serious
      - Stamps count in units of four cycles, and a slack above 16383 sets the
        urgent bit at queue entry.
-     - ``urgency`` (deadline passed in the FIFO)
-     - fixed in the design
-     - miss
+     - ``urgency`` (deadline passes while the request waits in its FIFO
+       behind a full queue)
+     - fixed, passes
    * - S5
      - A row left open on an idle channel put the next miss's ACT-1 on DFI at
        edge 24.
      - serious
      - Open banks are precharged once no port or queue entry holds a
        request, and the idle definition includes that.
-     - ``idle`` (row change in one bank)
-     - fixed in the design
-     - miss
+     - ``idle`` (row changes in one bank after idle precharge, and every
+       bank closed within 200 cycles of the last completion)
+     - fixed, passes
+
+Changes after the plan review
+-----------------------------
+
+The plan picked each bank's candidates from all entries in every cycle. As
+built, the queue keeps candidate registers up to date with offers from new
+entries and a single rescan engine that searches one bank a cycle
+(*Macrame-MSCH specification*, Bank candidates). The candidate rescan model
+was written for this change, and it found two cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 27 28 10
+
+   * - id
+     - case
+     - fix
+     - covered by
+     - status
+   * - C1
+     - With rescan requests served in bank order, a low bank whose scans
+       keep being dropped by its own traffic takes the engine every cycle
+       and holds a higher stale bank off without bound.
+     - Requests that waited a cycle are served round robin from the bank
+       after the one scanned last (commit f8801b6).
+     - candidate rescan model, bounded-wait run (limit 15 passes; the
+       bank-order variant fails in 18 edges)
+     - fixed at the model's size; bound at 48 entries and 32 banks open
+   * - C2
+     - MR-1 of the model. A request to the open row written at edge t
+       reaches the hit register at t+1, so a PRE for another row could be
+       chosen at t+1 while the row had a queued hit. Counted from its write,
+       the model fails in 11 edges.
+     - The interface counts a request as queued for the miss-wait rule from
+       the second cycle after it enters the queue. The cost is a PRE and an
+       ACT, with no data or protocol rule broken.
+     - candidate rescan model (the miss-wait check, and the
+       MISS_WAITS_STALE variant fails in 9 edges). The reference model of
+       commit ce2aa65 does not check the miss-wait rule.
+     - rule settled, passes in the model

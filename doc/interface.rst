@@ -55,7 +55,8 @@ port                       dir   bits   function
 
 A request is accepted at a rising edge of ``clk`` where both valid and ready
 are high. Ready does not depend combinationally on valid. A completion has no
-ready, because the NoC always accepts it.
+ready, because the NoC always accepts it. ``noc_<p>_cpl_tag`` is meaningful
+only in a cycle in which ``noc_<p>_cpl_valid`` is high.
 
 Issue bus (north edge, between ports 3 and 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,7 +438,8 @@ Aging
 
 Each queue entry counts its age in units of 16 cycles from queue entry,
 saturating at 255. It is aged once the count reaches its class's AGING
-threshold.
+threshold. The threshold is taken when the entry enters the queue, so a
+write to AGING applies only to entries that enter after it takes effect.
 
 DFI handshakes
 ~~~~~~~~~~~~~~

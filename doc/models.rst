@@ -485,11 +485,12 @@ freed and written again while the pointer still names it.
 Bench cases
 -----------
 
-Each counterexample is a directed case of the testbench. Edges below count
-queue writes. On an idle channel a request enters the queue five edges after
-it is accepted, so the bench places requests by their acceptance cycle. In
-every case all requests must complete, the protocol checker must pass and
-the watchdog must not fire.
+Each counterexample is meant to become a directed case of the testbench.
+Where the named run holds no directed sequence for it yet, the row says so.
+Edges below count queue writes. On an idle channel a request enters the
+queue five edges after it is accepted, so the bench places requests by their
+acceptance cycle. In every case all requests must complete, the protocol
+checker must pass and the watchdog must not fire.
 
 .. list-table::
    :header-rows: 1
@@ -542,11 +543,11 @@ the watchdog must not fire.
      - A (one burst) is activated at edge 2 and its last burst granted at 6.
        B to the same row enters the queue at edge 7 and C at edge 8, while
        A is still valid.
-     - C follows B only, and A, B and C are issued in that order. Bench run
-       ``ordering``.
+     - C follows B only, and A, B and C are issued in that order. Not yet a
+       directed case in the testbench.
    * - predecessor in the grant register
      - As above, with C written at edge 9 into A's freed entry.
-     - B does not wait for C. Bench run ``ordering``.
+     - B does not wait for C. Not yet a directed case in the testbench.
    * - hit bypass after the hit bit lands
      - A to a closed bank is activated at edge 2, and its hit bit is set at
        edge 4. B to the same row enters the queue at edge 5, before A's
@@ -556,26 +557,28 @@ the watchdog must not fire.
      - A is activated at edge 2. B to the same row enters the queue at
        edge 3, 4 or 5, so that its link, its write or the scan of its link
        cycle meets the ACT broadcast.
-     - One ACT serves both, with no PRE between the two columns. Bench run
-       ``rowhit``.
+     - One ACT serves both, with no PRE between the two columns. Not yet a
+       directed case in the testbench.
    * - last burst leaves the hit candidate
      - One request alone, activated at edge 2 with its only burst granted
        at edge 7, while a scan of its bank is in its first stage.
-     - Exactly one column carries its ID. Bench run ``ordering``.
+     - Exactly one column carries its ID. Not yet a directed case in the
+       testbench.
    * - miss behind a rescanned hit
      - A (row r1) is activated at edge 2 and its last burst granted at 6. B
        (row r0) enters the queue at edge 6 and C (row r1) at edge 7.
      - C's column comes before the PRE for B, unless B is urgent or aged.
-       Bench run ``rowhit``.
+       Not yet a directed case in the testbench.
    * - rescan during the ACT broadcast
      - A goes to a closed bank and is activated at edge 2. The first scan
        stage of its bank falls in the cycle of the ACT broadcast.
      - A's column follows tRCD after its ACT, with no PRE between and no
-       wait for the sweep. Bench run ``idle``.
+       wait for the sweep. Not yet a directed case in the testbench.
    * - write while the rescan lands
      - A (one burst, precharge bit set) is activated at edge 2 and its burst
        granted at edge 7 with auto-precharge. B to the same bank enters the
        queue at edge 11, the edge at which the rescan of the bank lands.
        Sweep B's acceptance over 10 cycles.
      - B's ACT follows the auto-precharge by tRPpb and the idle ACT latency,
-       without waiting up to 32 cycles for the sweep. Bench run ``idle``.
+       without waiting up to 32 cycles for the sweep. Not yet a directed
+       case in the testbench.

@@ -4,12 +4,12 @@ Macrame-MSCH specification
 Macrame-MSCH is the command scheduler of one LPDDR5X-6400 x16 channel with
 two ranks of 16 banks. It is one of four identical channel schedulers on the
 SoC. Requests arrive on eight NoC ports, wait in per-port FIFOs and a shared
-command queue, and leave as one DRAM command per 800 MHz cycle on DFI at a
-1:1 clock ratio. Read and write data never pass through the block. The data
-path learns of each column command from the issue bus, and each port gets a
-completion tag once its request has been issued in full. The block is
-hardened flat in ASAP7 as the single level ``macrame_msch``, which is also
-the top module.
+command queue of 48 entries, and leave as one DRAM command per 800 MHz cycle
+on DFI at a 1:1 clock ratio. Read and write data never pass through the
+block. The data path learns of each column command from the issue bus, and
+each port gets a completion tag once its request has been issued in full.
+The block is hardened flat in ASAP7 as the single level ``macrame_msch``,
+which is also the top module.
 
 What is seen at the ports and registers, with every ordering outcome and
 every DRAM timing rule, is defined in *Macrame-MSCH interface*. This note
@@ -18,21 +18,27 @@ verified. The port arbitration, priority groups, aging and reordering follow
 the "DDR3 memory controller overview" article (sections "Core Controller
 Module" and "Command queue"), applied here to LPDDR5X commands.
 
+Measured figures in this note come from the sign-off run of commit ce2aa65
+(``runs/signoff.csv``, with its record in ``runs/r04_first_signoff.rst``)
+unless another run is named. The runs are listed in ``runs/runs.rst``.
+
 Data flow
 ---------
 
 A request moves from north to south through the block, in the same order as
 the floorplan:
 
-* The port's input register accepts the word and replaces its latency budget
-  by a deadline stamp, so no time base crosses the port.
+* The port's input register accepts the word. The deadline stamp replaces
+  the latency budget on the way into the FIFO, so no time base crosses the
+  port.
 * The word is written into the port's request FIFO, one ``fakeregfile_64x64``
   a port, and read back into a head register, where the bandwidth regulator
   decides whether it may leave.
 * The port arbiter moves one head a cycle into the command queue.
 * The queue keeps the scheduling fields of each entry in flops and the rest in
-  two payload SRAMs (RAM A and RAM B) at the entry's index. It registers each
-  bank's best row hit and best row miss as bank candidates.
+  two payload SRAMs (RAM A and RAM B) at the entry's index. It holds each
+  bank's best row hit and best row miss in candidate registers, which it
+  keeps up to date by offers from new entries and by a rescan engine.
 * The select grants one command a cycle among the bank candidates, the
   refresh unit's requests and WCK sync, against the bank tracker's readiness.
 * The command generator reads the payload of column grants, encodes the
@@ -46,32 +52,35 @@ Units
 
 Each unit is one module in ``rtl/``. SRAMs, clock gates and reset
 synchronizers are reached only through their wrappers (``msch_sram_2p``,
-``msch_clock_gate`` and ``msch_reset_sync``).
+``msch_clock_gate`` and ``msch_reset_sync``). Cell counts are given under
+Sizing.
 
-=====================  ======================================================  ============
-unit                   function                                                cells (est.)
-=====================  ======================================================  ============
-``msch_ingress`` (x8)  input register and deadline stamp, token-bucket          8 x 1,200
-                       regulator, request FIFO in its own SRAM, head and
-                       skid register
-``msch_port_arb``      one winner a cycle among the eight heads, by priority   1,500
-                       group, round robin inside a group, time-controlled
-                       group disabling
-``msch_cmd_queue``     ``QUEUE_DEPTH`` entries, payload RAM A and B, bank       18,000
-                       candidates, same-row chains, time base ``now4``
-``msch_bank_tracker``  per bank state, open row and timers, per rank            9,000
-                       turnaround, four-activate window, refresh spacing and
-                       WCK state, registered readiness vectors
-``msch_select``        the grant loop and its key                               6,000
-``msch_refresh``       per-rank refresh debt, REFpb rotation, postponement     1,000
-                       and pull-in
-``msch_cmd_gen``       payload read, command encode, DFI, issue bus and        2,500
+=====================  ==========================================================
+unit                   function
+=====================  ==========================================================
+``msch_ingress`` (x8)  input register, deadline stamp, page clip, token-bucket
+                       regulator, request FIFO in its own SRAM, head and skid
+                       register
+``msch_port_arb``      one winner a cycle among the eight heads, by priority
+                       group, round robin inside a group, time-controlled group
+                       disabling
+``msch_cmd_queue``     48 entries, payload RAM A and B, same-row chains, link
+                       stage, bank candidates and their rescan engine, time
+                       base ``now4``
+``msch_bank_tracker``  per bank state, open row and timers, per rank turnaround,
+                       four-activate window, refresh spacing and WCK state,
+                       registered readiness vectors
+``msch_select``        the grant loop and its key
+``msch_refresh``       per-rank refresh debt, REFpb rotation, postponement and
+                       pull-in
+``msch_cmd_gen``       payload read, command encode, DFI, issue bus and
                        completion tags
-``msch_csr``           AXI4-Lite slave, registers and event counters           3,500
-=====================  ======================================================  ============
+``msch_csr``           AXI4-Lite slave, registers and event counters
+=====================  ==========================================================
 
-The estimates add up to 51,100 cells, above the planned 50,000. The first
-synthesis replaces them (see Sizing).
+The command generator has one completion tag register, which drives all
+eight ``noc_<p>_cpl_tag`` buses. Only the port whose ``cpl_valid`` is high
+carries a meaningful tag in that cycle.
 
 Pipeline and latency
 --------------------
@@ -83,22 +92,29 @@ register edge.
 ====  ======================================================================
 edge  stage
 ====  ======================================================================
-1     port input register, deadline stamp
-2     FIFO write into the port's SRAM
+1     port input register
+2     FIFO write into the port's SRAM, with the deadline stamp added in
+      front of it
 3     FIFO read address registered
 4     head register with the SRAM data, regulator check
 5     port arbiter winner registered
-6     queue entry written, row-hit bit from the open-row table, bank
-      candidate written directly because the bank had none
+6     queue entry written. The bank is closed, so the entry is offered to
+      its bank's miss candidate at once
 7     grant
 8     payload read and command encode
 9     DFI output register, ACT-1 on DFI
 ====  ======================================================================
 
-One register at most can still be added on this path. The head stage keeps
-a skid entry, so a port can hand the arbiter one request a cycle although the
-SRAM read takes a cycle. An idle channel is defined in the interface, and
-the bound is checked on every request that meets it.
+The idle run measures 9 cycles (``FIGURE act_latency_cycles``). One register
+at most can still be added on this path. The head stage keeps a skid entry,
+so a port can hand the arbiter one request a cycle although the SRAM read
+takes a cycle. An idle channel is defined in the interface, and the bound is
+checked on every request that meets it.
+
+The stamp is added behind the input register rather than in front of it,
+because the addition in front of the register was the worst path of the
+first placement (``runs/r03_first_placement.rst``). The time base is
+captured at acceptance, so the stamp is the same.
 
 Idle precharge
 ~~~~~~~~~~~~~~
@@ -107,8 +123,8 @@ A row left open after traffic stops would put a PRE and tRPpb in front of the
 next miss to that bank, and its ACT-1 would reach DFI at edge 24 in place of
 9. So once no port holds a request (``ports_busy`` low, the OR of the eight
 ingress ``busy`` outputs) and the queue is empty, the select grants a PRE to
-each open bank as its timers allow. These requests rank below every other kind. The channel counts
-as idle only once they have finished.
+each open bank as its timers allow. These requests rank below every other
+kind. The channel counts as idle only once they have finished.
 
 The grant loop
 ~~~~~~~~~~~~~~
@@ -116,11 +132,8 @@ The grant loop
 Each grant must see the bank and rank state that the previous grant changed,
 so the loop from the readiness flops through the pick to the next state
 closes in one cycle. It cannot be pipelined. To fit it, the loop works on
-bank candidates rather than entries. The queue picks each bank's best row
-hit and best row miss a cycle ahead and registers them, 64 candidates for 32
-banks. The lag costs nothing, because a bank that takes a command cannot take
-another in the next cycle (tCCD, tRTP, tRCD, tRAS and tRP are all two cycles
-or more).
+bank candidates rather than entries, 64 candidates for 32 banks, held in
+registers by the queue (see Bank candidates).
 
 The loop is then the readiness flops, the legality of the 64 candidates
 under the rank and bus state, the key, the pick, and the next state of bank,
@@ -138,9 +151,28 @@ left for logic and wire                                          1,072
 ===============================================================  ========
 
 That is 47 ps a stage. The per-entry form came to 33 to 48 stages (1,400 to
-1,950 ps), which is why the candidates were introduced. We synthesize
-``msch_select`` and ``msch_bank_tracker`` at SS before the other units to
-confirm the count.
+1,950 ps), which is why the candidates were introduced. The clock tree as
+built has a mean arrival of 241.6 ps at SS, so the 300 ps assumed for the
+derate line is on the safe side.
+
+The select and the tracker were synthesized together at SS before the other
+units (``runs/r01_grant_loop.rst``). The first build missed by 122 ps by the
+synthesis estimate, because the column spacing counters loaded in the cycle
+of the grant and put the key, the pick and the tracker update in one path.
+We restructured the loop:
+
+* the column spacing counters load one edge after the grant, from the grant
+  register;
+* "a column was granted" is decided from the top key level ahead of the
+  round robin, and blocks the next cycle's columns as a whole;
+* the per-bank masks use the picked bank;
+* the grant enable is gated after the pick;
+* the key levels are masked per candidate in place of a suffix OR.
+
+The restructured loop met the estimate with 0 ps to spare. After placement
+and routing the grant loop is no longer the worst path. The worst setup path
+at SS ends at the rescan engine's bank register (``u_cmd_queue.scan_bank``,
++72.3 ps).
 
 Three things are kept off the loop:
 
@@ -157,6 +189,64 @@ the tracker enforces. ACT takes two DFI slots (ACT-1 and ACT-2), and the
 select tracks the command bus so that nothing is granted into the ACT-2
 slot. An entry returns to the free list one cycle after its last burst's
 payload read, so the read never meets a new write to the same index.
+
+Bank candidates
+~~~~~~~~~~~~~~~
+
+The plan picked each bank's candidates from every entry of the bank in
+every cycle. That costs a search of all entries for all 32 banks at once. As
+built, each bank keeps a hit and a miss candidate register and a stale bit,
+and the registers are kept up to date as follows.
+
+New entries are offered to their bank's registers:
+
+* A request is written in one cycle and linked in the next (the link
+  stage). The link finds the same-row predecessor and the row-hit bit from
+  the registered copy of the request, which keeps the long compares off the
+  arbiter's output.
+* A request to a closed bank cannot hit and needs no link, so it is offered
+  to the miss register at its write. This keeps the idle latency at 9.
+* A request to an open bank is offered at its link, to the hit register when
+  it is a hit with no predecessor and to the miss register otherwise.
+* An offer compares against the register only. A hit offer always takes the
+  hit register, because a hit without a predecessor is the only chain head
+  of the open row. A miss offer is taken when it outranks the entry in the
+  miss register.
+* An offer that meets a stale bank is not taken and asks for a rescan of
+  the bank.
+
+A grant marks its bank stale. ACT, PRE and a burst with auto-precharge clear
+both registers, and their rescan request is raised a cycle later, with the
+broadcast, so that the search sees the new hit bits. A plain last burst
+clears only the hit register and asks for a rescan at once. A newly urgent
+or aged entry also asks for a rescan of its bank. The miss candidate of a
+stale bank is not granted.
+
+One rescan engine searches one bank a cycle in two stages. The first filters
+the entries of the bank, and the second picks the chain head and the best
+miss and loads the registers. A result is dropped, and its bank requested
+again, when the bank takes a grant or a broadcast in either stage, a write
+or a link in the first, or an offer in the cycle the result lands. The
+engine takes the next bank in this order:
+
+1. requests that have waited a cycle, round robin from the bank after the
+   one scanned last;
+2. otherwise the lowest requested bank, new requests included;
+3. with no request, the next bank of a sweep over all 32, which also picks
+   up aging and urgency changes.
+
+The round robin (commit f8801b6) replaced a plain bank order. With the bank
+order alone a low bank whose scans keep being dropped can hold a higher bank
+stale without bound (see *Macrame-MSCH protocol models*, Bounded wait). The
+candidate rescan model bounds the wait at 15 cycles at its own size, two
+banks and three entries with one burst a request. The bound at 48 entries
+and 32 banks has not been computed.
+
+For the row-hit rule of the key a request counts as queued from the second
+cycle after it enters the queue, because its row-hit bit is set at the link.
+A request to the open row written at edge t can therefore meet a PRE for
+another row chosen at t+1, which costs a PRE and an ACT and breaks no data
+or protocol rule. The interface states the rule (Command selection).
 
 Select key
 ~~~~~~~~~~
@@ -182,7 +272,7 @@ predecessor's last burst is granted, never from the valid bit, because the
 valid bit drops a cycle later and the index may by then be reused.
 
 The predecessor search skips every entry whose last burst has been granted,
-including one granted in the same cycle as the new entry's write. Without
+including one granted in the same cycle as the new entry's link. Without
 this, a new entry can point at a predecessor whose clearing event has
 already passed, and it waits forever.
 
@@ -223,17 +313,18 @@ Urgency and aging
 ~~~~~~~~~~~~~~~~~
 
 The time base ``now4`` counts in units of four cycles and is cleared by the
-core reset. The input register turns the 16-bit budget into a stamp in the
-same units, which spans 262,144 cycles. At queue entry a slack above 16383
-means the deadline passed while the request waited in its FIFO, and the
-urgent bit is set at once. Otherwise it is set when the slack reaches zero.
-It then stays set until the entry leaves. Only display and camera entries
-become urgent.
+core reset. The budget is turned into a stamp in the same units, which spans
+262,144 cycles. At queue entry a slack above 16383 means the deadline passed
+while the request waited in its FIFO, and the urgent bit is set at once.
+Otherwise it is set when the slack reaches zero. It then stays set until the
+entry leaves. Only display and camera entries become urgent.
 
 Each entry counts its age in units of 16 cycles and is aged once the count
-reaches its class's threshold. This is the aging of the "Command queue"
-section of the reference article, which promotes a low-priority command after
-a programmable time.
+reaches its class's threshold. The threshold is taken from the AGING
+register when the entry enters the queue, so a later write to AGING applies
+to later entries only. This is the aging of the "Command queue" section of
+the reference article, which promotes a low-priority command after a
+programmable time.
 
 Port arbitration
 ~~~~~~~~~~~~~~~~
@@ -241,8 +332,10 @@ Port arbitration
 The arbiter follows the arbitration unit of "Core Controller Module":
 priority groups by the port's class, round robin inside a group, and a group
 disabled for a programmed time once it has won its weight in grants while a
-lower group waits. The queue's reordering by bank readiness, row hits and
-read or write batching follows the "Command queue" section.
+lower group waits. The disabled time counts only cycles in which the queue
+can take a request, so a full queue does not use it up. The queue's
+reordering by bank readiness, row hits and read or write batching follows
+the "Command queue" section.
 
 Clocks and resets
 -----------------
@@ -261,34 +354,64 @@ both, shift  100 MHz    tester
 ===========  =========  ==============================================
 
 The clocks are synchronous and related, and there is no asynchronous domain.
-Both are created on their ports and timed together. The ``cfg_clk`` tree is
-balanced to the ``clk`` tree's insertion delay at the registers where they
-meet.
+Both are created on their ports and timed together.
 
 The rising edges at the two clock ports must lie within 30 ps of each other
 at the block edge, in every mode. Timing that creates both clocks at their
 ports does not see the skew that the SoC's divider and routing leave, so we
-add the 30 ps to the uncertainty of every path between the two clocks. Setup uncertainty on those
-paths is 70 ps and hold uncertainty 38 ps. A path between the clocks has
-1,250 ps in either direction, which leaves (1,250 - 70 - 69) / 1.05 = 1,058 ps
-for logic and wire.
+add the 30 ps to the uncertainty of every path between the two clocks. Setup
+uncertainty on those paths is 70 ps and hold uncertainty 38 ps. A path
+between the clocks has 1,250 ps in either direction, which leaves
+(1,250 - 70 - 69) / 1.05 = 1,058 ps for logic and wire.
 
 Clock gates (``msch_clock_gate`` around the kit's ICG) enable the queue
 entries' payload flops, the bank rows, the ingress pointers and the
 configuration registers. Each SRAM's read and write clocks are gated by their
-enables. The SRAM clock pins hang on the register tree, not on a tree of
-their own.
+enables.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built for 30 ps of skew and 45 ps of slew at SS, which keeps the
+slew under 60 ps at TT. The ``cfg_clk`` tree is balanced to the ``clk``
+tree's insertion delay, and the SRAM clock pins hang behind their gates on
+the register tree rather than on a tree of their own. The tree has about
+550 buffers.
+
+===========================================  =============================
+figure                                       value
+===========================================  =============================
+``clk`` mean arrival, SS / FF                241.6 / 151.0 ps
+``cfg_clk`` mean arrival, SS / FF            236.0 / 145.0 ps
+delay buffers ahead of the ``cfg_clk`` tree  6
+SRAM clock pins against the register mean    +7.2 ps at most (SS)
+skew                                         21 ps
+port register skew, ``clk``                  9 ps
+clock slew at TT                             32 ps (limit 60)
+===========================================  =============================
+
+The arrivals and the SRAM pins are from the clock tree stage of that run, and
+skew, port skew and slew from its sign-off. The mean arrivals at the port
+registers, from which the port budgets count, are given in *Macrame-MSCH
+integration notes* (Clocks).
 
 Resets
 ~~~~~~
 
 ``rst_n`` resets the core and ``cfg_rst_n`` the configuration domain. Each
-passes through its own ``msch_reset_sync``, two flops of its own clock with
-no asynchronous clear, for assertion and release alike. All logic takes the
-synchronized reset as a synchronous reset. This keeps an assertion that lands
-just before an edge from reaching some flops a cycle before others, which
-could leave a half-cleared command on DFI. No ASAP7 scan flop has an
-asynchronous reset in any case.
+passes through two flops of its own clock with no asynchronous clear, for
+assertion and release alike. All logic takes the synchronized reset as a
+synchronous reset. This keeps an assertion that lands just before an edge
+from reaching some flops a cycle before others, which could leave a
+half-cleared command on DFI. No ASAP7 scan flop has an asynchronous reset in
+any case.
+
+The block has ten ``msch_reset_sync`` instances: one for the core, one for
+the configuration domain and one in each ingress port. The port's own
+synchronizer drives its ready path, which keeps the reset off the long path
+to the NoC ready outputs that failed the first 64-entry build
+(``runs/r02_first_count.rst``). The raw pins reach only the first stages,
+which the sign-off crossing check confirms (10 reset crossings).
 
 The DRAM-control registers are reset only when both synchronized resets are
 asserted together, so refresh and traffic run on through a configuration
@@ -302,22 +425,39 @@ Test bypass
 ~~~~~~~~~~~
 
 In ``test_mode`` each synchronizer passes its raw reset pin, so the tester
-controls reset directly. ``scan_en`` forces every clock gate open.
+controls reset directly. The bypass is built from kit cells (an inverter and
+an AO22) in ``msch_reset_sync``. Synthesis had merged a plain description of
+it into a glitch-free gate whose consensus term let the raw ``cfg_rst_n``
+reach 724 flops with ``test_mode`` low (``runs/r04_first_signoff.rst``).
+``scan_en`` forces every clock gate open.
 
 Scan
 ----
 
 The block has full scan with 16 chains, ``scan_in[15:0]`` to
 ``scan_out[15:0]``. Flops of ``clk`` and of ``cfg_clk`` are never mixed in
-one chain, so no shift path crosses between the clocks. The chains are split
-between the clocks in proportion to their flop counts. With about 9,000
-``clk`` flops and 600 ``cfg_clk`` flops (estimates) that is 15 chains and 1.
-The flops are swapped for scan flops after the floorplan and the chains are
-stitched by location after a first global placement, by script. Until then
-the scan outputs are tied low in the RTL. No chain ends on a synchronizer's
-first stage.
+one chain, so no shift path crosses between the clocks. Each clock starts
+with one chain, and every further chain goes to the clock whose chains are
+longest:
+
+=====================  ======  ===============
+clock                  chains  flops a chain
+=====================  ======  ===============
+``clk``                15      587 to 588
+``cfg_clk``            1       567 (chain 8)
+=====================  ======  ===============
+
+That is 9,384 flops in all. The flops are swapped for the kit's SDFH scan
+flops after the floorplan, and the chains are stitched in bands by location
+after a first global placement, by script. Every SDFH stage inverts along
+the chain, so a chain of odd length ends on an inverter and one of even
+length on a buffer, which keeps ``scan_out`` in the polarity of
+``scan_in``. ``scan_en`` has its own buffer tree (a BUFx4 for every 24
+loads). No chain ends on a synchronizer's first stage.
 
 In shift both clocks run at 100 MHz and every port has 3.0 ns in and out.
+The scan shift simulation passes on the placed, clock tree and routed
+netlists.
 
 Memories
 --------
@@ -332,37 +472,66 @@ payload RAM B              1      command context (port, pre-encoded
 =========================  =====  ========================================
 
 All ten are the kit's two-port ``fakeregfile_64x64``, 8.36 x 28 um in its
-LEF (229 um2 in its Liberty), with one read and one write port, both on
-``clk``. Its pins are all on the west edge on M4, and its supply stripes are
-on M4. It obstructs M1 to M4, so M5 and above can cross it. The kit's
-Verilog model has the wrong ports, so the project keeps its own model, and
-``msch_sram_2p`` wraps each instance with its clocks gated by the read and
-write enables.
+LEF (234 um2, 2,341 um2 for ten) and 229 um2 in its Liberty, with one read
+and one write port, both on ``clk``. Its pins are all on the west edge on M4,
+and its supply stripes are on M4. It obstructs M1 to M4, so M5 and above can
+cross it. The kit's Verilog model has the wrong ports, so the project keeps
+its own model, and ``msch_sram_2p`` wraps each instance with its clocks gated
+by the read and write enables.
 
 The Liberty is typical only. Sign-off derates the macro's delays by 10%, and
-every figure that rests on this model is an estimate. Its clock energy is
-1.345 pJ on each edge of ``rclk`` and ``wclk``, about 4.3 mW a macro on
-ungated clocks. We count each SRAM at 2.0 mW (a read and a write every
-cycle), 20 mW for ten, and set the power check's per-macro addition so that
-the least used SRAM of the peak workload reaches 2.0 mW. The project's IR
-figure is also reported with each SRAM at exactly 2.0 mW.
+every figure that rests on this model is an estimate: the timing of paths
+through the SRAMs, the power and the IR drop. Its clock energy is 1.345 pJ on
+each edge of ``rclk`` and ``wclk``, about 4.3 mW a macro on ungated clocks.
+We count each SRAM at 2.0 mW (a read and a write every cycle), 20 mW for ten.
+The power check adds a fixed power to each macro so that the least used SRAM
+of the peak workload reaches 2.0 mW. That SRAM is an ingress FIFO at
+0.145 mW by its Liberty, so the addition is 1.86 mW a macro. The project's
+IR figure is also reported with each SRAM at exactly 2.0 mW.
 
 Sizing
 ------
 
 ``QUEUE_DEPTH`` is the sizing parameter. The payload RAMs have 64 words and
-are indexed by entry, so the usable range is 48 to 64. We count cells at the
-first synthesis with 64 entries. Above 50,000 cells the depth comes down
-toward 48. Below it the depth stays at 64 and the planned size in this note
-is corrected, with no logic added.
+are indexed by entry, so the usable range is 48 to 64. The rule was to count
+cells at the first synthesis with 64 entries and to bring the depth down
+toward 48 above 50,000 cells.
+
+The first whole synthesis counted 55,019 cells at 64 entries
+(``runs/r02_first_count.rst``). The plan's unit estimates were low for the
+queue, the tracker and the select:
+
+======================  ============  ==========================
+unit                    plan          first synthesis, 64 entries
+======================  ============  ==========================
+``msch_cmd_queue``      18,000        29,500
+``msch_bank_tracker``   9,000         12,400
+``msch_select``         6,000         11,300
+whole block             51,100        55,019
+======================  ============  ==========================
+
+The queue costs about 390 cells an entry, for the row, bank, deadline and
+age compares. The same RTL, with the fixes of the first bench runs, gave
+59,878 cells at 64 entries and 53,446 at 48. We set ``QUEUE_DEPTH`` to 48,
+the value in the range nearest 50,000 cells.
 
 ==================================  ==========================
 quantity                            value
 ==================================  ==========================
-cells at 64 entries (estimate)      51,100
-cells at 64 entries (synthesis)     entered at first synthesis
-``QUEUE_DEPTH``                     64 until then
+``QUEUE_DEPTH``                     48
+synthesized cells                   50,556
+registers                           9,384
+placed cells, final                 59,991
+clock buffers                       about 550
+hold buffers                        about 4,600
+standard-cell area, final           8,491 um2
+SLVT share, synthesized / final     5.5% / 9.2%
 ==================================  ==========================
+
+The synthesized count is of the committed RTL in the sign-off run of commit
+ce2aa65. The SLVT share is from ``scripts/slvt_share.tcl`` on that run's
+netlists. The depth is at the bottom of its range, so no further cut is
+possible through this parameter.
 
 Floorplan
 ---------
@@ -371,64 +540,80 @@ Outline
 ~~~~~~~
 
 The outline is a 2:1 rectangle at 52% starting utilization, macros included.
+The die is sized from the area of the synthesized netlist, as read from its
+Liberty with the ten SRAMs.
 
-====================================================  ===========
+====================================================  ===================
 item                                                  value
-====================================================  ===========
-standard cells, about 50,000 at about 0.14 um2        7,000 um2
-macros, 10 x 229 um2                                  2,290 um2
-core area at 52%, 9,290 / 0.52                        17,865 um2
-core, 2:1                                             189 x 94.5 um
-core as planned                                       190 x 95 um
-====================================================  ===========
+====================================================  ===================
+netlist area with the SRAMs                           9,246.3 um2
+core area at 52%, 9,246.3 / 0.52                      17,782 um2
+core, 2:1                                             188.6 x 94.3 um
+core in whole rows and sites, 348 x 3,520             190.08 x 93.96 um
+margin, 20 sites and 4 rows                           1.08 um a side
+die                                                   192.24 x 96.12 um
+starting utilization                                  51.8%
+final utilization                                     61.1%
+====================================================  ===================
+
+Utilization rises after placement by the clock tree, the hold buffers and
+the port buffers.
 
 Regions
 ~~~~~~~
 
 Data flows from north to south:
 
-* The north band, 28 um deep and flush with the core's north edge, holds
-  eight port slots in port order, west to east, with a 4 um column for the
-  issue-bus registers between slots 3 and 4. That leaves 23.25 um a slot.
-  Each slot holds its SRAM at the slot's east side, unrotated, with its pins
-  facing the 14.9 um logic column to the west, where the input register,
-  FIFO control and regulator sit. The column is wider than 14 um, which a row
-  beside a macro needs to get its taps.
-* The port arbiter sits below the band.
+* The ingress SRAMs sit flush with the core's north edge in abutting pairs,
+  on the slot boundaries 0|1, 2|3, 4|5 and 6|7. The even port's SRAM is
+  unrotated (R0) with its pins west, and the odd port's is mirrored (MY) with
+  its pins east, so each faces the logic of its own slot. The slot of the
+  issue bus, between ports 3 and 4, holds no SRAM and keeps the issue-bus
+  registers.
+* The port arbiter sits below the north band.
 * The command queue and the select take the center, with the bank tracker
   beside them. This is the densest logic.
-* The command generator and refresh sit in the south, with RAM A and RAM B
-  flush with the south edge near the center, pins facing the command
-  generator.
+* The command generator and refresh sit in the south, in a 24 um command
+  column. RAM A (MY) and RAM B (R0) sit flush with the south edge on either
+  side of it, pins facing it.
 * The configuration registers, the reset synchronizers and the clock entry
   sit in the west.
 
 Macros sit flush with the core's edges, because rows under 14 um beside a
-macro get no tap. Each SRAM input gets room for about five hold buffers.
+macro get no tap.
+
+Each SRAM gets a soft placement blockage on its pin side, wide enough for
+five BUFx2 hold buffers on every driven data input at 0.6 density. A port
+SRAM has 78 such inputs, which gives 78 x 5 BUFx2 / 0.6 over its 28 um
+height, 1.73 um. RAM A has the same. RAM B has 45 driven inputs and 1.03 um.
+Placement and hold repair may still fill the strip.
 
 Pins
 ~~~~
 
 Pin counts are taken from the interface's pin table.
 
-==========  ======================================================  =====
-edge        groups                                                  pins
-==========  ======================================================  =====
-north       NoC ports (632), issue bus (47)                         679
-south       DFI                                                     24
-west        AXI4-Lite (112), clocks, resets, scan and test (38)     150
-==========  ======================================================  =====
+==========  ======================================================  =====  ==========
+edge        groups                                                  pins   layers
+==========  ======================================================  =====  ==========
+north       NoC ports (632), issue bus (47)                         679    M5, M7
+south       DFI                                                     24     M5, M7
+west        AXI4-Lite (112), clocks, resets, scan and test (38)     150    M4, M6
+==========  ======================================================  =====  ==========
 
-North pins sit on M5 at 0.192 um, every fourth track. A port's 79 pins then
-take 15.2 um, centered over its 23.25 um slot, and the 47 issue-bus pins take
-9.0 um centered over the column between slots 3 and 4. The groups do not
-touch, and no M7 pins are needed. The west edge has 0.63 um a pin on M4. The
-pin order is given in *Macrame-MSCH integration notes*.
+The north pins are spread evenly over the core width, an average of
+0.280 um apart, alternating between M5 and M7 and each on a track clear of
+the straps. Each group's stretch of the edge is its slot: 22.1 um for a port
+of 79 pins and 13.2 um for the 47 issue-bus pins. The DFI pins sit over the
+command column. On the west edge the scan pins of chains 0 to 7 are at the
+south end and those of chains 8 to 15 at the north end, with AXI4-Lite,
+clocks, resets and test between them. The pin order is given in
+*Macrame-MSCH integration notes*.
 
 Routing layers
 ~~~~~~~~~~~~~~
 
-Signals route on M1 to M7. M8 and M9 carry power only.
+Signals route on M2 to M7. M8 and M9 carry power only.
 
 Power grid and bumps
 --------------------
@@ -436,17 +621,27 @@ Power grid and bumps
 Package bumps sit on a 50 um grid over the block and land on M9. The first
 bump is 25 um from the die's south-west corner in x and in y. VDD and VSS
 alternate along rows and columns, a checkerboard with VDD at the south-west
-bump. Each landing is about 20 um square. At 190 x 95 um that is four columns
-in two rows, four bumps a rail, and every column has one bump of each rail.
-M9 straps of one rail stop short of the other rail's landings, and M8 joins
-the pieces.
+bump. Each landing is 20 um square. On this die that is four columns in two
+rows, four bumps a rail, and every column has one bump of each rail.
 
-The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9
-straps. Over the select region the M5 and M6 pitch is set from the routing
-demand, because the lower straps take tracks from exactly the logic of the
-grant loop. Across the north band the straps leave the pin tracks on M5 and
-M7 free. The grid is designed before timing closure and is not changed after
-it.
+==========  ===================================================================
+layer       as built
+==========  ===================================================================
+M1, M2      rails
+M5, M6      straps at 8.1 um pitch over the central half of the core (the
+            select region), 5.4 um elsewhere
+M7          straps at 10.8 um pitch
+M8          straps 1.9 um wide at 1.0 um spacing, rails alternating
+M9          straps 1.9 um wide at 1.0 um spacing, each rail's straps stopping
+            2 um short of the other rail's landings
+vias        cut pitch {0.34 0.08} um from M6 to M7, 0.114 um from M8 to M9
+==========  ===================================================================
+
+Over the select region the M5 and M6 pitch is set from the routing demand,
+because the lower straps take tracks from exactly the logic of the grant
+loop. M8 takes 65.5% of its area against a ceiling of 66.7%. M8 joins the
+M9 pieces that stop short of the other rail's landings. The grid is designed
+before timing closure and is not changed after it.
 
 IR budget
 ~~~~~~~~~
@@ -479,10 +674,40 @@ alternating. The die corners lie farther out, up to 79 um from the nearest
 VSS bump at the south-west corner, but they carry little load and are fed
 from two sides.
 
-The bare grid is checked at the floorplan with a uniform load of 1.25 times
-the planned power, with M8 and M9 given their extraction resistance, and
-this run decides the corners. The sign-off IR check then runs on the peak
-workload's activity.
+Power and IR as built
+~~~~~~~~~~~~~~~~~~~~~
+
+The peak workload draws 31.5 mW at TT, about half the planned 60 mW:
+
+======================  =========
+part                    mW
+======================  =========
+SRAMs, ten              22.1
+clock tree              2.9
+leakage                 1.4
+total                   31.5
+======================  =========
+
+The SRAM part rests on the typical-only view and the added 1.86 mW a macro,
+so the power and every IR figure below are estimates.
+
+===============================================  ===========  ===========  =====
+check                                            VDD          VSS          limit
+===============================================  ===========  ===========  =====
+bare grid, uniform 75 mW (1.25 x 60)             1.46%        1.53%        3%
+bare grid below M8, M8 and M9 ideal              0.81%        0.78%        1.5%
+sign-off, peak workload (31.5 mW)                2.04%        1.96%        2.4%
+1.25 x peak workload                             2.76%        2.56%        3%
+1.25 x peak workload, each SRAM at 2.0 mW        2.73%        2.52%        3%
+===============================================  ===========  ===========  =====
+
+The bare-grid runs are from the first layout, on the 64-entry netlist
+(``runs/r03_first_placement.rst``), with the same grid on a 198 x 99 um die.
+At 1.25 times power the split allows 1.5% on M8 and M9 and 1.5% below them,
+against about 0.7% and 0.8% measured. The other rows are from the sign-off
+run of commit ce2aa65 and from ``make ir-peak`` on its layout. The worst
+drop of the workload sits at the SRAMs, which draw 70% of the power in 13%
+of the core, so the uniform bare-grid load understates it.
 
 Port budgets
 ------------
@@ -505,28 +730,30 @@ every port, shift            all    100 MHz   3.0 ns  3.0 ns  6,612 ps   6,579 p
 
 All DFI outputs and the issue bus come straight from registers. The NoC
 ready is registered, and the input register takes the word with no logic in
-front of it.
+front of it. Placement buffers every port that switches.
 
-Timing targets
---------------
+Timing targets and results
+--------------------------
 
-=============================================  ==========================
-target                                         value
-=============================================  ==========================
-setup                                          SS, 0.63 V, 100 C, 5% OCV
-hold                                           SS and FF, 5% OCV
+=============================================  ==========================  ==================
+target                                         value                       as built
+=============================================  ==========================  ==================
+setup                                          SS, 0.63 V, 100 C, 5% OCV   +72.3 ps
+hold                                           SS and FF, 5% OCV           +7.7 ps at FF
+setup in shift                                 SS                          +3.40 ns
 setup uncertainty                              40 ps
 hold uncertainty                               8 ps
 clock port skew, ``clk`` to ``cfg_clk``        30 ps at most
-SLVT cells                                     at most 32%
-static IR drop per rail, 1.25 x peak power     at most 3%
-accepted request to ACT-1, idle channel        at most 10 cycles
-row-hit columns                                at least 500 per 1,000
+SLVT cells                                     at most 32%                 9.2%
+static IR drop per rail, 1.25 x peak power     at most 3%                  2.76%
+accepted request to ACT-1, idle channel        at most 10 cycles           9
+row-hit columns                                at least 500 per 1,000      500
                                                cycles
-=============================================  ==========================
+=============================================  ==========================  ==================
 
-Both modes, ``func`` and ``shift``, are timed at SS and FF, and TT is used
-for power.
+Both modes, ``func`` and ``shift``, are timed at SS and FF with extracted
+parasitics, and TT is used for power. All 36 slack items of the sign-off
+pass. Paths that touch the SRAMs are estimates.
 
 DRAM timing parameters
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -542,70 +769,76 @@ all four bank groups.
 Verification
 ------------
 
-Reference model and bench
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Reference model and testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This specification and a reference model come before the RTL. The reference
-model is a SystemVerilog transaction model of the channel. It contains a DRAM
-protocol checker with the bank states and every timing rule of the
-interface, the ordering rules, and a scoreboard of requests against issue-bus
-and completion events. The protocol checker and the scoreboard run in every
-bench run, and the checker is never reset with the core.
+The reference model (``tb/msch_ref_model.sv``) is a SystemVerilog
+transaction model of the channel. It contains a DRAM protocol checker with
+the bank states and every timing rule of the interface, the ordering rules,
+and a scoreboard of requests against issue-bus and completion events. The
+protocol checker and the scoreboard run in every testbench run, and the
+checker is never reset with the core. Every run also has a watchdog on its
+length and a drain limit after traffic stops.
 
-The self-checking testbench is written from the interface by someone other
-than the RTL's author. It has eleven runs, selected by ``+test=NAME``, under
-40 s together.
+The self-checking testbench is written from the interface. It drives the
+AXI4-Lite and NoC inputs at the falling ``clk`` edge. It has eleven runs,
+selected by ``+test=NAME``. The table gives them as of commit ce2aa65:
 
 ================  ============================================================
 run               covers
 ================  ============================================================
 ``workload``      the peak workload for power, with all ports saturated, a
-                  random row-hit and row-miss mix, every queue entry valid
-                  and per-bank refresh running. Its activity drives the power
-                  and IR checks
+                  random row-hit and row-miss mix, at least 46 queue entries
+                  valid in mid-run and refresh running. Its activity drives
+                  the power and IR checks
 ``rowhit``        row-hit reads with refresh disabled, hits over all four bank
                   groups and pending in at least two at any time. Prints
                   ``FIGURE hit_columns_per_kcycle`` (at least 500)
 ``idle``          single requests on an idle channel with refresh enabled,
-                  including a row change in one bank after idle precharge.
+                  including row changes in one bank after idle precharge.
                   Prints ``FIGURE act_latency_cycles``, the worst request (at
                   most 10)
-``core_reset``    ``rst_n`` alone mid-ACT, mid-REFpb and just after a write,
-                  the recovery sequence, and an access in the first cycle
-                  after release
-``cfg_reset``     ``cfg_rst_n`` alone in traffic with a short tREFI, both
-                  resets together, and an access in the first ``cfg_clk``
+``core_reset``    ``rst_n`` alone between ACT-1 and ACT-2, during a REFpb,
+                  after a write, after a write with auto-precharge and at
+                  random points, the recovery sequence, recovery waiting for
+                  CTRL.enable, and an access in the first cycles after
+                  release
+``cfg_reset``     ``cfg_rst_n`` alone in traffic with a short tREFI, with a
+                  read in flight, and an access in the first ``cfg_clk``
                   cycle after release
-``init_phyupd``   power-on with no command before ``dfi_init_complete`` and
-                  the enable bit, and the PHY update handshake
-``urgency``       display and camera deadlines against row-hit order, a
-                  deadline passed inside the FIFO, and budgets near the time
-                  base's wrap across a core reset alone
-``ordering``      same-row chains from three ports, a full queue of one row
-                  with the watchdog on, a predecessor granted in the cycle of
-                  the new entry's write, and completion order per port
-``protocol``      column then PRE at minimum tRTP and tWR, WCK stop and
-                  restart, and a write with auto-precharge followed by a read
-                  to the same row
+``init_phyupd``   both resets together and the register defaults, no command
+                  before ``dfi_init_complete`` and the enable bit, and PHY
+                  updates in traffic and on an idle channel
+``urgency``       display and camera deadlines against row-hit order, budgets
+                  at the top of the range, aging, chain-head promotion, a
+                  deadline passed inside the FIFO, and budgets across a core
+                  reset alone
+``ordering``      same-row requests from three ports, a full queue of one
+                  row, a write and a read of one row accepted 0 to 10 cycles
+                  apart, a full queue of one-burst requests, a reused ID, and
+                  same-row requests at every spacing
+``protocol``      column then PRE at minimum tRTP and tWR, a write with
+                  auto-precharge followed by a read of the row, a new entry
+                  around a last grant with auto-precharge, WCK stop and
+                  restart, and mixed traffic for the turnarounds and tFAW
 ``refresh``       pull-in with requests arriving, a saturated row-hit load
-                  with a short tREFI, debt at both limits, and refresh
-                  disabled
-``config``        the register map and access rules, defaults, a
-                  configuration write in traffic, group weights and holds,
-                  and the regulators
+                  with a short tREFI, a refresh reaching its limit under row
+                  hits to its pair, and the debt after core reset recovery
+``config``        the register map and access rules, timing writes in
+                  traffic, the regulators one at a time and all eight at
+                  once, a register sweep with byte strobes, group weights and
+                  holds
 ================  ============================================================
-
-Each counterexample of the protocol models becomes a directed case in the
-``ordering`` or ``protocol`` run.
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Reordering and the bank protocol are the block's main job, so two small
-Murphi models are checked before the queue and select RTL, one of the
-commands against bank state and one of the select pipeline cycle by cycle.
-Their sizes, what they leave out and what they found are described in the
-models note beside this one. ``make model`` runs them outside CI.
+Reordering and the bank protocol are the block's main job, so three small
+Murphi models check the commands against bank state, the select pipeline
+cycle by cycle, and the queue's upkeep of the bank candidates. Their sizes,
+what they leave out and what they found are described in *Macrame-MSCH
+protocol models*. ``make model`` runs them outside CI, and all three pass
+with every switch variant failing as it must.
 
 Sign-off
 ~~~~~~~~
@@ -616,16 +849,55 @@ and mutants, equivalence, crossings, timing in both modes at SS and FF with
 extracted parasitics, port budgets, electrical rules, the layout, the grid
 and static IR drop, and DRC and LVS. CI runs the lock, design and bench
 checks, the flow through global placement with the early check, and
-equivalence of that netlist with the RTL.
+equivalence of that netlist with the RTL. The flow from netlist to GDS and
+views takes about 3 minutes at 8 threads, and the whole sign-off about
+26 minutes.
 
-Our own scripts cover what the command does not measure:
+The sign-off run of commit ce2aa65 passes (SIGNOFF PASS, 28 checks):
 
-* a scan shift simulation through every chain,
+================================  ========================================
+check                             result
+================================  ========================================
+testbench runs                    11 of 11
+gate-level runs                   22 of 22 (synthesized and routed)
+line and branch coverage          99.6% and 97.9%
+mutants caught, all / control     26 of 30, 17 of 20
+equivalence, routed to netlist    pass
+reset crossings                   10, none unlisted
+router violations                 0
+DRC                               0 judged violations
+LVS                               pass
+================================  ========================================
+
+The DRC deck ran on 40 of the die's 200 windows, and 38,506 markers in 14
+rules that stock blocks also break were not judged. ASAP7 has no device
+extraction deck, so LVS traces metal and vias to the cells' pins.
+
+Our own scripts cover what the command does not measure, and all pass on
+that run's layout:
+
+* a scan shift simulation through every chain (``make scan-shift``);
 * a four-state simulation in which no control output is unknown after
-  reset,
-* the SLVT share,
+  reset (``make xcheck``);
+* the SLVT share (``scripts/slvt_share.tcl``);
 * utilization, keep-outs, pin sides, macro orientation, chains and routing
-  layers against this floorplan,
-* the IR figure at 1.25 times power, with each SRAM at exactly 2.0 mW.
+  layers against this floorplan (``scripts/check_floorplan.py``);
+* the IR figure at 1.25 times power, also with each SRAM at exactly
+  2.0 mW (``make ir-peak``).
 
 The block is flat, so no timing across a hierarchy is needed.
+
+Open items
+----------
+
+* Four mutants of all logic and three of control logic survive. Tests that
+  catch them are being added.
+* The peak workload is being made heavier, with short requests, to drive the
+  request path at its highest rate. The power, the SRAM addition
+  (``macro_mw``) and the IR figures will follow it.
+* The rescan wait bound of 15 cycles holds at the model's size (two banks,
+  three entries, one burst). The bound at 48 entries and 32 banks has not
+  been computed.
+* No parent design has read the views yet.
+* The ECO stage has nothing to repair on this layout and has run only in a
+  trial.
