@@ -4,7 +4,7 @@ BUILD   ?= build
 DESIGN  := macrame_msch
 SIGNOFF := signoff/$(DESIGN).toml
 
-.PHONY: all function early slvt eqcheck-place ci signoff signoff-record clean
+.PHONY: all function early slvt eqcheck-place own-checks ci signoff signoff-record clean
 
 all: pnr
 
@@ -23,6 +23,7 @@ early: $(BUILD)/pnr/2_place.def
 
 signoff: all
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full
+	$(MAKE) own-checks
 
 signoff-record: all
 	signoff run $(SIGNOFF) --record --out $(BUILD)/signoff/full
@@ -30,6 +31,11 @@ signoff-record: all
 # OWN CHECKS
 slvt: $(BUILD)/synth/$(DESIGN).v
 	scripts/slvt_share.tcl $(BUILD)/synth/$(DESIGN).v
+
+# The IR check at 1.25 times power reads the power report of the whole sign-off run.
+own-checks: slvt check-floorplan xcheck xcheck-case ir-peak
+	scripts/slvt_share.tcl $(BUILD)/pnr/final.v
+	$(MAKE) scan-shift SCAN_DB=$(BUILD)/pnr/final.odb
 
 eqcheck-place: $(BUILD)/pnr/2_place.v
 	$(MAKE) eqcheck NETLIST=$(BUILD)/pnr/2_place.v
