@@ -53,14 +53,15 @@ scan-shift-case:
 	! grep -q '^SCAN MISMATCH chain \([2-9]\|1[0-5]\) ' $(CHECKS_DIR)/scan_case/sim.log
 
 # X CHECK
-# The RTL instantiates the kit clock gate, so its model comes from the kit.
+# The RTL instantiates the kit clock gate and the reset bypass cells, so their models come from the kit.
 XCHECK_DIR   ?= $(CHECKS_DIR)/xcheck
 XCHECK_ARGS  ?=
 XCHECK_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 xcheck:
 	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
-	printf '%s\n' -v $(ASAP7_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v models/fakeregfile_64x64.sv $(XCHECK_FILES) \
+	printf '%s\n' -v $(ASAP7_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(ASAP7_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+	  -v $(ASAP7_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v models/fakeregfile_64x64.sv $(XCHECK_FILES) \
 	  tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	start=$$(date +%s); \
 	$(POPPY_RUN) -f $(XCHECK_DIR)/files.f --top xcheck_tb --cache $(CHECKS_DIR)/cache $(XCHECK_ARGS) \
