@@ -1,3 +1,3 @@
-s/\.SI(scan_in\[0\])/.SI(scan_in_swap)/
-s/\.SI(scan_in\[1\])/.SI(scan_in[0])/
-s/\.SI(scan_in_swap)/.SI(scan_in[1])/
+s/(scan_in\[0\])/(scan_in_swap)/g
+s/(scan_in\[1\])/(scan_in[0])/g
+s/(scan_in_swap)/(scan_in[1])/g
