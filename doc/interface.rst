@@ -213,8 +213,11 @@ On an idle channel a request accepted at edge k has its ACT-1 on DFI in the
 cycle after edge k+8, that is within 10 cycles of acceptance. The channel is
 idle when reset recovery has ended (STATUS[1] low), no port holds a request,
 the queue is empty, no refresh is in flight, every bank is closed and every timer that delays an ACT has expired.
-The bound does not hold for a request to a bank pair that is in tRFCpb, nor
-for a bank whose row is open (its PRE comes first).
+The bound does not hold for a request to a bank pair that is in tRFCpb,
+nor for a bank whose row is open (its PRE comes first). No pulled-in REFpb
+is granted from the cycle after a request port's handshake, so a request
+meets a pulled-in refresh only if that REFpb was granted at the accepting
+edge itself, that is on DFI at most two cycles after the acceptance.
 
 Idle precharge
 ~~~~~~~~~~~~~~

@@ -262,6 +262,11 @@ module macrame_msch
 
   assign ports_busy = |port_busy;
 
+  // Any handshake on a request port, for the refresh pull-in hold
+  logic port_accept;
+
+  assign port_accept = |(req_valid & req_ready);
+
   // PORT ARBITER
   logic        queue_ready;
   logic        win_valid;
@@ -430,6 +435,7 @@ module macrame_msch
     .dfi_init_complete (dfi_init_complete),
     .grant_ref         (grant_ref),
     .grant_preab       (grant_preab),
+    .port_accept       (port_accept),
     .ports_busy        (ports_busy),
     .queue_empty       (queue_empty),
     .ref_request       (ref_request),

@@ -12,6 +12,7 @@ module msch_refresh
   input  logic [1:0]      grant_preab,
 
   // traffic state
+  input  logic            port_accept,
   input  logic            ports_busy,
   input  logic            queue_empty,
 
@@ -64,16 +65,22 @@ module msch_refresh
     end
   end
 
+  logic [1:0] ref_wanted;
+  logic [1:0] ref_owed;
+  logic       pullin_block;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int r = 0; r < 2; r++) begin
         debt[r]            <= {2'b00, cfg.ref_postpone};
         ref_pair[r]        <= '0;
-        ref_request[r]     <= 1'b0;
+        ref_wanted[r]      <= 1'b0;
+        ref_owed[r]        <= 1'b0;
         ref_urgent[r]      <= 1'b0;
         ref_limit_after[r] <= 1'b0;
       end
       idle_precharge <= 1'b0;
+      pullin_block   <= 1'b0;
     end else begin
       for (int r = 0; r < 2; r++) begin
         debt[r] <= debt_next[r];
@@ -82,11 +89,20 @@ module msch_refresh
         end
         ref_urgent[r]      <= cfg.refresh_en & (signed'(debt_next[r]) >= limit);
         ref_limit_after[r] <= cfg.refresh_en & (signed'(debt_next[r]) > limit);
-        ref_request[r]     <= cfg.refresh_en & ((signed'(debt_next[r]) >= 6'sd1)
+        ref_owed[r]        <= signed'(debt_next[r]) >= 6'sd1;
+        ref_wanted[r]      <= cfg.refresh_en & ((signed'(debt_next[r]) >= 6'sd1)
                                                 | (idle_precharge & (signed'(debt_next[r]) > floor)));
       end
       idle_precharge <= ~ports_busy & queue_empty;
+      pullin_block   <= port_accept | ports_busy;
     end
+  end
+
+  // A pull-in must not start once a port has taken a request, or that request waits out tRFCpb. The
+  // registered idle state lags an acceptance by two edges, so a flop fed straight from the port handshakes
+  // holds pull-ins off from the first cycle after the accepting edge.
+  for (genvar r = 0; r < 2; r++) begin : g_request
+    assign ref_request[r] = ref_wanted[r] & (ref_owed[r] | ~pullin_block);
   end
 
   // RECOVERY
