@@ -396,6 +396,7 @@ module msch_ref_model (
   longint n_port_bursts[8];
   longint min_rd_pre;              // shortest RD16 or WR16 to PRE of an open bank
   longint min_wr_pre;
+  longint max_act_pre;             // longest ACT to PRE of an open bank, cleared by the bench
   real    max_pair_gap;            // longest time between REFpb of one pair, in tREFIpb
   longint ref_track_since;
 
@@ -503,8 +504,53 @@ module msch_ref_model (
   function automatic void do_pre(int r, int b);
     n_pre++;
     pre_timing(r, b, "PRE");
-    if (bk_open[r][b]) bank_close(r, b, cyc, lo[P_RPPB]);
-    else n_redundant_pre++;
+    if (bk_open[r][b]) begin
+      pre_reason(r, b);
+      if (cyc - bk_act_t[r][b] > max_act_pre) max_act_pre = cyc - bk_act_t[r][b];
+      bank_close(r, b, cyc, lo[P_RPPB]);
+    end else begin
+      n_redundant_pre++;
+    end
+  endfunction
+
+  // A PRE that closes a row serves a queued request to another row of the bank, the idle precharge, or the
+  // refresh of the pair at its limit. The pair next in rotation may be at its limit unseen. A request leaving its
+  // FIFO is for a cycle neither in a port nor in the queue, so the idle precharge can still act on it. With the
+  // queue empty that happens within a few cycles of its acceptance, plus GROUP_HOLD, or later behind a regulator.
+  localparam int IDLE_SETTLE = 16;
+
+  function automatic void pre_reason(int r, int b);
+    int rb;
+    int same;
+    int busy;
+    int settle;
+    rb = 16 * r + b;
+    same = -1;
+    foreach (open_of_bank[rb][i]) begin
+      int j;
+      j = open_of_bank[rb][i];
+      if (req[j].row != bk_row[r][b]) return;
+      same = j;
+    end
+    if (!rk_ref_known[r] || b % 8 == (rk_ref_pair[r] + 1) % 8) return;
+    settle = IDLE_SETTLE + int'(reg_now[14][7:0]);
+    foreach (pend_idx[i]) if (pend_idx[i] == 14 && int'(pend_val[i][7:0]) > settle - IDLE_SETTLE) settle = IDLE_SETTLE + int'(pend_val[i][7:0]);
+    busy = -1;
+    for (int p = 0; p < 8; p++) begin
+      if (reg_now[16 + p][31] || reg_value(16 + p)[31]) continue;
+      foreach (live_of_port[p][i]) begin
+        int j;
+        j = live_of_port[p][i];
+        if (req[j].done < req[j].bursts && cyc - req[j].accept_t > settle) busy = j;
+      end
+    end
+    if (busy < 0) return;
+    if (same >= 0)
+      fail($sformatf("PRE r%0d b%0d closes row 0x%h, wanted by port %0d ID 0x%h, with no request to another row",
+                     r, b, bk_row[r][b], req[same].port, req[same].id));
+    else
+      fail($sformatf("PRE r%0d b%0d with no request to it while port %0d ID 0x%h (accepted at %0d) waits",
+                     r, b, req[busy].port, req[busy].id, req[busy].accept_t));
   endfunction
 
   function automatic void do_preab(int r);
@@ -1268,6 +1314,7 @@ module msch_ref_model (
     n_wr_ap = 0;
     min_rd_pre = 1000000;
     min_wr_pre = 1000000;
+    max_act_pre = 0;
     max_pair_gap = 0.0;
     ref_track_since = 0;
     for (int p = 0; p < 8; p++) n_port_bursts[p] = 0;

@@ -56,22 +56,48 @@
   endtask
 
   // WORKLOAD
-  // All eight ports saturated with a random row-hit and row-miss mix, refresh at its default interval.
+  // Peak activity for power: every port saturated with one-burst requests, and one- or two-burst ones on the odd
+  // ports, over full-range rows with a random row-hit and row-miss mix, refresh at its default interval. Short
+  // requests keep the ingress FIFOs, the port arbiter and the queue writes at the rate the command bus drains them.
   task automatic test_workload();
     logic [31:0] status;
-    watchdog_cycles = 60000;
+    int fewest;
+    longint start_ns;
+    longint start_cyc;
+    longint requests;
+    longint bursts;
+    watchdog_cycles = 40000;
     power_on(1, 1);
     @(negedge clk);
+    // Each port owns one bank of every bank group in one rank, so that a reused row meets its predecessor in the
+    // queue and the mix has real row hits.
     for (int p = 0; p < 8; p++) begin
       gen_defaults(p);
+      g_rank[p] = p % 2;
+      g_banks[p] = 16'h1111 << (p / 2);
+      g_hit[p] = 80;
+      g_rowbase[p] = rnd(131072 - 16);
       g_rows[p] = 16;
+      g_lenmax[p] = p % 2;
       g_on[p] = 1;
     end
-    cycles(6000);
-    reg_read(A_STATUS, status);
-    $display("queue occupancy %0d in mid-run", status[14:8]);
-    if (status[14:8] < 46) bench_fail($sformatf("queue holds only %0d entries with every port saturated", status[14:8]));
-    cycles(6000);
+    cycles(1000);
+    start_ns = longint'($realtime);
+    start_cyc = u_model.cyc;
+    requests = u_model.n_accepted;
+    bursts = u_model.n_issued_bursts;
+    fewest = 48;
+    for (int k = 0; k < 30; k++) begin
+      cycles(500);
+      reg_read(A_STATUS, status);
+      if (status[14:8] < fewest) fewest = status[14:8];
+    end
+    $display("FIGURE peak_from_ns %0d", start_ns);
+    $display("FIGURE peak_to_ns %0d", longint'($realtime));
+    $display("saturated phase: %0d requests and %0d bursts per 1000 cycles, queue occupancy at least %0d",
+             (u_model.n_accepted - requests) * 1000 / (u_model.cyc - start_cyc),
+             (u_model.n_issued_bursts - bursts) * 1000 / (u_model.cyc - start_cyc), fewest);
+    if (fewest < 46) bench_fail($sformatf("queue holds only %0d entries with every port saturated", fewest));
     drain(30000);
     cycles(100);
     check_counters();
@@ -328,6 +354,73 @@
     drain(6000);
   endtask
 
+  // Two columns in a row to one of two tied banks, with no traffic command between them, while the other bank
+  // had a row hit ready. A bank counts as ready when it is open and streaming and none of its requests ended in
+  // the last few cycles, since the queue then still looks for its next row hit.
+  task automatic tied_banks_watch(int bank_a, int bank_b, longint length, output int repeats, output int cas_seen,
+                                  output int wrong);
+    int last;
+    bit traffic_since;
+    longint last_col [2];
+    longint last_end [2];
+    repeats = 0;
+    cas_seen = 0;
+    wrong = 0;
+    last = -1;
+    traffic_since = 1;
+    last_col = '{-1000, -1000};
+    last_end = '{-1000, -1000};
+    repeat (length) begin
+      @(negedge clk);
+      #(2 * SAMPLE_DELAY);
+      if (dfi_cs == 2'b00) continue;
+      if (dfi_address[2:0] == 3'b001) begin
+        cas_seen++;
+      end else if (dfi_cs == 2'b01 && dp_issue_valid && (dp_issue_bank == bank_a || dp_issue_bank == bank_b)) begin
+        int x;
+        int y;
+        int other_bank;
+        x = (dp_issue_bank == bank_a) ? 0 : 1;
+        y = 1 - x;
+        other_bank = (y == 0) ? bank_a : bank_b;
+        if (x == last && !traffic_since) begin
+          repeats++;
+          if (u_model.bk_open[0][other_bank] && u_model.cyc - last_end[y] > 12 && u_model.cyc - last_col[y] < 16 &&
+              u_model.cyc - u_model.bk_act_t[0][other_bank] > 24) begin
+            wrong++;
+            bench_fail($sformatf("bank %0d took two column slots in a row while tied bank %0d was ready", dp_issue_bank, other_bank));
+          end
+        end
+        last = x;
+        traffic_since = 0;
+        last_col[x] = u_model.cyc;
+        if (dp_issue_last) last_end[x] = u_model.cyc;
+      end else if (dfi_address[2:0] != 3'b011 && !(dfi_address[2:0] == 3'b000 && dfi_address[6:3] != 4'b0001)) begin
+        traffic_since = 1;
+      end
+    end
+  endtask
+
+  task automatic tied_banks_case();
+    int repeats;
+    int cas_seen;
+    int wrong;
+    hit_stream(P_GPU, 0, 1, 'h31, 7);
+    hit_stream(P_NPU, 0, 2, 'h32, 7);
+    cycles(300);
+    fork
+      tied_banks_watch(1, 2, 3000, repeats, cas_seen, wrong);
+      for (int k = 0; k < 29; k++) begin
+        send(P_CPU, next_req(P_CPU, 0, k % 16, 1, 'h40 + k, 0, 0, 2, 65535, 0));
+        cycles(100);
+      end
+    join
+    $display("tied banks: %0d CAS, %0d repeated turns, %0d of them taken from a ready bank", cas_seen, repeats, wrong);
+    if (cas_seen < 20) bench_fail("tied-bank case not exercised: too few CAS");
+    all_ports_off();
+    drain(8000);
+  endtask
+
   task automatic test_urgency();
     int idx;
     int idx2;
@@ -412,6 +505,30 @@
     if (live_to_row(P_GPU, 0, 5, 'h100) == 0) bench_fail("FIFO deadline case not exercised: no GPU hit was waiting");
     all_ports_off();
     drain(8000);
+
+    // Class 3 alone, keys differing only in row hit and direction: display reads to one open row of bank 1,
+    // and one-burst camera writes that all miss. Whenever the reads may follow the writes again, the read hit
+    // must win over the write misses that wait for their ACT.
+    reg_write(A_AGING, 32'hFFFF_FFFF);
+    hit_stream(P_DISP, 0, 1, 'h77, 3);
+    g_gap[P_DISP] = 40;
+    @(negedge clk);
+    gen_defaults(P_CAM);
+    g_banks[P_CAM] = 16'hFFFD;
+    g_hit[P_CAM] = 0;
+    g_rows[P_CAM] = 4096;
+    g_len[P_CAM] = 0;
+    g_write[P_CAM] = 100;
+    g_budget[P_CAM] = 65535;
+    g_gap[P_CAM] = 2;
+    g_on[P_CAM] = 1;
+    cycles(1500);
+    all_ports_off();
+    drain(6000);
+
+    // Two tied banks of one bank group share the column slots in turn. The CAS before each read to rank 1 is
+    // the only command between them that is not traffic, and leaves the turn where it was.
+    tied_banks_case();
 
     // Across a core reset the time base restarts and budgets keep their meaning.
     hit_stream(P_GPU, 0, 5, 'h100, 3);
@@ -598,6 +715,28 @@
       cycles(12);
     end
     $display("CAS for six reads 12 cycles apart: %0d", u_model.n_cas - n0);
+
+    // With tRAS longer than the column's own wait, the PRE for a row miss behind a write or a read comes exactly
+    // tRAS after the ACT, in every bank.
+    reg_write(A_TIMING0, {8'd80, 8'd60, 8'd15, 8'd15});
+    reg_write(A_TIMING2, {8'd20, 8'd12, 8'd21, 8'd16});
+    wait_idle(3000);
+    u_model.max_act_pre = 0;
+    for (int k = 0; k < 64; k++) begin
+      int rank;
+      int bank;
+      rank = (k / 16) % 2;
+      bank = k % 16;
+      wait_idle(3000);
+      send(P_CPU, next_req(P_CPU, 2 * k % 64, bank, rank, 'h200 + k, k < 32, 0, 2, 65535, 0));
+      send(P_CPU, next_req(P_CPU, 0, bank, rank, 'h280 + k, 0, 0, 2, 65535, 0));
+      drain(2000);
+    end
+    wait_idle(3000);
+    $display("longest ACT to PRE with tRAS 60: %0d cycles", u_model.max_act_pre);
+    if (u_model.max_act_pre != 60) bench_fail($sformatf("PRE %0d cycles after ACT where tRAS 60 was the only wait", u_model.max_act_pre));
+    reg_write(A_TIMING0, {8'd48, 8'd16, 8'd15, 8'd15});
+    reg_write(A_TIMING2, 32'h270C_1510);
 
     // Turnarounds, ranks and the four-activate window under mixed traffic.
     reg_write(A_TIMING1, {8'd4, 8'd2, 8'd32, 8'd4});
