@@ -65,8 +65,8 @@ reason = "the deadline stamp counts in units of four cycles, so the two low bits
 
 # POWER
 # Sources are the bump landings of flow/bumps.csv, as points on the M9 straps under each 20 um landing.
-# Each SRAM counts its Liberty clock energy plus macro_mw, which brings the least-used SRAM of the peak
-# workload to 2.0 mW. Power is taken over the saturated window that the workload run prints.
+# Each SRAM counts its Liberty clock energy plus macro_mw. In the saturated window of the peak workload the
+# least-used SRAM (ingress FIFO of port 2) draws 0.17 mW by its Liberty, so 1.86 mW brings it to 2.03 mW.
 [power]
 workload = "test=workload"
 from_ns = "peak_from_ns"
