@@ -23,7 +23,7 @@ early: $(BUILD)/pnr/2_place.def
 
 signoff: all
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full
-	$(MAKE) own-checks
+	$(MAKE) -k own-checks
 
 signoff-record: all
 	signoff run $(SIGNOFF) --record --out $(BUILD)/signoff/full
