@@ -11,11 +11,12 @@ review).
 
 The "covered by" column names the testbench run (``+test=NAME``) and the
 case within it, or the flow run or check. Every testbench run passed in the
-sign-off run of commit ce2aa65 (``runs/signoff.csv``), on the RTL and on the
-synthesized and routed netlists. The models pass in ``make model`` (see
-*Macrame-MSCH protocol models*), and our own checks pass on the layout of
-that sign-off run. A case is marked "fixed, passes" when the named runs
-pass.
+sign-off run of commit 9cf51d6 (``runs/signoff.csv``, record
+``runs/r05_pullin_and_signoff.rst``), on the RTL of commit 28d2230 and on
+the synthesized and routed netlists. The models pass in ``make model`` (see
+*Macrame-MSCH protocol models*). Our own checks pass on the layout of that
+sign-off run, except the IR figure at 1.25 times power (see R11). A case is
+marked "fixed, passes" when the named runs pass.
 
 Plan review
 -----------
@@ -133,17 +134,20 @@ Plan review
      - Checkerboard bumps, 1.2% on M8 and M9 and 1.2% below, M8 filled close
        to its spacing limit.
      - bare-grid IR at the first floorplan (``runs/r03_first_placement.rst``,
-       1.46% and 1.53%); sign-off IR on ``workload`` (2.04%);
-       ``make ir-peak`` (2.76% at 1.25 times power)
-     - fixed, passes
+       1.46% and 1.53%); sign-off IR on ``workload`` (2.25%);
+       ``make ir-peak`` at 1.25 times power (3.18% on VDD with each SRAM at
+       its Liberty power plus ``macro_mw``, 2.84% with each at 2.0 mW)
+     - open: 3.18% on VDD at the north-west ingress SRAM, about 56 um from
+       the nearest VDD bumps. The fix goes to the grid's feed of the north
+       corners, before timing closure
    * - R12
      - The SRAM Liberty gives about 4.3 mW a macro on ungated clocks, 44 mW
        for ten against 20 mW planned.
      - serious
      - SRAM clocks are gated by their enables. No SRAM counts under 2.0 mW,
        and the IR figure is also given with each at exactly 2.0 mW.
-     - sign-off power on ``workload`` (SRAMs 22.1 mW of 31.5 mW);
-       ``make ir-peak`` (2.73% with each SRAM at 2.0 mW)
+     - sign-off power on ``workload`` (SRAMs 23.4 mW of 33.3 mW);
+       ``make ir-peak`` (2.84% with each SRAM at 2.0 mW)
      - fixed, passes (estimate)
    * - R13
      - The per-entry grant loop came to 33 to 48 gate stages, 1,400 to
@@ -153,15 +157,24 @@ Plan review
        the loop picks among 64 candidates in about 23 stages.
      - synthesis of the select and tracker at SS
        (``runs/r01_grant_loop.rst``, -122 ps, then met); sign-off timing
-       at SS (+72.3 ps, worst path outside the loop)
+       at SS (+55.9 ps, worst path outside the loop)
      - fixed, passes
    * - R14
      - A REFpb pulled in at a request's queue entry put its ACT-1 on DFI in
-       cycle 13.
+       cycle 13. As built, the idle run with seed 6 found pulled-in REFpb
+       commands granted one and two cycles after an acceptance, because the
+       registered idle state follows an acceptance two edges late. That
+       request's ACT-1 was delayed by 228 cycles.
      - serious
      - Refresh pulls in only while no port holds a request and the queue is
-       empty. The bound excludes a bank pair in tRFCpb.
-     - ``idle`` with refresh enabled (worst 9 cycles)
+       empty. The bound excludes a bank pair in tRFCpb. A flop fed from the
+       port handshakes and ``ports_busy`` holds pull-ins off from the first
+       cycle after the accepting edge, and owed refreshes are not held
+       (commit 28d2230, ``runs/r05_pullin_and_signoff.rst``). The interface
+       states the case left, a pull-in granted at the accepting edge itself
+       and on DFI at most two cycles after the acceptance.
+     - ``idle`` with refresh enabled, seeds 1 to 12 (worst 9 cycles); all
+       eleven runs on seeds 1 to 8
      - fixed, passes
    * - R15
      - Row hits in one bank group give 250 columns per 1,000 cycles.
@@ -176,7 +189,7 @@ Plan review
      - minor
      - None needed. The count at first synthesis sets ``QUEUE_DEPTH``.
      - first whole synthesis (``runs/r02_first_count.rst``, 55,019 cells at
-       64 entries, depth set to 48); 50,556 cells in the sign-off run
+       64 entries, depth set to 48); 51,250 cells in the sign-off run
      - already handled
    * - S1
      - A new entry written in the cycle after its row's last burst was

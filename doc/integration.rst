@@ -3,13 +3,13 @@ Macrame-MSCH integration notes
 
 Macrame-MSCH is the command scheduler of one LPDDR5X-6400 x16 channel, and
 the SoC places four identical copies. Each is a flat ASAP7 block,
-``macrame_msch``, of 192.24 x 96.12 um, with NoC ports and the issue bus on
+``macrame_msch``, of 192.78 x 96.39 um, with NoC ports and the issue bus on
 its north edge, DFI on its south edge, and AXI4-Lite, clocks, resets and
 scan on its west edge. Its ports, registers and behaviour are defined in
 *Macrame-MSCH interface*, and its floorplan, grid and budgets are derived in
 *Macrame-MSCH specification*. These notes list what the SoC must provide and
-what it gets. Figures are from the sign-off run of commit ce2aa65
-(``runs/signoff.csv``).
+what it gets. Figures are from the sign-off run of commit 9cf51d6
+(``runs/signoff.csv``), on the RTL of commit 28d2230.
 
 Clocks
 ------
@@ -36,11 +36,11 @@ arrival at the port registers, after routing, is:
 =============  ========  ========  ========  ==================
 clock          SS        TT        FF        port register skew
 =============  ========  ========  ========  ==================
-``clk``        227.2 ps  171.8 ps  141.2 ps  9.3 ps at SS
-``cfg_clk``    232.4 ps  174.4 ps  142.0 ps  3.4 ps at SS
+``clk``        223.7 ps  170.6 ps  140.7 ps  10.6 ps at SS
+``cfg_clk``    225.1 ps  168.9 ps  137.7 ps  6.4 ps at SS
 =============  ========  ========  ========  ==================
 
-Over all registers the skew is 21 ps and the clock slew 32 ps at TT. The
+Over all registers the skew is 27 ps and the clock slew 32 ps at TT. The
 Liberty views carry the insertion delay of every port.
 
 Resets
@@ -95,27 +95,27 @@ outstanding requests unique on its port. One tag register drives all eight
 ``cpl_valid``.
 
 The north pins run west to east in the order below, spread evenly over the
-core width at an average of 0.280 um and alternating between M5 and M7.
+core width at an average of 0.281 um and alternating between M5 and M7.
 Inside a group the signals follow the order of the interface's port list,
 and the bits of a bus run from the most significant bit in the west.
 
 ========  ===================  ==============================================  ===============
 position  group                signals                                         x (um)
 ========  ===================  ==============================================  ===============
-1 to 4    ports 0 to 3         ``disp``, ``cam``, ``gpu``, ``cpu``, each       1.2 to 89.4
+1 to 4    ports 0 to 3         ``disp``, ``cam``, ``gpu``, ``cpu``, each       1.2 to 89.5
                                ``req_valid``, ``req_ready``, ``req_data``,
                                ``cpl_valid``, ``cpl_tag``
-5         issue bus            ``dp_issue_valid``, ``write``, ``port``,        89.7 to 102.5
+5         issue bus            ``dp_issue_valid``, ``write``, ``port``,        89.9 to 102.8
                                ``id``, ``rank``, ``bank``, ``row``, ``col``,
                                ``last``, ``ap``
-6 to 9    ports 4 to 7         ``vid``, ``npu``, ``dsp``, ``sys``, in the      102.9 to 191.0
+6 to 9    ports 4 to 7         ``vid``, ``npu``, ``dsp``, ``sys``, in the      103.1 to 191.6
                                same order as ports 0 to 3
 ========  ===================  ==============================================  ===============
 
-The 24 DFI pins sit on the south edge between x = 85.6 and 106.6 um, on M5
+The 24 DFI pins sit on the south edge between x = 85.8 and 107.0 um, on M5
 and M7. The 150 west pins are on M4 and M6, with the scan pins of chains 0
 to 7 at the south end, those of chains 8 to 15 at the north end, and
-AXI4-Lite, clocks, resets and test between them (``clk`` at y = 81.6 um).
+AXI4-Lite, clocks, resets and test between them (``clk`` at y = 81.7 um).
 The exact pin positions are in the LEF.
 
 Port budgets
@@ -167,16 +167,24 @@ that 3% for the block and give the package and bump drop its own share.
 =================================================  ==================
 figure                                             value
 =================================================  ==================
-peak-workload power at TT                          31.5 mW
-of which the ten SRAMs                             22.1 mW
-IR drop at that power, VDD / VSS                   2.04% / 1.96%
-IR drop at 1.25 times that power, VDD / VSS        2.76% / 2.56%
+peak-workload power at TT                          33.3 mW
+of which the ten SRAMs                             23.4 mW
+IR drop at that power, VDD / VSS                   2.25% / 2.18%
+IR drop at 1.25 times that power, VDD / VSS        3.18% / 2.84%
+same, each SRAM at 2.0 mW, VDD / VSS               2.84% / 2.68%
 =================================================  ==================
 
-The SRAM power rests on a typical-only model, so every figure above is an
-estimate. The peak workload is being made heavier, and the power and IR
-figures will rise with it. The SoC should plan for the 60 mW of the
-specification until then.
+The peak workload saturates all eight ports with one- and two-burst requests
+at 80% row reuse, with refresh running, and its power is taken over the
+saturated window from 1.3 to 20.2 us. The SRAM power rests on a typical-only
+model, so every figure above is an estimate.
+
+The drop at 1.25 times power misses the block's 3% on VDD when each SRAM
+counts its Liberty power plus the fixed addition of the specification. The
+worst point is the north-west ingress SRAM, about 56 um from the nearest VDD
+bumps. This is an open item of the block, and the fix goes to the grid's
+feed of the north corners. The SoC should plan for the 60 mW of the
+specification until it is closed.
 
 Hand-off views
 --------------
@@ -215,7 +223,7 @@ Scan
 The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, with
 ``scan_en`` and ``test_mode``. Flops of ``clk`` and of ``cfg_clk`` are in
 separate chains: chain 8 holds the 567 ``cfg_clk`` flops, and the other 15
-hold 587 or 588 ``clk`` flops each. The stitching report of the build
+hold 588 ``clk`` flops each. The stitching report of the build
 (``build/pnr/scan_chains.txt``) lists each chain in order. In shift both
 clocks run at 100 MHz from the tester, ``test_mode`` bypasses the reset
 synchronizers, and ``scan_en`` holds every clock gate open. In functional use

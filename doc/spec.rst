@@ -18,9 +18,11 @@ verified. The port arbitration, priority groups, aging and reordering follow
 the "DDR3 memory controller overview" article (sections "Core Controller
 Module" and "Command queue"), applied here to LPDDR5X commands.
 
-Measured figures in this note come from the sign-off run of commit ce2aa65
-(``runs/signoff.csv``, with its record in ``runs/r04_first_signoff.rst``)
-unless another run is named. The runs are listed in ``runs/runs.rst``.
+Measured figures in this note come from the sign-off run of commit 9cf51d6
+(``runs/signoff.csv``, with its record in
+``runs/r05_pullin_and_signoff.rst``) unless another run is named. The RTL of
+that run is frozen at commit 28d2230. The runs are listed in
+``runs/runs.rst``.
 
 Data flow
 ---------
@@ -111,6 +113,11 @@ so a port can hand the arbiter one request a cycle although the SRAM read
 takes a cycle. An idle channel is defined in the interface, and the bound is
 checked on every request that meets it.
 
+A refresh pull-in granted at the accepting edge itself is the one case that
+still delays such a request. Its REFpb reaches DFI at most two cycles after
+the acceptance, and the interface states the case. Pull-ins granted later are
+held off (see Refresh).
+
 The stamp is added behind the input register rather than in front of it,
 because the addition in front of the register was the worst path of the
 first placement (``runs/r03_first_placement.rst``). The time base is
@@ -152,7 +159,7 @@ left for logic and wire                                          1,072
 
 That is 47 ps a stage. The per-entry form came to 33 to 48 stages (1,400 to
 1,950 ps), which is why the candidates were introduced. The clock tree as
-built has a mean arrival of 241.6 ps at SS, so the 300 ps assumed for the
+built has a mean arrival of 234.2 ps at SS, so the 300 ps assumed for the
 derate line is on the safe side.
 
 The select and the tracker were synthesized together at SS before the other
@@ -171,8 +178,8 @@ We restructured the loop:
 
 The restructured loop met the estimate with 0 ps to spare. After placement
 and routing the grant loop is no longer the worst path. The worst setup path
-at SS ends at the rescan engine's bank register (``u_cmd_queue.scan_bank``,
-+72.3 ps).
+at SS runs from a port's rate register to its token bucket
+(``g_ingress[6]``, +55.9 ps).
 
 Three things are kept off the loop:
 
@@ -300,6 +307,16 @@ tpbR2act, past the latency bound. A refresh at its postponement limit heads
 the key and closes its pair. Per-rank tpbR2pbR and tpbR2act counters in the
 tracker gate both REFpb and ACT readiness.
 
+The registered idle state follows an acceptance two edges late, which is too
+late for the pull-in condition. The randomized idle run with seed 6 showed
+this: pulled-in REFpb commands granted one and two cycles after an
+acceptance delayed that request's ACT-1 by 228 cycles. The refresh unit
+therefore holds pull-ins off with a flop (``pullin_block``) fed from
+``port_accept``, the OR of valid and ready over the eight ports, and from
+``ports_busy``. The hold starts in the first cycle after the accepting edge.
+Owed refreshes, with a debt of 1 or more, are not held. The change is commit
+28d2230, recorded in ``runs/r05_pullin_and_signoff.rst``.
+
 WCK
 ~~~
 
@@ -376,17 +393,18 @@ The tree is built for 30 ps of skew and 45 ps of slew at SS, which keeps the
 slew under 60 ps at TT. The ``cfg_clk`` tree is balanced to the ``clk``
 tree's insertion delay, and the SRAM clock pins hang behind their gates on
 the register tree rather than on a tree of their own. The tree has about
-550 buffers.
+570 buffers.
 
 ===========================================  =============================
 figure                                       value
 ===========================================  =============================
-``clk`` mean arrival, SS / FF                241.6 / 151.0 ps
-``cfg_clk`` mean arrival, SS / FF            236.0 / 145.0 ps
+``clk`` mean arrival, SS / FF                234.2 / 148.0 ps
+``cfg_clk`` mean arrival, SS / FF            228.1 / 140.1 ps
 delay buffers ahead of the ``cfg_clk`` tree  6
-SRAM clock pins against the register mean    +7.2 ps at most (SS)
-skew                                         21 ps
-port register skew, ``clk``                  9 ps
+SRAM clock pins against the register mean    up to 9.9 ps early (SS)
+skew                                         27 ps
+port register skew, ``clk``                  10.6 ps in ``func``, 13 ps in
+                                             ``shift``
 clock slew at TT                             32 ps (limit 60)
 ===========================================  =============================
 
@@ -443,11 +461,11 @@ longest:
 =====================  ======  ===============
 clock                  chains  flops a chain
 =====================  ======  ===============
-``clk``                15      587 to 588
+``clk``                15      588
 ``cfg_clk``            1       567 (chain 8)
 =====================  ======  ===============
 
-That is 9,384 flops in all. The flops are swapped for the kit's SDFH scan
+That is 9,387 flops in all. The flops are swapped for the kit's SDFH scan
 flops after the floorplan, and the chains are stitched in bands by location
 after a first global placement, by script. Every SDFH stage inverts along
 the chain, so a chain of odd length ends on an inverter and one of even
@@ -484,10 +502,13 @@ every figure that rests on this model is an estimate: the timing of paths
 through the SRAMs, the power and the IR drop. Its clock energy is 1.345 pJ on
 each edge of ``rclk`` and ``wclk``, about 4.3 mW a macro on ungated clocks.
 We count each SRAM at 2.0 mW (a read and a write every cycle), 20 mW for ten.
-The power check adds a fixed power to each macro so that the least used SRAM
-of the peak workload reaches 2.0 mW. That SRAM is an ingress FIFO at
-0.145 mW by its Liberty, so the addition is 1.86 mW a macro. The project's
-IR figure is also reported with each SRAM at exactly 2.0 mW.
+The power check adds a fixed power to each macro (``macro_mw``) so that the
+least used SRAM of the peak workload reaches 2.0 mW. The addition is
+1.86 mW a macro. In the saturated window of the peak workload the least used
+SRAM is the ingress FIFO of port 2, at 0.17 mW by its Liberty, so it counts
+2.03 mW. RAM A and RAM B draw 1.41 mW each by their Liberty and count
+3.27 mW. The project's IR figure is also reported with each SRAM at exactly
+2.0 mW.
 
 Sizing
 ------
@@ -519,18 +540,18 @@ the value in the range nearest 50,000 cells.
 quantity                            value
 ==================================  ==========================
 ``QUEUE_DEPTH``                     48
-synthesized cells                   50,556
-registers                           9,384
-placed cells, final                 59,991
-clock buffers                       about 550
-hold buffers                        about 4,600
-standard-cell area, final           8,491 um2
-SLVT share, synthesized / final     5.5% / 9.2%
+synthesized cells                   51,250
+registers                           9,387
+placed cells, final                 60,653
+clock buffers                       about 570
+hold buffers                        about 4,300
+standard-cell area, final           8,561 um2
+SLVT share, synthesized / final     6.5% / 4.9%
 ==================================  ==========================
 
-The synthesized count is of the committed RTL in the sign-off run of commit
-ce2aa65. The SLVT share is from ``scripts/slvt_share.tcl`` on that run's
-netlists. The depth is at the bottom of its range, so no further cut is
+The synthesized count is of the RTL of commit 28d2230 in the sign-off run of
+commit 9cf51d6. The SLVT share is from ``scripts/slvt_share.tcl`` on that
+run's netlists. The depth is at the bottom of its range, so no further cut is
 possible through this parameter.
 
 Floorplan
@@ -546,12 +567,12 @@ Liberty with the ten SRAMs.
 ====================================================  ===================
 item                                                  value
 ====================================================  ===================
-netlist area with the SRAMs                           9,246.3 um2
-core area at 52%, 9,246.3 / 0.52                      17,782 um2
-core, 2:1                                             188.6 x 94.3 um
-core in whole rows and sites, 348 x 3,520             190.08 x 93.96 um
+netlist area with the SRAMs                           9,296.4 um2
+core area at 52%, 9,296.4 / 0.52                      17,878 um2
+core, 2:1                                             189.1 x 94.5 um
+core in whole rows and sites, 349 x 3,530             190.62 x 94.23 um
 margin, 20 sites and 4 rows                           1.08 um a side
-die                                                   192.24 x 96.12 um
+die                                                   192.78 x 96.39 um
 starting utilization                                  51.8%
 final utilization                                     61.1%
 ====================================================  ===================
@@ -602,8 +623,8 @@ west        AXI4-Lite (112), clocks, resets, scan and test (38)     150    M4, M
 ==========  ======================================================  =====  ==========
 
 The north pins are spread evenly over the core width, an average of
-0.280 um apart, alternating between M5 and M7 and each on a track clear of
-the straps. Each group's stretch of the edge is its slot: 22.1 um for a port
+0.281 um apart, alternating between M5 and M7 and each on a track clear of
+the straps. Each group's stretch of the edge is its slot: 22.2 um for a port
 of 79 pins and 13.2 um for the 47 issue-bus pins. The DFI pins sit over the
 command column. On the west edge the scan pins of chains 0 to 7 are at the
 south end and those of chains 8 to 15 at the north end, with AXI4-Lite,
@@ -677,15 +698,22 @@ from two sides.
 Power and IR as built
 ~~~~~~~~~~~~~~~~~~~~~
 
-The peak workload draws 31.5 mW at TT, about half the planned 60 mW:
+The peak workload is the testbench run ``workload``. It saturates all eight
+ports with one- and two-burst requests at 80% row reuse, with refresh
+running and at least 46 of the 48 queue entries valid. Power is taken over
+its saturated window, 1.3 to 20.2 us, which the run prints as
+``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``. The sign-off
+configuration reads these names in ``[power] from_ns`` and ``to_ns`` of
+``signoff/macrame_msch.toml``. Over that window the block draws 33.3 mW at
+TT, about half the planned 60 mW:
 
 ======================  =========
 part                    mW
 ======================  =========
-SRAMs, ten              22.1
+SRAMs, ten              23.4
 clock tree              2.9
-leakage                 1.4
-total                   31.5
+leakage                 1.35
+total                   33.3
 ======================  =========
 
 The SRAM part rests on the typical-only view and the added 1.86 mW a macro,
@@ -696,18 +724,32 @@ check                                            VDD          VSS          limit
 ===============================================  ===========  ===========  =====
 bare grid, uniform 75 mW (1.25 x 60)             1.46%        1.53%        3%
 bare grid below M8, M8 and M9 ideal              0.81%        0.78%        1.5%
-sign-off, peak workload (31.5 mW)                2.04%        1.96%        2.4%
-1.25 x peak workload                             2.76%        2.56%        3%
-1.25 x peak workload, each SRAM at 2.0 mW        2.73%        2.52%        3%
+sign-off, peak workload (33.3 mW)                2.25%        2.18%        2.4%
+1.25 x peak workload (case a)                    3.18%        2.84%        3%
+1.25 x peak workload, each SRAM at 2.0 mW (b)    2.84%        2.68%        3%
 ===============================================  ===========  ===========  =====
 
 The bare-grid runs are from the first layout, on the 64-entry netlist
 (``runs/r03_first_placement.rst``), with the same grid on a 198 x 99 um die.
 At 1.25 times power the split allows 1.5% on M8 and M9 and 1.5% below them,
 against about 0.7% and 0.8% measured. The other rows are from the sign-off
-run of commit ce2aa65 and from ``make ir-peak`` on its layout. The worst
+run of commit 9cf51d6 and from ``make ir-peak`` on its layout. The worst
 drop of the workload sits at the SRAMs, which draw 70% of the power in 13%
 of the core, so the uniform bare-grid load understates it.
+
+Case a, in which each SRAM counts its Liberty power plus ``macro_mw``, misses
+the limit on VDD. Its worst point is the north-west ingress SRAM at
+(19.1, 81.2) um. The bump nearest that corner, at (25, 75) um, is a VSS
+bump, so VDD reaches the SRAM from (25, 25) and (75, 75) um, both about
+56 um away. The heavier peak workload also raised the power of the SRAMs.
+The sign-off drop of 2.25% at the workload's own power scales to 2.81% at
+1.25 times, below the limit. The project's solver reads about 8% above the
+sign-off one, because it feeds each landing as a point and takes the
+platform's wire resistances.
+
+The miss is listed in ``signoff/pending`` as ``ir_peak``. The grid is not
+changed after timing closure, so the fix goes back to the grid's feed of the
+north corners, ahead of closure.
 
 Port budgets
 ------------
@@ -738,14 +780,14 @@ Timing targets and results
 =============================================  ==========================  ==================
 target                                         value                       as built
 =============================================  ==========================  ==================
-setup                                          SS, 0.63 V, 100 C, 5% OCV   +72.3 ps
-hold                                           SS and FF, 5% OCV           +7.7 ps at FF
-setup in shift                                 SS                          +3.40 ns
+setup                                          SS, 0.63 V, 100 C, 5% OCV   +55.9 ps
+hold                                           SS and FF, 5% OCV           +8.4 ps at FF
+setup in shift                                 SS                          +3.52 ns
 setup uncertainty                              40 ps
 hold uncertainty                               8 ps
 clock port skew, ``clk`` to ``cfg_clk``        30 ps at most
-SLVT cells                                     at most 32%                 9.2%
-static IR drop per rail, 1.25 x peak power     at most 3%                  2.76%
+SLVT cells                                     at most 32%                 4.9%
+static IR drop per rail, 1.25 x peak power     at most 3%                  3.18% (miss)
 accepted request to ACT-1, idle channel        at most 10 cycles           9
 row-hit columns                                at least 500 per 1,000      500
                                                cycles
@@ -782,15 +824,18 @@ length and a drain limit after traffic stops.
 
 The self-checking testbench is written from the interface. It drives the
 AXI4-Lite and NoC inputs at the falling ``clk`` edge. It has eleven runs,
-selected by ``+test=NAME``. The table gives them as of commit ce2aa65:
+selected by ``+test=NAME`` and randomized by ``+seed=N``. The table gives
+them as of commit 9cf51d6:
 
 ================  ============================================================
 run               covers
 ================  ============================================================
-``workload``      the peak workload for power, with all ports saturated, a
-                  random row-hit and row-miss mix, at least 46 queue entries
-                  valid in mid-run and refresh running. Its activity drives
-                  the power and IR checks
+``workload``      the peak workload for power: all ports saturated with one-
+                  and two-burst requests, 80% row reuse, at least 46 queue
+                  entries valid and refresh running. Prints
+                  ``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``, the
+                  saturated window whose activity drives the power and IR
+                  checks
 ``rowhit``        row-hit reads with refresh disabled, hits over all four bank
                   groups and pending in at least two at any time. Prints
                   ``FIGURE hit_columns_per_kcycle`` (at least 500)
@@ -853,7 +898,7 @@ equivalence of that netlist with the RTL. The flow from netlist to GDS and
 views takes about 3 minutes at 8 threads, and the whole sign-off about
 26 minutes.
 
-The sign-off run of commit ce2aa65 passes (SIGNOFF PASS, 28 checks):
+The sign-off run of commit 9cf51d6 passes (SIGNOFF PASS, 28 checks):
 
 ================================  ========================================
 check                             result
@@ -861,7 +906,7 @@ check                             result
 testbench runs                    11 of 11
 gate-level runs                   22 of 22 (synthesized and routed)
 line and branch coverage          99.6% and 97.9%
-mutants caught, all / control     26 of 30, 17 of 20
+mutants caught, all / control     29 of 30, 19 of 20
 equivalence, routed to netlist    pass
 reset crossings                   10, none unlisted
 router violations                 0
@@ -869,32 +914,42 @@ DRC                               0 judged violations
 LVS                               pass
 ================================  ========================================
 
-The DRC deck ran on 40 of the die's 200 windows, and 38,506 markers in 14
+The DRC deck ran on 40 of the die's 200 windows, and 37,118 markers in 14
 rules that stock blocks also break were not judged. ASAP7 has no device
 extraction deck, so LVS traces metal and vias to the cells' pins.
 
-Our own scripts cover what the command does not measure, and all pass on
-that run's layout:
+Our own scripts cover what the command does not measure. On that run's
+layout all pass except the IR figure at 1.25 times power:
 
-* a scan shift simulation through every chain (``make scan-shift``);
+* a scan shift simulation through every chain (``make scan-shift``), which
+  passes on 16 chains and 9,701 bits;
 * a four-state simulation in which no control output is unknown after
-  reset (``make xcheck``);
+  reset (``make xcheck``), which passes and fails on its bad case;
 * the SLVT share (``scripts/slvt_share.tcl``);
 * utilization, keep-outs, pin sides, macro orientation, chains and routing
-  layers against this floorplan (``scripts/check_floorplan.py``);
+  layers against this floorplan (``scripts/check_floorplan.py``), with
+  23,221 checks and none failed;
 * the IR figure at 1.25 times power, also with each SRAM at exactly
-  2.0 mW (``make ir-peak``).
+  2.0 mW (``make ir-peak``), which fails in case a (see Power and IR as
+  built).
 
 The block is flat, so no timing across a hierarchy is needed.
 
 Open items
 ----------
 
-* Four mutants of all logic and three of control logic survive. Tests that
-  catch them are being added.
-* The peak workload is being made heavier, with short requests, to drive the
-  request path at its highest rate. The power, the SRAM addition
-  (``macro_mw``) and the IR figures will follow it.
+* The static IR drop at 1.25 times the peak workload's power is 3.18% on
+  VDD against 3% when each SRAM counts its Liberty power plus ``macro_mw``
+  (case a), and 2.84% with each SRAM at 2.0 mW (case b). The worst point is
+  the north-west ingress SRAM, about 56 um from the nearest VDD bumps, and
+  the project's solver reads about 8% above the sign-off one. The fix goes
+  back to the grid's feed of the north corners, before timing closure
+  (``signoff/pending``, ``ir_peak``).
+* Two mutants survive, one of all logic and one of control logic. The first
+  holds the ``valid & ~done`` term of the queue's promotion
+  (``promote_pending``, ``msch_cmd_queue.sv`` line 419) at 0, and the second
+  one bit of ``inval_miss`` (line 754). Tests that catch them are being
+  added.
 * The rescan wait bound of 15 cycles holds at the model's size (two banks,
   three entries, one burst). The bound at 48 entries and 32 banks has not
   been computed.

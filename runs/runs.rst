@@ -68,3 +68,13 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - 0
      - 8,491
      - r04_first_signoff.rst
+   * - 09:22 third sign-off
+     - commit 9cf51d6, depth 48, heavier workload
+     - GDS, whole sign-off (PASS); own IR at 1.25x fails
+     - +55.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 8,561
+     - r05_pullin_and_signoff.rst
