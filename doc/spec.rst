@@ -948,8 +948,14 @@ Open items
 * Two mutants survive, one of all logic and one of control logic. The first
   holds the ``valid & ~done`` term of the queue's promotion
   (``promote_pending``, ``msch_cmd_queue.sv`` line 419) at 0, and the second
-  one bit of ``inval_miss`` (line 754). Tests that catch them are being
-  added.
+  one bit of ``inval_miss`` (line 754). The first only delays the rescan
+  that shows a deadline which passed in the queue, and the interface bounds
+  no such delay. The second removes a clear that no reader sees, because
+  every reader of the miss candidate is gated while the bank is stale.
+* While the last request passes from the port arbiter into the queue, for
+  one cycle neither the ports' busy state nor the queue shows it, so idle
+  precharge can close a bank that the request then opens again. No rule is
+  broken, but it costs an ACT.
 * The rescan wait bound of 15 cycles holds at the model's size (two banks,
   three entries, one burst). The bound at 48 entries and 32 banks has not
   been computed.
