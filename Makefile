@@ -4,7 +4,7 @@ BUILD   ?= build
 DESIGN  := macrame_msch
 SIGNOFF := signoff/$(DESIGN).toml
 
-.PHONY: all function early slvt eqcheck-place own-checks ci signoff signoff-record clean
+.PHONY: all function early slvt slvt-final scan-shift-final eqcheck-place own-checks ci signoff signoff-record clean
 
 all: pnr
 
@@ -32,10 +32,14 @@ signoff-record: all
 slvt: $(BUILD)/synth/$(DESIGN).v
 	scripts/slvt_share.tcl $(BUILD)/synth/$(DESIGN).v
 
-# The IR check at 1.25 times power reads the power report of the whole sign-off run.
-own-checks: slvt check-floorplan xcheck xcheck-case ir-peak
+slvt-final: $(BUILD)/pnr/final.v
 	scripts/slvt_share.tcl $(BUILD)/pnr/final.v
+
+scan-shift-final: $(BUILD)/pnr/final.odb
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/pnr/final.odb
+
+# The IR check at 1.25 times power reads the power report of the whole sign-off run.
+own-checks: slvt slvt-final check-floorplan xcheck xcheck-case ir-peak scan-shift-final
 
 eqcheck-place: $(BUILD)/pnr/2_place.v
 	$(MAKE) eqcheck NETLIST=$(BUILD)/pnr/2_place.v
