@@ -1,6 +1,7 @@
 # SCAN SHIFT AND X CHECKS IN POPPY
 # make scan-shift simulates the chains of SCAN_DB, or of SCAN_NETLIST where one is given.
 
+DESIGN_JSON ?= design.json
 CHECKS_DIR  := build/checks
 ASAP7_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 POPPY_RUN   := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps
@@ -56,7 +57,7 @@ scan-shift-case:
 # The RTL instantiates the kit clock gate and the reset bypass cells, so their models come from the kit.
 XCHECK_DIR   ?= $(CHECKS_DIR)/xcheck
 XCHECK_ARGS  ?=
-XCHECK_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 xcheck:
 	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)

@@ -1,7 +1,8 @@
 TOP           := macrame_msch
-RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON   ?= design.json
+RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 ASAP7_NLDM    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SYNTH_DIR     := build/synth
+SYNTH_DIR     ?= build/synth
 SYNTH_LIB_DIR := $(SYNTH_DIR)/lib
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
@@ -32,7 +33,7 @@ $(SYNTH_LIB_DIR)/.unpacked:
 .PHONY: synth-force
 synth-force:
 
-$(SYNTH_DIR)/synth.stamp: tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES) synth-force
+$(SYNTH_DIR)/synth.stamp: tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(RTL_FILES) synth-force
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out synth-force,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
@@ -47,7 +48,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp $(SYNTH_LIB_DIR)/.unpacked
 # Equivalence of NETLIST with the RTL. The checker refuses paths through links and inputs in its own folder,
 # so it runs in the resolved build folder with its inputs one level down.
 NETLIST  ?= $(SYNTH_NETLIST)
-EQ_DIR   := $(shell readlink -f build)/eqcheck/$(basename $(notdir $(NETLIST)))
+EQ_NAME  ?= $(basename $(notdir $(NETLIST)))
+EQ_DIR   := $(shell readlink -f build)/eqcheck/$(EQ_NAME)
 EQ_LIBS   = $(sort $(realpath $(wildcard $(SYNTH_LIB_DIR)/*.lib)))
 EQ_WALL  ?= 3600
 EQ_THREADS ?= 8
