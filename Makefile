@@ -123,3 +123,37 @@ handoff: all check-views ir-map bump-grid
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/ci $(BUILD)/views_check $(BUILD)/handoff
+
+# RELEASE 1.1
+# The 1.0 sources stay as they are. The ECO's RTL and testbench are patched
+# copies under $(ECO_DIR)/src, renewed only when a source or patch changes.
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_JSON    := eco/design.json
+ECO_TESTS   := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(ECO_JSON)"))["bench"]["plusargs"]))')
+
+.PHONY: eco-source eco-synth eco-sim eco-source-force
+eco-source-force:
+
+$(ECO_SRC)/rtl.stamp: $(wildcard rtl/*.sv) eco/rtl.patch eco-source-force
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out eco-source-force,$^) > $@.new
+	@if cmp -s $@.new $@ && test -d $(ECO_SRC)/rtl; then rm $@.new; else \
+	  rm -rf $(ECO_SRC)/rtl && cp -r rtl $(ECO_SRC)/rtl && patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch && mv $@.new $@ \
+	  && echo "eco: RTL patched"; fi
+
+$(ECO_SRC)/tb.stamp: $(wildcard tb/*) eco/tb.patch eco-source-force
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out eco-source-force,$^) > $@.new
+	@if cmp -s $@.new $@ && test -d $(ECO_SRC)/tb; then rm $@.new; else \
+	  rm -rf $(ECO_SRC)/tb && cp -r tb $(ECO_SRC)/tb && patch -s -p1 -d $(ECO_SRC) < eco/tb.patch && mv $@.new $@ \
+	  && echo "eco: testbench patched"; fi
+
+eco-source: $(ECO_SRC)/rtl.stamp $(ECO_SRC)/tb.stamp
+
+eco-synth: $(ECO_SRC)/rtl.stamp
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_JSON)
+
+eco-sim: eco-source
+	$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO_JSON) SIM_DIR=$(ECO_DIR)/tb SIM_INC=$(ECO_SRC)/tb \
+	  SIM_TESTS="$(ECO_TESTS)"
