@@ -157,3 +157,4 @@ eco-synth: $(ECO_SRC)/rtl.stamp
 eco-sim: eco-source
 	$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO_JSON) SIM_DIR=$(ECO_DIR)/tb SIM_INC=$(ECO_SRC)/tb \
 	  SIM_TESTS="$(ECO_TESTS)"
+include eco/tests.mk
