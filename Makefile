@@ -15,6 +15,7 @@ all: pnr floorplan-picture
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/eco.mk
 include tools/sim.mk
 include tools/checks.mk
 -include model/model.mk
@@ -153,6 +154,35 @@ eco-source: $(ECO_SRC)/rtl.stamp $(ECO_SRC)/tb.stamp
 
 eco-synth: $(ECO_SRC)/rtl.stamp
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_JSON)
+
+# FUNCTIONAL PATCH
+# The resynthesized netlist is compared with the routed 1.0 netlist by random
+# simulation, and the patch holds the database edits that make them agree.
+# URGENT_PORTS resets to 0x03, which is what the compare of 1.0 gave.
+ECO_PATCH_DIR  := $(ECO_DIR)/patch
+ECO_PATCH_ARGS := $(shell cat eco/patch.args)
+
+ECO_PATCH_INPUTS := $(PNR_DIR)/final.v $(ECO_DIR)/synth/macrame_msch.v scripts/eco_patch.py eco/patch.args
+
+$(ECO_PATCH_DIR)/patch.stamp: $(PNR_DIR)/final.v eco-synth pnr-force
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+
+$(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/patched.v $(ECO_PATCH_DIR)/report.txt &: $(ECO_PATCH_DIR)/patch.stamp
+	PYTHONHASHSEED=0 python3 scripts/eco_patch.py --old $(PNR_DIR)/final.v --new $(ECO_DIR)/synth/macrame_msch.v \
+	  --liberty $(SYNTH_LIB_DIR)/*.lib $(ECO_PATCH_ARGS) --tcl $(ECO_PATCH_DIR)/patch.tcl \
+	  --report $(ECO_PATCH_DIR)/report.txt --verilog $(ECO_PATCH_DIR)/patched.v > $(ECO_PATCH_DIR)/patch.log 2>&1 \
+	  || { tail -20 $(ECO_PATCH_DIR)/patch.log; exit 1; }
+	tail -1 $(ECO_PATCH_DIR)/patch.log
+
+.PHONY: eco-patch eco-patch-equivalence
+eco-patch: $(ECO_PATCH_DIR)/patch.tcl
+
+# The patched netlist ahead of layout against the patched RTL.
+eco-patch-equivalence: $(ECO_PATCH_DIR)/patched.v
+	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_PATCH_DIR)/patched.v DESIGN_JSON=$(ECO_JSON) \
+	  SYNTH_DIR=$(ECO_DIR)/synth EQ_NAME=eco_patch
 
 eco-sim: eco-source
 	$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO_JSON) SIM_DIR=$(ECO_DIR)/tb SIM_INC=$(ECO_SRC)/tb \
