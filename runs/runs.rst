@@ -180,3 +180,14 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - 0
      - 8,590
      - r12_clean_rebuild_and_release.rst
+   * - 18:10 issue bus and clock report
+     - final layouts of r06 and r11, nothing rebuilt
+     - timing sessions and the clock report, CLOCK PASS (27 figures), bad
+       case fails as expected
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r13_issue_bus_and_clock_report.rst
