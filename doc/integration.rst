@@ -202,10 +202,57 @@ clock to output at FF       194.1 ps                      ``dp_issue_valid``
 ==========================  ============================  ===================
 
 The late clock to output of the issue bus rose from 493.1 ps in run r06 to
-644.5 ps. Only ``dp_issue_col[4:1]`` and ``dp_issue_ap`` lie above 500 ps,
-and their early arrival rose with it. We have not traced the cause. The
-outputs still meet their 450 ps budget in sign-off, whose worst output at SS
-is a NoC ready with +243 ps.
+644.5 ps in the build of r11. Only ``dp_issue_col[4:1]`` and ``dp_issue_ap``
+lie above 500 ps, and their early arrival rose with it. The outputs still
+meet their 450 ps budget in sign-off, with +385.8 ps on ``dp_issue_col[4]``
+at SS, and the worst output there is a NoC ready with +243 ps.
+
+The cause is the repeaters on the issue nets, not the placement of the
+registers. The issue registers sit in the command generator beside the DFI
+pins on the south edge, and each output crosses about 85 um of the die to its
+pin on the north edge, in r06 as in r11. Timing-driven global placement
+buffers these long nets, and its choice differs from build to build. In r06
+one ``BUFx3`` drove the wire of each of these outputs but ``dp_issue_rank``,
+which had none. In the build of r11 it put a pair of ``INVx1`` cells on each
+of ``dp_issue_col[4:0]``, ``dp_issue_rank`` and ``dp_issue_ap``, and repair
+added a ``BUFx2`` for slew on ``dp_issue_col[3:0]``. On ``dp_issue_col[4]``
+the pair sits 48 um and 76 um up the die, so the synthesized ``INVx1`` behind
+the register drives 48 um of wire alone. No later repair changes these cells,
+because the outputs have more than 350 ps of slack. The clock also reaches
+the register 17 ps later, and the mean arrival of the whole ``clk`` tree at
+SS is 13 ps later than in r06 (221.9 against 234.7 ps in the same sessions).
+
+==================================  ==========  ==========
+``dp_issue_col[4]`` at SS           r06         r11
+==================================  ==========  ==========
+clock at the register               241.9 ps    258.5 ps
+register, clock to ``QN``           94.8 ps     95.8 ps
+synthesized ``INVx1`` and its wire  35.8 ps     103.8 ps
+placement repeaters and wires       76.9 ps     146.4 ps
+port buffer and pin                 41.1 ps     39.0 ps
+clock to output                     490.5 ps    643.5 ps
+==================================  ==========  ==========
+
+The table is flat timing of each final layout with ``func.sdc`` and the
+layout's own extraction, one corner a session, as the views check times it
+(``runs/r13_issue_bus_and_clock_report.rst``). Sign-off's extraction of r11
+gives the same cells::
+
+  Fanout    Cap   Slew  Delay   Time   Description
+                        260.1  260.1   clock network delay (propagated)
+       2    1.3   37.6   94.1  354.2 v u_cmd_gen.dp_issue_col[4]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+       2   11.0  172.2   88.7  442.9 ^ _059751_/Y (INVx1_ASAP7_75t_R)
+       1    5.7   98.8   99.8  542.7 v rebuffer1130/Y (INVx1_ASAP7_75t_R)
+       1    2.1   56.5   49.4  592.1 ^ rebuffer1131/Y (INVx1_ASAP7_75t_R)
+       1   10.5   42.7   37.1  629.2 ^ output5208/Y (BUFx3_ASAP7_75t_SL)
+                               631.4   data arrival time
+                               385.8   slack (MET)
+
+Release 1.1 should leave these figures as they are, because its ECO moves no
+1.0 cell and changes no logic of the command generator. The views check of
+the 1.1 layout gives its own figure. A later layout could win back most of
+the 136 ps of the data path with a slew limit on these nets in the layout
+constraints, so that repair sizes the repeaters.
 
 DFI
 ~~~
