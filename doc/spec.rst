@@ -579,9 +579,50 @@ At the clock tree stage the two means lay 0.1 ps apart at SS. After routing
 the ``cfg_clk`` mean is 8.5 ps later than that of ``clk``, just outside the
 8 ps that the balance buffers aim at. Paths between the clocks are timed with
 propagated clocks, so the difference is inside the sign-off slack. The slew
-inside the trunk was measured in run r08 only (62.3 ps at SS and 47.3 ps at
-FF, ``runs/r08_scan_enable_and_clock_trunk.rst``), and no run has measured it
-on the closed layout.
+inside the trunk was 62.3 ps at SS and 47.3 ps at FF in run r08
+(``runs/r08_scan_enable_and_clock_trunk.rst``). On the closed layout the
+clock report gives 73.4 ps at SS, at a leaf buffer behind the head clock
+gate of ingress port 5, and 44.4 ps at FF (run r13).
+
+Clock report
+~~~~~~~~~~~~
+
+``make clock-report`` reads a routed database with its extraction at SS, FF
+and TT, and holds both clock trees and the ``scan_en`` tree to the bars below.
+It fails on a miss and on any figure that it cannot measure. ``CLOCK_DB`` and
+``CLOCK_OUT`` name the database and the output folder, so the same target
+reads the layouts of release 1.0 and release 1.1.
+
+=====================================  ========  ===========================================
+figure, at every corner                bar       reason
+=====================================  ========  ===========================================
+latest register clock arrival          300 ps    the grant loop budget derates half of a
+                                                 300 ps tree
+spread of the register clock arrivals  30 ps     the tree builder's target, which keeps every
+                                                 port register within the sign-off's 30 ps
+                                                 of its clock's mean
+slew at a register clock pin, TT       60 ps     the sign-off's clock slew limit for ASAP7
+slew at a register clock pin, SS, FF   320 ps    Liberty's maximum transition
+slew in the clock trunk                320 ps    Liberty's maximum transition
+``scan_en`` delay to the latest load   6,835 ps  the 10 ns shift cycle less the 3.0 ns
+                                                 budget, 40 ps of uncertainty and 125 ps for
+                                                 the largest ``SE`` setup time at SS
+slew in the ``scan_en`` tree           320 ps    Liberty's maximum transition
+=====================================  ========  ===========================================
+
+The sinks are the clock pins of the flops, and each arrival is taken midway
+between early and late, so the derates cancel, as in the port budgets. The
+trunk is every net on the ``clock_trunk`` rule. The ``scan_en`` tree is
+traced from the pin through every buffer and inverter, and its delay is the
+late arrival at each load after the pin, with ``scan_en`` released from its
+case analysis.
+
+Note that Liberty's 320 ps catches only a gross fault in the trunk. A
+``BUFx2`` in place of the ``BUFx12f`` below the ``clk`` root leaves that net
+at 230.3 ps at SS, and only the arrival bar fails (345.1 ps). The bad case
+(``make clock-report-case``) puts the kit's ``HB1xp67`` there, and passes
+only when the report misses the trunk slew of that net at SS and shows no
+miss of ``cfg_clk`` or ``scan_en`` (run r13).
 
 Resets
 ~~~~~~
@@ -676,9 +717,10 @@ shift mode times the same paths at 100 MHz with no exception, so the
 multicycle path can hide nothing there.
 
 The slacks are from the sign-off timing of r11 in ``shift``, over the 9,545
-``SE`` pins that ``scan_en`` reaches. The delay and the slew of the tree were
-measured on the layout of run r08 only
-(``runs/r08_scan_enable_and_clock_trunk.rst``).
+``SE`` pins that ``scan_en`` reaches. The delay and the slew of the tree come
+from run r08 with sign-off's extraction
+(``runs/r08_scan_enable_and_clock_trunk.rst``), and from the clock report on
+the layout of r11 with the layout's own extraction (run r13).
 
 =======================================  ===========  ===========  ===========
 ``scan_en`` in shift                     SS           FF           run
@@ -687,14 +729,19 @@ worst setup slack                        +6,238.5 ps  +6,586.6 ps  r11
 worst hold slack                         +231.2 ps    +99.3 ps     r11
 hold slack at a clock gate's ``SE`` pin  +332.8 ps    +169.8 ps    r11
 delay from the pin to the latest load    486 ps       239 ps       r08
+                                         547.8 ps     267.9 ps     r13
 worst slew in the tree                   157.6 ps     94.7 ps      r08
+                                         174.7 ps     91.6 ps      r13
 =======================================  ===========  ===========  ===========
 
 Against r08 the worst hold slack fell by 27 ps at SS and 23 ps at FF, and
 stays well clear of zero. The worst slew in r08 was at the inputs of the
 first-level buffers, which the second-level cells drive across half the die.
-It is well inside the library's limit of 320 ps and costs nothing at
-100 MHz, but it is the weakest point of the tree.
+On the layout of r11 it is at the ``SE`` pin of the head clock gate of
+ingress port 6, on the net of the leaf buffer ``scan_en_tree_0_197``. It is
+well inside the
+library's limit of 320 ps and costs nothing at 100 MHz, but it is the
+weakest point of the tree.
 
 Memories
 --------
@@ -1209,7 +1256,10 @@ on their bad cases in the same session:
   see Power and IR as built);
 * the hand-off views against flat timing of the final layout
   (``make check-views``, see *Macrame-MSCH integration notes*, Hand-off
-  views).
+  views);
+* the clock trees and the ``scan_en`` tree against their bars (``make
+  clock-report``, see Clock report), which passed on the layout of r11 in run
+  r13 and failed on its bad case there.
 
 The block is flat, so no timing across a hierarchy is needed.
 
@@ -1244,8 +1294,6 @@ buffers. What stays open:
 * Sign-off reads +9.5 ps of hold at FF, 0.5 ps short of the 10 ps that the
   ECO stage aims at in the layout tool's timing. The target itself (0 ps) is
   met.
-* The slew inside the clock trunk and the delay and slew of the ``scan_en``
-  tree were last measured in run r08, not on the closed layout.
 * No parent design has read the views yet.
 * CI aims at 20 minutes and took 59 minutes in two lanes
   (``runs/r10_ci_time.rst``). The coverage check converts the RTL twice, one
