@@ -439,7 +439,16 @@ core reset. The budget is turned into a stamp in the same units, which spans
 262,144 cycles. At queue entry a slack above 16383 means the deadline passed
 while the request waited in its FIFO, and the urgent bit is set at once.
 Otherwise it is set when the slack reaches zero. It then stays set until the
-entry leaves. Only display and camera entries become urgent.
+entry leaves. In release 1.0 only display and camera entries become urgent.
+
+From release 1.1 on, the register URGENT_PORTS names the ports whose
+deadlines count, one bit a port, with display and camera set after reset.
+The bit of the winning port is taken when its request is written into the
+queue, as the AGING threshold is, and the entry keeps it until it leaves. An
+entry whose bit was clear never becomes urgent, and its stamp is ignored.
+URGENT_PORTS is reset only when both resets are asserted, like the other
+registers that control DRAM traffic. The interface defines the register and
+when a write takes effect at the ports (Registers).
 
 Each entry counts its age in units of 16 cycles and is aged once the count
 reaches its class's threshold. The threshold is taken from the AGING
@@ -1092,11 +1101,32 @@ row-hit columns                                at least 500 per 1,000      500
 
 Both modes, ``func`` and ``shift``, are timed at SS and FF with extracted
 parasitics, and TT is used for power. All 36 slack items of the sign-off run
-of r11 pass. Paths that touch the SRAMs are estimates. The worst setup path
-at SS runs from an ingress rate register to its token bucket
-(``g_ingress[4]``). The worst hold path at FF is a NoC input into its port's
-input register (``noc_disp_req_data[29]``), and the worst setup path in
-shift runs from the reset ``rst_n`` to a NoC ready output.
+of r11 pass. Paths that touch the SRAMs are estimates. The worst hold path
+at FF is a NoC input into its port's input register
+(``noc_disp_req_data[29]``), and the worst setup path in shift runs from the
+reset ``rst_n`` to a NoC ready output.
+
+The worst setup path at SS runs from an ingress rate register to its token
+bucket (``g_ingress[4]``, ``rate[0]`` to ``bucket[17]``, +38.2 ps). Behind
+the rate flop it passes 32 gates, ten of them full adders or majority cells:
+the refill ``bucket + rate``, its compares with the capacity and with the
+head's size, and the select of the next bucket. Paths of the same cone into
+``head_eligible`` follow at +50.0 ps. The 1.0 RTL stays as it is. A later
+release can take this cone out of the critical set by keeping the refilled
+bucket in a register of its own, so that the eligibility and capacity
+compares of each cycle are prepared a cycle ahead:
+
+* each candidate of the next bucket (full, refilled, empty, spent) gets the
+  rate added in parallel, ahead of the select, and the chosen sum is
+  registered beside the bucket;
+* the capacity and fit compares then start from that register, and the
+  adders work beside them from flops, so the longest path is one adder or
+  compare and a select, roughly half of today's depth;
+* the rate must then be settled a cycle earlier, by a second local register
+  after the configuration register, so a rate write reaches the bucket one
+  cycle later than in 1.0.
+
+This costs about 21 flops and four adders a port.
 
 The ECO stage repairs hold to 10 ps on the routed database. The layout
 tool's own timing of the final layout reads +10.1 ps of hold and +27.9 ps of
