@@ -190,10 +190,12 @@ budget is replaced by the stamp ``now4 + budget[15:2]`` (modulo 2^16), and the
 FIFO and queue hold the stamp. The slack of an entry is ``stamp - now4``
 (modulo 2^16). Because no legal budget gives a slack above 16383, a slack
 above 16383 means that the deadline has passed. A display or camera entry is
-urgent when its slack is zero or above 16383. Its urgent bit is set at queue
-entry if the deadline has already passed, and is then held until the entry
-leaves. No time base crosses a port, so a core reset alone changes no stamp's
-meaning for the NoC.
+urgent when its slack is zero or above 16383. In release 1.1 the entries of
+every port set in URGENT_PORTS can become urgent in the same way, and no other
+entry can (Registers). An entry's urgent bit is set at queue entry if the
+deadline has already passed, and is then held until the entry leaves. No time
+base crosses a port, so a core reset alone changes no stamp's meaning for the
+NoC.
 
 Normal operation
 ----------------
@@ -239,7 +241,7 @@ One command is granted per cycle among the legal ones. The key, highest
 first:
 
 1. a refresh at its postponement limit;
-2. urgency (a display or camera entry whose deadline has passed);
+2. urgency (an entry whose deadline has passed, see Deadline stamp);
 3. age past the entry's class threshold (AGING register);
 4. the entry's class;
 5. row hit (a column command to the open row) over row miss;
@@ -277,6 +279,12 @@ configuration write in traffic     takes effect for commands granted from the
                                    response; a rule from command A to command
                                    B uses the value in effect when A was
                                    granted
+write to URGENT_PORTS against a    release 1.1. A request accepted at a
+port's requests                    ``clk`` edge after the one at which the
+                                   write response is taken (``axil_bvalid``
+                                   and ``axil_bready`` high) gets the new bit
+                                   of its port. One accepted earlier, or at
+                                   that edge, gets the old or the new bit
 =================================  ===========================================
 
 Queue order is the order in which requests enter the command queue. A port's
@@ -399,6 +407,9 @@ address  name          type  fields
 0x060    AGING         RW    [8c+7:8c] age threshold of class c in units of
                              16 cycles (0x10204080: class 3 16, class 2 32,
                              class 1 64, class 0 128)
+0x064    URGENT_PORTS  RW    release 1.1. [7:0] bit p lets the deadlines of
+                             port p make its entries urgent (0x03, display
+                             and camera)
 0x100    RD_COUNT      RO    RD16 commands issued
 0x104    WR_COUNT      RO    WR16 commands issued
 0x108    ACT_COUNT     RO    ACT commands issued
@@ -409,6 +420,13 @@ address  name          type  fields
 The PORT_CLASS reset value puts the display and camera ports in group 3, the
 CPU and video ports in group 2, the GPU, NPU and DSP ports in group 1 and the
 system port in group 0.
+
+URGENT_PORTS is added in release 1.1, and in release 1.0 its address answers
+DECERR like any address outside the map. Its bits [31:8] read as zero and
+ignore writes. Its reset value makes release 1.1 behave as release 1.0. The
+bit of a request's port is taken when the request enters the command queue,
+as the AGING threshold is, and the entry keeps it until it leaves, so a write
+applies to later requests only. The rule at the ports is given in Ordering.
 
 tCCD_S and tCCD_L must be programmed to 2 or more, because a bank granted in
 one cycle is not considered again in the next. The timing defaults are the
@@ -502,8 +520,9 @@ Configuration reset alone (``cfg_rst_n``)
   ``axil_arready`` are low while the reset lasts, and ``axil_bvalid`` and
   ``axil_rvalid`` are low.
 * The registers that control the DRAM (CTRL, TIMING0 to TIMING5, REFRESH,
-  PORT_CLASS, GROUP_WEIGHT, GROUP_HOLD, REGULATOR0 to REGULATOR7, AGING) keep
-  their values, so traffic and refresh go on.
+  PORT_CLASS, GROUP_WEIGHT, GROUP_HOLD, REGULATOR0 to REGULATOR7, AGING, and
+  in release 1.1 URGENT_PORTS) keep their values, so traffic and refresh go
+  on.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
