@@ -18,6 +18,7 @@ include tools/pnr.mk
 include tools/eco.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/clock.mk
 -include model/model.mk
 
 # SIGN-OFF GROUPS
@@ -31,9 +32,12 @@ function:
 early: $(BUILD)/pnr/2_place.def
 	signoff run $(SIGNOFF) --early $(BUILD)/pnr/2_place.def $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
-signoff: all
+# Release 1.0 and release 1.1, each with its own checks.
+signoff: all eco-all
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full
 	$(MAKE) -k own-checks
+	signoff run $(ECO_SIGNOFF) --out $(BUILD)/signoff/eco
+	$(MAKE) -k eco-own-checks
 
 signoff-record: all
 	signoff run $(SIGNOFF) --record --out $(BUILD)/signoff/full
@@ -50,7 +54,7 @@ scan-shift-final: $(BUILD)/pnr/final.odb
 
 # The IR check at 1.25 times power reads the power report of the whole sign-off run.
 own-checks: slvt slvt-final check-floorplan check-grid check-grid-case xcheck xcheck-case ir-peak scan-shift-final \
-	check-views check-views-case
+	check-views check-views-case clock-report clock-report-case
 
 # GRID
 # The supply wires and vias of the final layout must be those of the floorplan.
@@ -69,20 +73,20 @@ check-grid-case: $(BUILD)/pnr/final.def $(BUILD)/pnr/1_floorplan.def
 
 # Both rails at 1.25 times peak power, each SRAM at 2.0 mW (case b of ir-peak).
 ir-map: ir-peak
-	/usr/bin/python3 scripts/ir_map.py --def $(BUILD)/pnr/final.def --sram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
-	  --vdd $(BUILD)/pnr/ir_peak_b_VDD.csv --vss $(BUILD)/pnr/ir_peak_b_VSS.csv --report $(BUILD)/pnr/ir_peak.rpt \
-	  --bumps flow/bumps.csv --case b --limit-pct 2.7 --output $(BUILD)/pnr/ir_map.png \
-	  > $(BUILD)/pnr/ir_map.log 2>&1 || { cat $(BUILD)/pnr/ir_map.log; exit 1; }
-	cat $(BUILD)/pnr/ir_map.log
+	/usr/bin/python3 scripts/ir_map.py --def $(PNR_DIR)/final.def --sram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	  --vdd $(PNR_DIR)/ir_peak_b_VDD.csv --vss $(PNR_DIR)/ir_peak_b_VSS.csv --report $(PNR_DIR)/ir_peak.rpt \
+	  --bumps flow/bumps.csv --case b --limit-pct 2.7 --output $(PNR_DIR)/ir_map.png \
+	  > $(PNR_DIR)/ir_map.log 2>&1 || { cat $(PNR_DIR)/ir_map.log; exit 1; }
+	cat $(PNR_DIR)/ir_map.log
 
 # Each bump's landing, straps, vias and current at 1.25 times peak power (case b).
 bump-grid: ir-peak
-	python3 scripts/bump_grid.py --def $(BUILD)/pnr/final.def --bumps flow/bumps.csv \
-	  --current VDD $(BUILD)/pnr/ir_peak_b_VDD_em.csv --current VSS $(BUILD)/pnr/ir_peak_b_VSS_em.csv \
-	  --report $(BUILD)/pnr/ir_peak.rpt --case b --output $(BUILD)/pnr/bump_grid.csv \
-	  > $(BUILD)/pnr/bump_grid.log 2>&1 || { cat $(BUILD)/pnr/bump_grid.log; exit 1; }
-	cat $(BUILD)/pnr/bump_grid.log
-	column -s, -t $(BUILD)/pnr/bump_grid.csv
+	python3 scripts/bump_grid.py --def $(PNR_DIR)/final.def --bumps flow/bumps.csv \
+	  --current VDD $(PNR_DIR)/ir_peak_b_VDD_em.csv --current VSS $(PNR_DIR)/ir_peak_b_VSS_em.csv \
+	  --report $(PNR_DIR)/ir_peak.rpt --case b --output $(PNR_DIR)/bump_grid.csv \
+	  > $(PNR_DIR)/bump_grid.log 2>&1 || { cat $(PNR_DIR)/bump_grid.log; exit 1; }
+	cat $(PNR_DIR)/bump_grid.log
+	column -s, -t $(PNR_DIR)/bump_grid.csv
 
 equivalence-place: $(BUILD)/pnr/2_place.v
 	$(MAKE) equivalence NETLIST=$(BUILD)/pnr/2_place.v
@@ -101,29 +105,33 @@ $(BUILD)/pnr/floorplan.png: $(BUILD)/pnr/final.def scripts/floorplan_picture.py 
 # HAND-OFF
 # Each item is NAME=SOURCE,STAGE,LOG. The IR map comes from make ir-map and the
 # bump-to-grid description from make bump-grid, which need the whole sign-off run.
-PNR_OUT      := $(BUILD)/pnr
 HANDOFF_DIR  := $(BUILD)/handoff
 VIEW_CORNERS := slow fast typical
-HANDOFF_ITEMS = \
-	$(DESIGN).gds=$(PNR_OUT)/final.gds,gds,$(PNR_OUT)/final_gds.log \
-	$(DESIGN).v=$(PNR_OUT)/final.v,finish,$(PNR_OUT)/6_final.log \
-	$(DESIGN).spef=$(PNR_OUT)/final.spef,finish,$(PNR_OUT)/6_final.log \
-	$(DESIGN).lef=$(PNR_OUT)/views/$(DESIGN).lef,views,$(PNR_OUT)/views_slow.log \
-	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib=$(PNR_OUT)/views/$(DESIGN)_$(corner).lib,views,$(PNR_OUT)/views_$(corner).log) \
+
+# $(call handoff_items,layout folder,views check folder)
+handoff_items = \
+	$(DESIGN).gds=$(1)/final.gds,gds,$(1)/final_gds.log \
+	$(DESIGN).v=$(1)/final.v,finish,$(if $(filter $(ECO_PNR),$(1)),$(1)/eco.log,$(1)/6_final.log) \
+	$(DESIGN).spef=$(1)/final.spef,finish,$(if $(filter $(ECO_PNR),$(1)),$(1)/eco.log,$(1)/6_final.log) \
+	$(DESIGN).lef=$(1)/views/$(DESIGN).lef,views,$(1)/views_slow.log \
+	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib=$(1)/views/$(DESIGN)_$(corner).lib,views,$(1)/views_$(corner).log) \
 	func.sdc=constraints/func.sdc,committed,- \
 	shift.sdc=constraints/shift.sdc,committed,- \
-	func_views.sdc=$(PNR_OUT)/views/func_views.sdc,views,$(PNR_OUT)/views_slow.log \
-	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).sdc=$(PNR_OUT)/views/$(DESIGN)_$(corner).sdc,views,$(PNR_OUT)/views_$(corner).log) \
-	ir_map.png=$(PNR_OUT)/ir_map.png,ir-map,$(PNR_OUT)/ir_map.log \
-	bump_grid.csv=$(PNR_OUT)/bump_grid.csv,bump-grid,$(PNR_OUT)/bump_grid.log \
-	views_check.txt=$(BUILD)/views_check/report.txt,check-views,-
+	func_views.sdc=$(1)/views/func_views.sdc,views,$(1)/views_slow.log \
+	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).sdc=$(1)/views/$(DESIGN)_$(corner).sdc,views,$(1)/views_$(corner).log) \
+	ir_map.png=$(1)/ir_map.png,ir-map,$(1)/ir_map.log \
+	bump_grid.csv=$(1)/bump_grid.csv,bump-grid,$(1)/bump_grid.log \
+	views_check.txt=$(2)/report.txt,check-views,-
 
-handoff: all check-views ir-map bump-grid
-	python3 scripts/handoff.py --out $(HANDOFF_DIR) $(HANDOFF_ITEMS)
-	cat $(HANDOFF_DIR)/manifest.csv
+# Release 1.0 and release 1.1, each in a folder of its own.
+handoff: all check-views ir-map bump-grid eco-all eco-check-views eco-ir-map eco-bump-grid
+	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.0 $(call handoff_items,$(PNR_DIR),$(BUILD)/views_check)
+	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.1 $(call handoff_items,$(ECO_PNR),$(BUILD)/views_check_eco)
+	cat $(HANDOFF_DIR)/1.1/manifest.csv
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/ci $(BUILD)/views_check $(BUILD)/handoff
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/ci $(BUILD)/views_check $(BUILD)/handoff $(BUILD)/eco \
+	  $(BUILD)/views_check_eco
 
 # RELEASE 1.1
 # The 1.0 sources stay as they are. The ECO's RTL and testbench are patched
@@ -188,3 +196,71 @@ eco-sim: eco-source
 	$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO_JSON) SIM_DIR=$(ECO_DIR)/tb SIM_INC=$(ECO_SRC)/tb \
 	  SIM_TESTS="$(ECO_TESTS)"
 include eco/tests.mk
+
+# RELEASE 1.1 LAYOUT AND CHECKS
+# The ECO's layout lies in $(ECO_PNR). Checks of 1.0 run on it with its files
+# given by name, and -o keeps make from rebuilding them by the 1.0 rules.
+ECO_SIGNOFF := signoff/$(DESIGN)_eco.toml
+ECO_KEEP    := $(foreach file,final.odb final.def final.spef final.v scan_chains.txt views/$(DESIGN).lef \
+	$(foreach corner,$(VIEW_CORNERS),views/$(DESIGN)_$(corner).lib),-o $(ECO_PNR)/$(file))
+ECO_CHECKS  := eco-slvt eco-slvt-final eco-check-floorplan eco-check-grid eco-check-grid-case eco-xcheck eco-ir-peak \
+	eco-scan-shift eco-check-views eco-clock-report
+
+.PHONY: eco-all eco-own-checks eco-signoff-record eco-picture $(ECO_CHECKS)
+
+eco-all: eco-layout eco-gds eco-views eco-source eco-picture
+
+eco-signoff-record: eco-all
+	signoff run $(ECO_SIGNOFF) --record --out $(BUILD)/signoff/eco
+
+eco-own-checks: $(ECO_CHECKS)
+
+eco-slvt: eco-synth
+	scripts/slvt_share.tcl $(ECO_DIR)/synth/$(DESIGN).v
+
+eco-slvt-final: $(ECO_PNR)/final.v
+	scripts/slvt_share.tcl $(ECO_PNR)/final.v
+
+eco-check-floorplan: $(ECO_PNR)/final.def $(PNR_DIR)/1_floorplan.def
+	python3 scripts/check_floorplan.py $(ECO_PNR)/final.def --floorplan $(PNR_DIR)/1_floorplan.def
+
+# The supply wires of the ECO's layout must still be those of the 1.0 floorplan.
+eco-check-grid: $(ECO_PNR)/final.def $(PNR_DIR)/1_floorplan.def
+	python3 scripts/check_grid.py $(ECO_PNR)/final.def --floorplan $(PNR_DIR)/1_floorplan.def
+
+eco-check-grid-case: $(ECO_PNR)/final.def $(PNR_DIR)/1_floorplan.def
+	python3 tests/cases/grid_strap_removed.py $(ECO_PNR)/final.def $(ECO_PNR)/final_strap_removed.def
+	! python3 scripts/check_grid.py $(ECO_PNR)/final_strap_removed.def --floorplan $(PNR_DIR)/1_floorplan.def \
+	  > $(ECO_PNR)/check_grid_case.log
+	cat $(ECO_PNR)/check_grid_case.log
+	grep -q '1 missing, 0 added' $(ECO_PNR)/check_grid_case.log
+	grep -q 'missing: M7 ' $(ECO_PNR)/check_grid_case.log
+
+eco-xcheck: eco-source
+	$(MAKE) --no-print-directory -f tools/checks.mk xcheck DESIGN_JSON=$(ECO_JSON) XCHECK_DIR=$(BUILD)/checks/eco_xcheck
+
+# The power report comes from the whole sign-off run of the ECO's layout.
+eco-ir-peak: $(ECO_PNR)/final.odb
+	$(MAKE) --no-print-directory ir-peak PNR_DIR=$(ECO_PNR) PNR_POWER_REPORT=$(BUILD)/signoff/eco/power/instances.tsv \
+	  $(ECO_KEEP)
+
+eco-scan-shift: $(ECO_PNR)/final.odb $(ECO_PNR)/scan_chains.txt
+	$(MAKE) --no-print-directory -f tools/checks.mk scan-shift SCAN_DB=$(ECO_PNR)/final.odb \
+	  SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt SCAN_DIR=$(BUILD)/checks/eco_scan
+
+eco-check-views: eco-views
+	$(MAKE) --no-print-directory check-views PNR_DIR=$(ECO_PNR) VIEWS_CHECK_DIR=$(BUILD)/views_check_eco $(ECO_KEEP)
+
+eco-clock-report: $(ECO_PNR)/final.odb $(ECO_PNR)/final.spef
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_PNR)/final.odb CLOCK_OUT=$(BUILD)/clock_report_eco \
+	  PNR_DIR=$(ECO_PNR) $(ECO_KEEP)
+
+eco-ir-map eco-bump-grid: eco-%: eco-ir-peak
+	$(MAKE) --no-print-directory $* PNR_DIR=$(ECO_PNR) $(ECO_KEEP) -o ir-peak
+
+# The layout picture with the ECO's cells marked.
+eco-picture: $(ECO_PNR)/eco.png
+
+$(ECO_PNR)/eco.png: $(ECO_PNR)/final.def $(ECO_PATCH_DIR)/report.txt flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.25 PICTURE_DEF=$(ECO_PNR)/final.def PICTURE_PNG=$@ \
+	  PICTURE_MARK='eco1_* u_csr.g_register?20?*' $(OPENROAD) -exit -no_init flow/picture.tcl > $(ECO_PNR)/eco_picture.log 2>&1 && test -s $@

@@ -26,7 +26,7 @@ set block_share 0.9
 set unmatched_rule [setting_from_env IR_UNMATCHED fail]
 set start_db [setting_from_env IR_DB $result_dir/final.odb]
 set power_file [setting_from_env IR_POWER build/signoff/full/power/instances.tsv]
-set signoff_config [setting_from_env IR_SIGNOFF_CONFIG signoff/macrame_msch.toml]
+set signoff_config [setting_from_env IR_SIGNOFF_CONFIG signoff/macrame_msch.common.toml]
 set run_name [setting_from_env IR_NAME ir_peak]
 set report_file $result_dir/$run_name.rpt
 file delete -force $report_file
