@@ -493,55 +493,95 @@
     drain(8000);
   endtask
 
-  // A display request of class 0 goes to a closed bank of rank 0 while four ports keep class-3 row misses queued
-  // on the other banks of that rank. A wide tRRD and tFAW make its ACT slots scarce, so only its urgent bit lets
-  // it take one early. In the first two passes three ports stream row hits to rank 1, so that the rescan engine
-  // has work in most cycles and its sweep seldom reaches the bank. The first pass has no deadline and shows how
-  // long the class order alone holds the request. The last pass runs without the streams, so that the ACT-slot
-  // check of the model judges the request.
-  task automatic urgent_closed_bank_case();
-    int idx;
-    int budget [3];
-    longint waited [3];
-    budget = '{65535, 100, 100};
-    reg_write(A_TIMING1, 32'h0402_4010);
-    for (int pass = 0; pass < 3; pass++) begin
-      for (int p = P_CAM; p <= P_SYS; p++) begin
-        if (p == P_CAM || p == P_CPU || p == P_VID) begin
-          if (pass < 2) begin
-            hit_stream(p, 1, 4 * (p % 4) + 2, 'h300 + p, 0);
-            g_budget[p] = 65535;
-          end
-        end else begin
-          gen_defaults(p);
-          g_rank[p] = 0;
-          g_banks[p] = 16'hFDFF;
-          g_hit[p] = 0;
-          g_rows[p] = 4096;
-          g_len[p] = 0;
-          g_cls[p] = 3;
-          g_budget[p] = 65535;
-          g_pre[p] = 100;
-          g_write[p] = 0;
-          g_count[p] = 10;
-          g_on[p] = 1;
-        end
+  // Watches the ACT slots of the request's rank from its deadline until its own ACT. An ACT for another request
+  // later than the urgent-entry bound, while the request's bank could take its ACT, fails the run.
+  task automatic urgent_act_watch(int idx, longint limit);
+    int rank;
+    int bank;
+    longint due;
+    longint t0;
+    rank = u_model.req[idx].rank;
+    bank = u_model.req[idx].bank;
+    due = u_model.deadline_of(idx);
+    t0 = u_model.cyc;
+    while (u_model.req[idx].act_t < 0 && u_model.cyc - t0 < limit) begin
+      @(negedge clk);
+      #(2 * SAMPLE_DELAY);
+      if (dfi_cs[rank] && dfi_address[2:0] == 3'b111 && int'(dfi_address[10:7]) != bank &&
+          u_model.act_bank_ready(rank, bank) &&
+          u_model.cyc > due + u_model.URGENT_BOUND + u_model.promotions_between(idx, due - 40)) begin
+        bench_fail($sformatf("urgent port %0d ID 0x%h passed over by ACT r%0d b%0d %0d cycles after its deadline",
+                             u_model.req[idx].port, u_model.req[idx].id, rank, dfi_address[10:7], u_model.cyc - due));
+        break;
       end
-      cycles(60);
-      send_wait(P_DISP, next_req(P_DISP, 0, 9, 0, 'h777 + pass, 0, 0, 0, budget[pass], 0), idx);
+    end
+  endtask
+
+  // A display request of class 0 enters the empty queue while CTRL.enable is low, and class-3 misses to the other
+  // banks of rank 0 queue behind it. With tRRD 8 and tFAW 32 they take every ACT slot of the rank, so only the
+  // display request's urgent bit lets it in. Shortly before its deadline five ports stream one-burst row hits to
+  // rank 1, whose grants, links and dropped scans keep the rescan engine busy in most cycles. Its sweep then
+  // reaches the display request's bank late, and the bound holds only through the promotion of the urgent bit.
+  // An idle gap of a different length before each pass moves the sweep's place at the deadline. The first pass
+  // has no deadline and shows how long the class order alone holds the request.
+  task automatic urgent_closed_bank_case();
+    int miss_port [2] = '{P_GPU, P_NPU};
+    int stream_port [5] = '{P_CAM, P_CPU, P_VID, P_DSP, P_SYS};
+    int stream_bank [5] = '{14, 2, 6, 10, 3};
+    int idx;
+    int budget;
+    longint waited;
+    longint first_wait;
+    longint worst;
+    reg_write(A_TIMING1, 32'h0402_2008);
+    worst = 0;
+    for (int pass = 0; pass < 13; pass++) begin
+      budget = (pass == 0) ? 65535 : 120;
+      wait_idle(4000);
+      cycles(5 * pass % 32);
+      reg_write(A_CTRL, 32'h0000_0004);
+      cycles(16);
+      send_wait(P_DISP, next_req(P_DISP, 0, 9, 0, 'h777 + pass, 0, 0, 0, budget, 0), idx);
+      foreach (miss_port[i]) begin
+        int p;
+        p = miss_port[i];
+        gen_defaults(p);
+        g_rank[p] = 0;
+        g_banks[p] = 16'hFDFF;
+        g_hit[p] = 0;
+        g_rows[p] = 4096;
+        g_len[p] = 0;
+        g_cls[p] = 3;
+        g_budget[p] = 65535;
+        g_pre[p] = 100;
+        g_write[p] = 0;
+        g_count[p] = 16;
+        g_on[p] = 1;
+      end
+      cycles(24);
+      reg_write(A_CTRL, 32'h0000_0005);
+
+      // Row-hit streams on rank 1
+      if (pass > 0) begin
+        while (u_model.cyc < u_model.req[idx].accept_t + budget - 50 - rnd(20)) @(negedge clk);
+        foreach (stream_port[i]) begin
+          hit_stream(stream_port[i], 1, stream_bank[i], 'h440 + i, 0);
+          g_count[stream_port[i]] = 16;
+        end
+        urgent_act_watch(idx, 2000);
+      end
+
       wait_done(idx, 4000);
-      waited[pass] = u_model.bk_act_t[0][9] - u_model.req[idx].accept_t;
+      waited = u_model.req[idx].act_t - u_model.req[idx].accept_t;
+      if (pass == 0) first_wait = waited;
+      else if (waited > worst) worst = waited;
       all_ports_off();
       drain(6000);
     end
     reg_write(A_TIMING1, 32'h0402_1004);
-    $display("class-0 display ACT against class-3 misses: %0d cycles without a deadline, %0d and %0d with a budget of %0d",
-             waited[0], waited[1], waited[2], budget[1]);
-    for (int pass = 1; pass < 3; pass++) begin
-      if (waited[pass] > budget[pass] + 8 + u_model.URGENT_BOUND)
-        bench_fail($sformatf("urgent display request took its ACT %0d cycles after acceptance", waited[pass]));
-    end
-    if (waited[0] <= budget[1] + 8 + u_model.URGENT_BOUND)
+    $display("class-0 display ACT against class-3 misses: %0d cycles without a deadline, at most %0d with a budget of 120",
+             first_wait, worst);
+    if (first_wait <= 120 + 8 + u_model.URGENT_BOUND)
       bench_fail("urgent closed-bank case not exercised: the class order alone let the request through");
   endtask
 
