@@ -21,10 +21,18 @@ define mutant_case
 	grep -q '$(7)' $(MUTANT_DIR)/$(1)/first_error.txt
 endef
 
-.PHONY: mutant-cases mutant-promotion
+.PHONY: mutant-cases mutant-promotion mutant-urgent-ports mutant-urgent-ports-cfg-reset
 
-mutant-cases: mutant-promotion
+mutant-cases: mutant-promotion mutant-urgent-ports mutant-urgent-ports-cfg-reset
 
 # The urgent bit of the first queue entry never asks for a rescan of its bank.
 mutant-promotion:
 	$(call mutant_case,promotion,rtl,tests/mutants/queue_promotion_entry0.diff,design.json,tb,urgency,urgent port 0 ID 0x[0-9a-f]* passed over by ACT r0 )
+
+# The queue keeps the 1.0 compare of ports 0 and 1, so the video port never becomes urgent.
+mutant-urgent-ports: eco-source
+	$(call mutant_case,urgent_ports,$(ECO_SRC)/rtl,tests/mutants/eco_urgent_ports_ignored.diff,$(ECO_JSON),$(ECO_SRC)/tb,urgent_ports,urgent port 4 ID 0x[0-9a-f]* not done )
+
+# URGENT_PORTS returns to 0x03 on a configuration reset alone.
+mutant-urgent-ports-cfg-reset: eco-source
+	$(call mutant_case,urgent_ports_cfg_reset,$(ECO_SRC)/rtl,tests/mutants/eco_urgent_ports_cfg_reset.diff,$(ECO_JSON),$(ECO_SRC)/tb,cfg_reset,register 0x064 reads 0x00000003)
