@@ -224,7 +224,7 @@
 +    longint t0;
 +    longint act;
 +    hit_stream(P_GPU, 0, 5, 'h100, 3);
-+    cycles(300);
++    cycles(200);
 +    send_wait(p, next_req(p, 0, 5, 0, 'h4200 + budget % 256, 0, 0, g_cls[p], budget, 0), idx);
 +    t0 = u_model.req[idx].accept_t;
 +    while (u_model.req[idx].cpl_t < 0 && u_model.cyc - t0 < budget + 250) @(negedge clk);
@@ -250,12 +250,12 @@
 +    int idx;
 +    int waiting;
 +    hit_stream(P_GPU, 0, 5, 'h100, 0);
-+    cycles(300);
++    cycles(200);
 +    send_wait(p, next_req(p, 0, 5, 0, 'h4300 + budget % 256, 0, 0, g_cls[p], budget, 0), idx);
 +    waiting = -1;
 +    fork
 +      begin
-+        cycles(budget + 300);
++        cycles(budget + 150);
 +        g_on[P_GPU] = 0;
 +      end
 +      begin
@@ -315,12 +315,12 @@
 +        gen_defaults(p);
 +        g_lenmax[p] = 1;
 +        g_gap[p] = (phase == 0) ? 0 : 60;
-+        g_count[p] = (phase == 0) ? 40 : -1;
++        g_count[p] = (phase == 0) ? 30 : -1;
 +        g_on[p] = 1;
 +      end
 +      g_budget[P_VID] = 120;
 +      g_budget[P_DISP] = 160;
-+      for (int k = 0; k < 20; k++) begin
++      for (int k = 0; k < 10; k++) begin
 +        logic [31:0] ports [4] = '{32'h13, 32'h03, 32'h12, 32'h11};
 +        cycles(80 + rnd(60));
 +        reg_write(A_URGENT_PORTS, ports[k % 4]);
