@@ -328,11 +328,10 @@ is that of commit 345e24a, signed off in ``runs/r11_closure_signoff.rst``.
        checks it. The dropped clear is listed as an equivalent mutant, proven
        by the candidate rescan model at its own size only.
      - ACT-slot check in every run; ``urgency`` (a class-0 display request
-       to a closed bank against class-3 misses: 116 cycles on the RTL of
-       commit 28d2230, 158 with the term held at 0, limit 146); candidate
-       rescan model, variant MISS_CLEAR
-     - open: both survive in r11. The promotion mutant is caught only
-       without the intake fix, and the clear is not proven at full size
+       that enters an empty queue, judged at every ACT slot of its rank in
+       twelve passes); candidate rescan model, variant MISS_CLEAR
+     - promotion mutant caught in r13 (2 to 7 of twelve passes fail); the
+       clear survives and is not proven at full size
    * - C
      - The stale-bank wait was bounded only at the candidate model's size
        (15 cycles at two banks and three entries).

@@ -364,15 +364,18 @@ checks the bound in a directed case (see Reference model and testbench).
 The ``valid & ~done`` term of the promotion is what makes this bound hold.
 Without it the urgent bit is seen only when the bank is scanned for another
 reason or when the sweep reaches it, and the sweep moves only in cycles with
-no rescan request. With a wide tRRD and tFAW and three row-hit streams on the
-other rank, the directed case measures the display request's ACT at 116 cycles
-after acceptance (budget 100, limit 146) on the RTL of commit 28d2230, and at
-158 with the term held at 0 in every entry (``runs/r09_review_findings.rst``).
-The margin is thin. With the intake fix of Idle precharge, which the RTL now
-carries, the same mutant measured 117 and passed, because the sweep then
-reaches the bank in time. It survives in the sign-off run of r11. The case
-catches the mutant only where the sweep is late, which no test can force while
-other banks leave the engine idle cycles.
+no rescan request. The directed case of the urgency run therefore sends a
+class-0 display request into the empty queue while CTRL.enable is low, lets
+class-3 misses take every ACT slot of rank 0 (tRRD 8, tFAW 32), and streams
+one-burst row hits to rank 1 from about 60 cycles before the deadline, so
+that the engine is busy in most cycles. Its twelve passes start after idle
+gaps of different lengths, which move the sweep's place at the deadline, and
+every ACT slot of rank 0 is judged against the bound. The request takes its
+ACT at most 6 cycles after its deadline on this RTL. With the term held at 0
+in entry 0, as the sign-off command's mutant holds it, 2 to 7 of the twelve
+passes fail in seeds 1 to 6 (``runs/r13_promotion_mutant.rst``). A pass
+catches the mutant only where the sweep is far from the bank, which is why
+the case has twelve of them.
 
 Same-row chains
 ~~~~~~~~~~~~~~~
@@ -1119,8 +1122,9 @@ run               covers
 ``urgency``       display and camera deadlines against row-hit order, budgets
                   at the top of the range, aging, chain-head promotion, a
                   deadline passed inside the FIFO, a class-0 display request
-                  to a closed bank against class-3 misses with scarce ACT
-                  slots, and budgets across a core reset alone
+                  that enters an empty queue, against class-3 misses with
+                  scarce ACT slots and a busy rescan engine, judged at every
+                  ACT slot, and budgets across a core reset alone
 ``ordering``      same-row requests from three ports, a full queue of one
                   row, a write and a read of one row accepted 0 to 10 cycles
                   apart, a full queue of one-burst requests, a reused ID, and
@@ -1226,11 +1230,11 @@ buffers. What stays open:
 * Two mutants of the queue survive in the sign-off run of r11, as in the
   mutant run of ``runs/r09_review_findings.rst``. The first holds the
   ``valid & ~done`` term of the promotion (``promote_pending``,
-  ``msch_cmd_queue.sv`` line 419) at 0. Urgent entries have a bound (Urgent
-  entries), checked in every run, but the urgency run catches this mutant
-  only without the intake fix, by a thin margin. The second drops the clear
-  of ``miss_valid`` (``inval_miss``, line 754). We list it as an equivalent
-  mutant. The kept register belongs to a stale bank with no valid hit
+  ``msch_cmd_queue.sv`` line 419) at 0. The urgency run now catches it in
+  a share of its passes (Urgent entries), and the mutant run of
+  ``runs/r13_promotion_mutant.rst`` caught 30 of 30. The second drops the
+  clear of ``miss_valid`` (``inval_miss``, line 754). We list it as an
+  equivalent mutant. The kept register belongs to a stale bank with no valid hit
   register, the miss of a stale bank is not granted, and offers skip a stale
   bank. The candidate rescan model proves this at its own size of two banks
   and three entries (*Macrame-MSCH protocol models*, Kept miss register).

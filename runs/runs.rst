@@ -180,3 +180,13 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - 0
      - 8,590
      - r12_clean_rebuild_and_release.rst
+   * - 18:51 promotion mutant
+     - commit b9dd292, 1.0 RTL
+     - testbench and mutants, 30 of 30 and 19 of 20 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r13_promotion_mutant.rst
