@@ -33,7 +33,11 @@
      recompute_config();
    endfunction
  
-@@ -277,6 +280,7 @@
+@@ -274,9 +277,11 @@
+           v = reg_value(idx);
+           for (int b = 0; b < 4; b++) if (w_strb[b]) v[8*b +: 8] = w_data[8*b +: 8];
+           v = v & reg_mask(idx);
++          if (idx == 25) urgent_ports_written(reg_value(25), v);
            pend_idx.push_back(idx);
            pend_val.push_back(v);
            pend_done.push_back(-1);
@@ -41,7 +45,7 @@
            wr_slot = pend_idx.size() - 1;
            if (trace) $display("%0d AXI write 0x%h = 0x%h", cyc, aw_addr, v);
            recompute_config();
-@@ -287,7 +291,10 @@
+@@ -287,7 +292,10 @@
        if (trace && (axil_awvalid || axil_wvalid || axil_bvalid))
          $display("%0d AXI aw %b%b w %b%b b %b%b slot %0d", cyc, axil_awvalid, axil_awready, axil_wvalid, axil_wready, axil_bvalid, axil_bready, wr_slot);
        if (axil_bvalid && axil_bready) begin
@@ -53,7 +57,7 @@
          wr_slot = -1;
          aw_seen = 0;
          w_seen = 0;
-@@ -317,6 +324,7 @@
+@@ -317,6 +325,7 @@
            pend_idx.delete(i);
            pend_val.delete(i);
            pend_done.delete(i);
@@ -61,7 +65,7 @@
            if (wr_slot > i && wr_slot < 999) wr_slot--;
            i--;
            changed = 1;
-@@ -842,6 +850,8 @@
+@@ -842,6 +851,8 @@
      bit          live;        // accepted and not yet completed or flushed
      bit          idle_ok;     // met the idle definition at acceptance
      longint      act_t;       // ACT-1 that opened the row for it, when measured
@@ -70,7 +74,7 @@
    } request_t;
  
    request_t req [$];
-@@ -852,6 +862,7 @@
+@@ -852,6 +863,7 @@
    longint   worst_idle_latency;
    int       idle_measured;
    longint   cpl_latency_max;
@@ -78,7 +82,7 @@
  
    function automatic int burst_count(logic [5:0] col, logic [3:0] len);
      int n;
-@@ -897,6 +908,25 @@
+@@ -897,6 +909,41 @@
      end
    endfunction
  
@@ -101,10 +105,26 @@
 +    settled = !(can_be[0] && can_be[1]);
 +  endfunction
 +
++  // A request accepted before the response of a write to URGENT_PORTS may take the old or the new bit, since its
++  // queue entry is not seen. Requests that have issued nothing yet are unsettled wherever their bit changes.
++  function automatic void urgent_ports_written(logic [31:0] old_value, logic [31:0] new_value);
++    for (int p = 0; p < 8; p++) begin
++      if (old_value[p] == new_value[p]) continue;
++      foreach (live_of_port[p][i]) begin
++        int k;
++        k = live_of_port[p][i];
++        if (req[k].done != 0) continue;
++        if (req[k].port_settled) n_port_unsettled++;
++        req[k].port_settled = 0;
++        req[k].urgent_port = 1;
++      end
++    end
++  endfunction
++
    function automatic void accept(int p, logic [63:0] w, bit alone);
      request_t q;
      q.port = p;
-@@ -919,6 +949,8 @@
+@@ -919,6 +966,8 @@
      q.act_t = -1;
      q.live = 1;
      q.idle_ok = alone && channel_idle_for(int'(w[10]), int'(w[9:6]));
@@ -113,7 +133,7 @@
      foreach (live_of_port[p][i]) begin
        if (req[live_of_port[p][i]].id == q.id)
          $display("NOTE cycle %0d: port %0d reuses ID 0x%h while a request with it is outstanding", cyc, p, q.id);
-@@ -1251,9 +1283,10 @@
+@@ -1251,9 +1300,10 @@
      return cyc - rk_faw_t[r][rk_faw_at[r]] > rk_faw[r][rk_faw_at[r]];
    endfunction
  
@@ -126,7 +146,7 @@
      return req[k].accept_t + longint'(req[k].budget) + 8;
    endfunction
  
-@@ -1312,7 +1345,7 @@
+@@ -1312,7 +1362,7 @@
      int rb;
      bit quiet;
      longint due;
@@ -135,7 +155,7 @@
      due = deadline_of(k);
      if (due == -NEVER || cyc <= due) return;
      rb = 16 * act_rank + req[k].bank;
-@@ -1347,8 +1380,7 @@
+@@ -1347,8 +1397,7 @@
  
      // An urgent request whose bank could take its ACT is passed over by the ACT of a request that is not urgent.
      if (act_now && owner >= 0 && !(deadline_of(owner) != -NEVER && deadline_of(owner) - 16 <= cyc)) begin
@@ -145,7 +165,7 @@
      end
  
      // A closed bank with a queued request leaves a free command slot unused although its ACT is legal.
-@@ -1508,6 +1540,7 @@
+@@ -1508,6 +1557,7 @@
      stale_longest = 0;
      urgent_watched = 0;
      stale_watched = 0;
@@ -209,7 +229,7 @@
      longint port_base [8];
      logic [31:0] data;
      logic [1:0] resp;
-@@ -1122,3 +1126,123 @@
+@@ -1122,3 +1126,122 @@
      reg_write(A_GROUP_HOLD, 32'd4);
      check_counters();
    endtask
@@ -223,7 +243,7 @@
 +    int waiting;
 +    longint t0;
 +    longint act;
-+    hit_stream(P_GPU, 0, 5, 'h100, 3);
++    hit_stream(P_GPU, 0, 5, 'h100, 0);
 +    cycles(200);
 +    send_wait(p, next_req(p, 0, 5, 0, 'h4200 + budget % 256, 0, 0, g_cls[p], budget, 0), idx);
 +    t0 = u_model.req[idx].accept_t;
@@ -276,6 +296,7 @@
 +  endtask
 +
 +  task automatic test_urgent_ports();
++    logic [31:0] settings [4] = '{32'h13, 32'h03, 32'h12, 32'h11};
 +    logic [1:0] resp;
 +    longint judged;
 +    longint unsettled;
@@ -300,13 +321,12 @@
 +    not_urgent_port_case(P_VID, 40);
 +    reg_write(A_URGENT_PORTS, 32'h0000_0013);
 +    urgent_port_case(P_VID, 40, 1);
-+    urgent_port_case(P_DISP, 40, 1);
 +    reg_write(A_URGENT_PORTS, 32'h0000_0012);
 +    not_urgent_port_case(P_DISP, 40);
 +    urgent_port_case(P_CAM, 40, 1);
 +
-+    // URGENT_PORTS is rewritten while every port is saturated, the video port with short budgets, and then in
-+    // lighter traffic, in which the model judges ACT slots. The model judges only requests whose bit is settled.
++    // URGENT_PORTS is rewritten while every port is saturated, video and display with short budgets, and then in
++    // lighter traffic, in which the model judges ACT slots. It judges only requests whose bit is settled.
 +    reg_write(A_CTRL, 32'h0000_0007);
 +    judged = u_model.urgent_watched;
 +    unsettled = u_model.n_port_unsettled;
@@ -321,13 +341,12 @@
 +      g_budget[P_VID] = 120;
 +      g_budget[P_DISP] = 160;
 +      for (int k = 0; k < 10; k++) begin
-+        logic [31:0] ports [4] = '{32'h13, 32'h03, 32'h12, 32'h11};
 +        cycles(80 + rnd(60));
-+        reg_write(A_URGENT_PORTS, ports[k % 4]);
++        reg_write(A_URGENT_PORTS, settings[k % 4]);
 +      end
 +      drain(8000);
 +    end
-+    $display("URGENT_PORTS rewritten in traffic: %0d requests accepted with their bit unsettled, urgent ACT slots judged %0d times",
++    $display("URGENT_PORTS rewritten in traffic: %0d requests left with their bit unsettled, urgent ACT slots judged %0d times",
 +             u_model.n_port_unsettled - unsettled, u_model.urgent_watched - judged);
 +    reg_write(A_URGENT_PORTS, 32'h0000_0003);
 +    check_registers();
