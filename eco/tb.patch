@@ -138,8 +138,8 @@
    endfunction
  
 -  // Display and camera requests turn urgent when their budget has passed.
-+  // Requests of the ports set in URGENT_PORTS turn urgent when their budget has passed. A request whose bit was
-+  // not settled at its acceptance counts as one that may turn urgent.
++  // Requests of the ports set in URGENT_PORTS turn urgent when their budget has passed. A request whose bit is not
++  // settled counts as one that may turn urgent.
    function automatic longint deadline_of(int k);
 -    if (req[k].port != 0 && req[k].port != 1) return -NEVER;
 +    if (!req[k].urgent_port) return -NEVER;
