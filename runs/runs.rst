@@ -191,3 +191,13 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - n/a
      - n/a
      - r13_issue_bus_and_clock_report.rst
+   * - 18:51 promotion mutant
+     - commit b9dd292, 1.0 RTL
+     - testbench and mutants, 30 of 30 and 19 of 20 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r14_promotion_mutant.rst
