@@ -291,13 +291,40 @@ foreach inst $new_cells {
     lappend scan_enable_pins [list [$inst getName] SE]
   }
 }
+# Each takes the nearest tree net that still has room under the tree's fanout.
+set scan_enable_nets [dict create]
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [lsearch -exact $new_cells $inst] < 0} {
+    dict set scan_enable_nets [[$pin getNet] getName] [$pin getNet]
+  }
+}
 foreach item $scan_enable_pins {
   lassign $item inst_name pin_name
   set inst [$block findInst $inst_name]
-  set neighbour [nearest_flop [$inst getLocation] *]
-  set net [[$neighbour findITerm SE] getNet]
-  [$inst findITerm $pin_name] connect $net
-  touch $net
+  set location [$inst getLocation]
+  set best ""
+  dict for {name net} $scan_enable_nets {
+    if {[llength [$net getITerms]] - 1 >= $scan_enable_fanout} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set other [[$iterm getInst] getLocation]
+      set distance [expr {abs([lindex $other 0] - [lindex $location 0]) + abs([lindex $other 1] - [lindex $location 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no scan_en tree net with room for $inst_name"
+  }
+  [$inst findITerm $pin_name] connect $best
+  touch $best
 }
 
 # The chain file lists each chain's flops from scan_in to scan_out.

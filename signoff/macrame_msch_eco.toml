@@ -10,8 +10,11 @@ gds = "build/eco/pnr/final.gds"
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_csr.g_register\\[20\\]*"]
-reason = "release 1.1 ECO"
+# The new flops and clock gate of URGENT_PORTS join the cfg_clk tree, and the
+# cells of the display/camera compare and of the old read and write response
+# logic that the patch left without loads are removed (build/eco/patch/report.txt).
+except = ["u_csr.g_register\\[20\\]*", "_052717_", "_061410_", "_061411_", "_061413_", "_061414_", "_061415_", "_061416_", "_061417_", "_061418_", "_061419_", "_061420_", "_070429_", "_070430_", "_070431_", "_070432_", "rebuffer1103"]
+reason = "release 1.1 functional ECO: URGENT_PORTS register added, the logic it replaces removed"
 
 [[goal]]
 figure = "cells_moved"
