@@ -141,7 +141,7 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_JSON    := eco/design.json
 ECO_TESTS   := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(ECO_JSON)"))["bench"]["plusargs"]))')
 
-.PHONY: eco-source eco-synth eco-sim eco-source-force
+.PHONY: eco-source eco-synth eco-sim eco-source-force eco-function
 eco-source-force:
 
 $(ECO_SRC)/rtl.stamp: $(wildcard rtl/*.sv) eco/rtl.patch eco-source-force
@@ -191,6 +191,10 @@ eco-patch: $(ECO_PATCH_DIR)/patch.tcl
 eco-patch-equivalence: $(ECO_PATCH_DIR)/patched.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_PATCH_DIR)/patched.v DESIGN_JSON=$(ECO_JSON) \
 	  SYNTH_DIR=$(ECO_DIR)/synth EQ_NAME=eco_patch
+
+# The ECO's bench as the sign-off command runs it, for CI.
+eco-function: eco-source
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco_function
 
 eco-sim: eco-source
 	$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO_JSON) SIM_DIR=$(ECO_DIR)/tb SIM_INC=$(ECO_SRC)/tb \

@@ -11,8 +11,10 @@ results=$log_dir/results.txt
 
 # THREADS
 # The bench group spends most of its time in single-threaded builds of the bench,
-# so it runs beside the flow on 11 of the 15 cores and the flow keeps 4.
-function_cores=${CI_FUNCTION_CORES:-11}
+# so it runs beside the flow on 9 of the 15 cores, the release 1.1 bench takes 2
+# and the flow keeps 4.
+function_cores=${CI_FUNCTION_CORES:-9}
+eco_cores=${CI_ECO_CORES:-2}
 flow_threads=${CI_FLOW_THREADS:-4}
 echo "set thread_count $flow_threads" > "$log_dir/threads.tcl"
 flow_settings=(PNR_TRIAL="$log_dir/threads.tcl" SYNTH_THREADS="$flow_threads" EQ_THREADS="$flow_threads"
@@ -39,6 +41,13 @@ function_lane() {
   step function make function SIGNOFF_CORES="$function_cores"
 }
 
+# RELEASE 1.1 LANE
+# The ECO's bench on the patched RTL, and the mutant cases that its runs must catch.
+eco_lane() {
+  step eco-function make eco-function SIGNOFF_CORES="$eco_cores"
+  step mutant-cases make mutant-cases
+}
+
 # FLOW LANE
 # Four-state check, then the trial flow through placement and the checks on its result
 flow_lane() {
@@ -57,14 +66,16 @@ flow_lane() {
 start=$SECONDS
 function_lane &
 function_pid=$!
+eco_lane &
+eco_pid=$!
 flow_lane &
 flow_pid=$!
-wait $function_pid $flow_pid
+wait $function_pid $eco_pid $flow_pid
 
 # COUNT
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
-expected=11
+expected=13
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  only $((passed + failed)) of $expected steps reported"
   failed=$((failed + 1))
