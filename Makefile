@@ -265,6 +265,5 @@ eco-ir-map eco-bump-grid: eco-%: eco-ir-peak
 # The layout picture with the ECO's cells marked.
 eco-picture: $(ECO_PNR)/eco.png
 
-$(ECO_PNR)/eco.png: $(ECO_PNR)/final.def $(ECO_PATCH_DIR)/report.txt flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.25 PICTURE_DEF=$(ECO_PNR)/final.def PICTURE_PNG=$@ \
-	  PICTURE_MARK='eco1_* u_csr.g_register?20?*' $(OPENROAD) -exit -no_init flow/picture.tcl > $(ECO_PNR)/eco_picture.log 2>&1 && test -s $@
+$(ECO_PNR)/eco.png: $(ECO_PNR)/final.def $(PNR_DIR)/final.def scripts/eco_picture.py
+	/usr/bin/python3 scripts/eco_picture.py --start $(PNR_DIR)/final.def --final $(ECO_PNR)/final.def --output $@

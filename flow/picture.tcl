@@ -12,8 +12,4 @@ set options {}
 if {![setting_from_env PICTURE_GRID 0]} {
   lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
-# Cells of a functional ECO are highlighted by name.
-foreach pattern [setting_from_env PICTURE_MARK {}] {
-  select -type Inst -name $pattern -highlight 0
-}
 save_image -resolution [setting_from_env PICTURE_RESOLUTION 0.15] {*}$options $::env(PICTURE_PNG)
