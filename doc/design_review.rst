@@ -392,3 +392,64 @@ is that of commit 345e24a, signed off in ``runs/r11_closure_signoff.rst``.
        core each, in 27 to 33 minutes each, mostly for the select's
        ``HIGHEST KEY`` loops.
      - open: CI takes about an hour
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1 (URGENT_PORTS as a register, made as a functional
+ECO on the routed 1.0 database) was reviewed before the change was made.
+Each case below held for that plan. The RTL and testbench changes are the
+patches ``eco/rtl.patch`` and ``eco/tb.patch``, and the ECO's sign-off run
+and own checks are recorded in ``runs/r15_eco_release_1v1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 24 8
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - New flops hung on another register's gated leaf (AGING's, say) get
+       no edge on a write to 0x064. The write answers OKAY, reads back
+       0x03, and video never becomes urgent. A gate of their own is a new
+       clock-tree cell that the frozen clock-tree check fails unless it is
+       listed.
+     - serious
+     - URGENT_PORTS follows the register pattern with its own clock gate,
+       enabled by its write or both resets. The gate and the eight flops
+       are listed under the frozen clock tree's exceptions.
+     - ``urgent_ports`` (write and read-back) on the patched RTL, and on the
+       resynthesized and routed ECO netlists in the sign-off command's gate
+       simulation; ``frozen`` of the ECO's sign-off run (clock tree: nine
+       listed changes); ``equiv`` against the resynthesized RTL
+     - fixed, passes
+   * - E2
+     - Software writes 0x13, then the SoC resets the AXI fabric with
+       ``cfg_rst_n`` alone. Every traffic register keeps its value, but the
+       plan returned URGENT_PORTS to 0x03, so video entries lose urgency.
+     - serious
+     - URGENT_PORTS resets only when both resets are asserted, like AGING,
+       and the interface lists it with the registers kept through a
+       configuration reset.
+     - ``cfg_reset`` of release 1.1 (0x13 programmed, value and video
+       urgency checked after ``cfg_rst_n`` alone); ``make
+       mutant-urgent-ports-cfg-reset`` fails it as expected
+     - fixed, passes
+   * - E3
+     - The plan stated the write rule at the queue's write edge, which no
+       port shows. A request accepted before the write and queued after it
+       can get either bit, so a model that reads the register's current
+       value fails correct RTL.
+     - minor
+     - The rule is stated at the ports (a request accepted after the
+       write's B response gets the new bit, an earlier one either). The
+       reference model records the bit of each request and judges only
+       settled ones.
+     - ``urgent_ports`` (video made urgent, display cleared, writes in
+       saturated traffic); ``make mutant-urgent-ports``, which keeps the
+       1.0 compare of ports 0 and 1, fails it as expected
+     - fixed, passes

@@ -1217,6 +1217,12 @@ run               covers
                   traffic, the regulators one at a time and all eight at
                   once, a register sweep with byte strobes, group weights and
                   holds
+``urgent_ports``  release 1.1 only: URGENT_PORTS read-back of written values
+                  and of bits 31 to 8, video made urgent against row-hit
+                  order, display cleared and never urgent, and writes during
+                  saturated traffic judged on settled requests. The release
+                  1.1 ``cfg_reset`` run also programs 0x13 and checks the
+                  value and video urgency after ``cfg_rst_n`` alone
 ================  ============================================================
 
 Protocol models

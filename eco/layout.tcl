@@ -5,7 +5,7 @@ set patch_file [setting_from_env ECO_PATCH build/eco/patch/patch.tcl]
 set chain_file_in [setting_from_env ECO_CHAINS build/pnr/scan_chains.txt]
 set clock_tree_built 1
 set eco_repair_hold_margin 5   ;# ps, below every 1.0 endpoint, so only new misses are repaired
-set eco_register_anchor {u_port_arb.win_port*}
+set eco_register_anchor {u_csr.g_register\[19\]*}
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_isolation_buffer BUFx4f_ASAP7_75t_R
 source flow/corners.tcl
@@ -96,9 +96,10 @@ proc eco_scan_enable_pin {inst_name pin_name} {
 }
 
 proc eco_cut_driver {kind inst_name pin_name} {
-  global block
+  global block cut_places
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   touch [$iterm getNet]
+  dict set cut_places [[$iterm getNet] getName] [[$iterm getInst] getLocation]
   $iterm disconnect
 }
 
@@ -123,6 +124,7 @@ proc eco_remove_cell {inst_name} {
 }
 
 set removed_cells {}
+set cut_places [dict create]
 source $patch_file
 
 # Nets that the sweep left without pins go too.
@@ -149,14 +151,15 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The new register is read by the queue's entry write in every clk cycle and
-# written seldom on cfg_clk, so its flops and gate go beside the queue's
-# write port (the arbiter's winner register), and their write logic takes the
-# long wires.
+# The new register's flops and gate go beside the configuration registers,
+# where the cfg_clk leaves are. A cell that takes over an old net goes where
+# that net's old driver was, and other new logic goes to the mean of the old
+# pins it connects to. The register changes only on a write, so its outputs
+# take the long wires to the queue.
 set anchor_x {}
 set anchor_y {}
 foreach inst [$block getInsts] {
-  if {[string match $eco_register_anchor [$inst getName]]} {
+  if {[string match $eco_register_anchor [string map {\\ {}} [$inst getName]]]} {
     set box [$inst getBBox]
     lappend anchor_x [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend anchor_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -174,6 +177,19 @@ foreach inst $new_cells {
   }
 }
 
+set new_sequential [dict create]
+foreach inst $new_cells {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set new_sequential [$inst getName] 1
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $cut_places [[$iterm getNet] getName]]} {
+      $inst setLocation {*}[dict get $cut_places [[$iterm getNet] getName]]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 set unplaced {}
 foreach inst $new_cells {
   if {[$inst getPlacementStatus] ne "PLACED"} {
@@ -191,7 +207,8 @@ for {set pass 0} {$pass < 8 && [llength $unplaced] > 0} {incr pass} {
         continue
       }
       foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst || [llength [$net getITerms]] > 40} {
+        if {[$other getInst] eq $inst || [llength [$net getITerms]] > 40
+            || [dict exists $new_sequential [[$other getInst] getName]]} {
           continue
         }
         set center [pin_center $other]
