@@ -248,9 +248,11 @@ gives the same cells::
                                631.4   data arrival time
                                385.8   slack (MET)
 
-Release 1.1 should leave these figures as they are, because its ECO moves no
-1.0 cell and changes no logic of the command generator. The views check of
-the 1.1 layout gives its own figure. A later layout could win back most of
+Release 1.1 leaves the figure as it is. Its ECO moves no 1.0 cell and
+changes no logic of the command generator, and the views check of the 1.1
+layout reads 644.6 ps at SS for ``dp_issue_col[4]`` in the model and 643.6 ps
+in the layout, against 644.5 and 643.5 ps on 1.0 (``make eco-check-views``,
+record ``runs/r15_eco_release_1v1.rst``). A later layout could win back most of
 the 136 ps of the data path with a slew limit on these nets in the layout
 constraints, so that repair sizes the repeaters.
 
