@@ -201,3 +201,14 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - n/a
      - n/a
      - r14_promotion_mutant.rst
+   * - 20:13 release 1.1 ECO sign-off
+     - commit 9cf6ffb, ECO on the routed 1.0 database
+     - whole sign-off run with ``--record``, SIGNOFF PASS (29 passed), own
+       checks pass
+     - +38.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 8,598
+     - r15_eco_release_1v1.rst

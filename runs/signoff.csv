@@ -16,3 +16,20 @@ macrame_msch,setup_slack_ns,0.03816
 macrame_msch,synth_cells,50797
 macrame_msch,timed_endpoints,49339
 macrame_msch,wire_length_um,406051
+macrame_msch-eco,bench_act_latency_cycles,9
+macrame_msch-eco,bench_hit_columns_per_kcycle,500
+macrame_msch-eco,bench_peak_from_ns,1323
+macrame_msch-eco,bench_peak_to_ns,20224
+macrame_msch-eco,cell_area_um2,8597.64
+macrame_msch-eco,core_area_um2,17962.1
+macrame_msch-eco,die_area_um2,18582.1
+macrame_msch-eco,excepted_endpoints,20
+macrame_msch-eco,exceptions,4
+macrame_msch-eco,hold_slack_ns,0.010087
+macrame_msch-eco,max_delays_ns,1.25
+macrame_msch-eco,period_ns,1.25
+macrame_msch-eco,power_mw,33.2339
+macrame_msch-eco,setup_slack_ns,0.038189
+macrame_msch-eco,synth_cells,50863
+macrame_msch-eco,timed_endpoints,49382
+macrame_msch-eco,wire_length_um,408517
