@@ -33,7 +33,7 @@
      recompute_config();
    endfunction
  
-@@ -274,9 +277,11 @@
+@@ -281,9 +284,11 @@
            v = reg_value(idx);
            for (int b = 0; b < 4; b++) if (w_strb[b]) v[8*b +: 8] = w_data[8*b +: 8];
            v = v & reg_mask(idx);
@@ -45,7 +45,7 @@
            wr_slot = pend_idx.size() - 1;
            if (trace) $display("%0d AXI write 0x%h = 0x%h", cyc, aw_addr, v);
            recompute_config();
-@@ -287,7 +292,10 @@
+@@ -294,7 +299,10 @@
        if (trace && (axil_awvalid || axil_wvalid || axil_bvalid))
          $display("%0d AXI aw %b%b w %b%b b %b%b slot %0d", cyc, axil_awvalid, axil_awready, axil_wvalid, axil_wready, axil_bvalid, axil_bready, wr_slot);
        if (axil_bvalid && axil_bready) begin
@@ -57,7 +57,7 @@
          wr_slot = -1;
          aw_seen = 0;
          w_seen = 0;
-@@ -317,6 +325,7 @@
+@@ -324,6 +332,7 @@
            pend_idx.delete(i);
            pend_val.delete(i);
            pend_done.delete(i);
@@ -65,7 +65,7 @@
            if (wr_slot > i && wr_slot < 999) wr_slot--;
            i--;
            changed = 1;
-@@ -842,6 +851,8 @@
+@@ -849,6 +858,8 @@
      bit          live;        // accepted and not yet completed or flushed
      bit          idle_ok;     // met the idle definition at acceptance
      longint      act_t;       // ACT-1 that opened the row for it, when measured
@@ -74,7 +74,7 @@
    } request_t;
  
    request_t req [$];
-@@ -852,6 +863,7 @@
+@@ -859,6 +870,7 @@
    longint   worst_idle_latency;
    int       idle_measured;
    longint   cpl_latency_max;
@@ -82,7 +82,7 @@
  
    function automatic int burst_count(logic [5:0] col, logic [3:0] len);
      int n;
-@@ -897,6 +909,41 @@
+@@ -904,6 +916,41 @@
      end
    endfunction
  
@@ -124,7 +124,7 @@
    function automatic void accept(int p, logic [63:0] w, bit alone);
      request_t q;
      q.port = p;
-@@ -919,6 +966,8 @@
+@@ -926,6 +973,8 @@
      q.act_t = -1;
      q.live = 1;
      q.idle_ok = alone && channel_idle_for(int'(w[10]), int'(w[9:6]));
@@ -133,7 +133,7 @@
      foreach (live_of_port[p][i]) begin
        if (req[live_of_port[p][i]].id == q.id)
          $display("NOTE cycle %0d: port %0d reuses ID 0x%h while a request with it is outstanding", cyc, p, q.id);
-@@ -1251,9 +1300,10 @@
+@@ -1258,9 +1307,10 @@
      return cyc - rk_faw_t[r][rk_faw_at[r]] > rk_faw[r][rk_faw_at[r]];
    endfunction
  
@@ -146,7 +146,7 @@
      return req[k].accept_t + longint'(req[k].budget) + 8;
    endfunction
  
-@@ -1312,7 +1362,7 @@
+@@ -1319,7 +1369,7 @@
      int rb;
      bit quiet;
      longint due;
@@ -155,7 +155,7 @@
      due = deadline_of(k);
      if (due == -NEVER || cyc <= due) return;
      rb = 16 * act_rank + req[k].bank;
-@@ -1347,8 +1397,7 @@
+@@ -1354,8 +1404,7 @@
  
      // An urgent request whose bank could take its ACT is passed over by the ACT of a request that is not urgent.
      if (act_now && owner >= 0 && !(deadline_of(owner) != -NEVER && deadline_of(owner) - 16 <= cyc)) begin
@@ -165,7 +165,7 @@
      end
  
      // A closed bank with a queued request leaves a free command slot unused although its ACT is legal.
-@@ -1508,6 +1557,7 @@
+@@ -1515,6 +1564,7 @@
      stale_longest = 0;
      urgent_watched = 0;
      stale_watched = 0;

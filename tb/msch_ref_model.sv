@@ -237,11 +237,18 @@ module msch_ref_model (
   bit          both_low;
 
   // Every signal is sampled a moment after the falling edge of clk, where the bench changes its inputs, for the
-  // rising edge that follows.
+  // rising edge that follows. Only the event below waits for that moment. Verilator inlines every function that a
+  // waiting process calls into that process, and the sign-off build compiles a long one without optimisation, so
+  // the model's own processes must not wait.
   localparam real SAMPLE_DELAY = 0.1;
+  event sample_point;
 
   always @(negedge clk) begin
-   #(SAMPLE_DELAY);
+    #(SAMPLE_DELAY);
+    -> sample_point;
+  end
+
+  always @(sample_point) begin
    if (!cfg_clk) begin
     cfg_low = cfg_rst_n ? 0 : cfg_low + 1;
     if (!cfg_rst_n) begin
@@ -1511,8 +1518,7 @@ module msch_ref_model (
     load_defaults();
   end
 
-  always @(negedge clk) begin
-    #(SAMPLE_DELAY);
+  always @(sample_point) begin
     cyc++;
     retire_writes();
     reset_cycle();
