@@ -202,7 +202,7 @@
  
 --- a/tb/msch_tb_tests.svh
 +++ b/tb/msch_tb_tests.svh
-@@ -323,6 +323,7 @@
+@@ -324,6 +324,7 @@
      power_on(1, 1);
      reg_write(A_REFRESH, {8'h00, 4'd8, 4'd8, 16'd80});
      reg_write(A_AGING, 32'h0810_2040);
@@ -210,7 +210,7 @@
      reg_write(A_GROUP_HOLD, 32'd6);
      reg_write(A_TIMING1, {8'd4, 8'd2, 8'd20, 8'd4});
      for (int p = 0; p < 8; p++) random_traffic(p, 100);
-@@ -350,6 +351,9 @@
+@@ -351,6 +352,9 @@
      cycles(50);
      check_counters();
      check_registers();
@@ -220,7 +220,7 @@
    endtask
  
    // INIT AND PHY UPDATE
-@@ -992,7 +996,7 @@
+@@ -998,7 +1002,7 @@
    task automatic test_config();
      int regulator_window;
      int rates [8] = '{8, 12, 16, 20, 6, 10, 14, 4};
@@ -229,7 +229,7 @@
      longint port_base [8];
      logic [31:0] data;
      logic [1:0] resp;
-@@ -1122,3 +1126,122 @@
+@@ -1130,3 +1134,122 @@
      reg_write(A_GROUP_HOLD, 32'd4);
      check_counters();
    endtask

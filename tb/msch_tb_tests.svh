@@ -113,9 +113,10 @@
     power_on(0, 1);
     // One priority group for all ports, so that every stream opens its row early.
     reg_write(A_PORT_CLASS, 32'h0000_5555);
+    // The hits last about 2,000 cycles beyond the window. With too few, the figure drops and the run fails.
     for (int p = 0; p < 8; p++) begin
       hit_stream(p, 0, 4 * (p % 4) + p / 4, 200 + p, 15);
-      g_count[p] = 32;
+      g_count[p] = 24;
     end
     cycles(300);
     while (!all_rows_open()) @(negedge clk);
@@ -257,9 +258,9 @@
     power_on(1, 1);
     reg_write(A_TIMING0, {8'd52, 8'd36, 8'd16, 8'd16});
 
-    // ACT pair in flight: the reset lands a few cycles after an idle-channel acceptance. A long refresh interval
-    // keeps the channel idle, so the ACT comes at a known time.
-    reg_write(A_REFRESH, {8'h00, 4'd8, 4'd8, 16'd600});
+    // ACT pair in flight: the reset lands a few cycles after an idle-channel acceptance. Refresh is off, so the
+    // ACT comes at a known time and the channel is idle again soon after recovery.
+    reg_write(A_CTRL, 32'h0000_0005);
     for (int offset = 3; offset <= 10; offset++) begin
       wait_idle(3000);
       send_wait(P_CPU, next_req(P_CPU, 0, rnd(16), rnd(2), 300 + offset, 0, 3, 2, 65535, 0), idx);
@@ -269,7 +270,7 @@
     end
     $display("ACT-2 sent during core reset %0d times", u_model.n_act2_in_reset);
     if (u_model.n_act2_in_reset == 0) bench_fail("no core reset landed between ACT-1 and ACT-2");
-    reg_write(A_REFRESH, 32'h0088_0061);
+    reg_write(A_CTRL, 32'h0000_0007);
 
     // In traffic: during a refresh, after a write, and at random points.
     for (int p = 2; p < 8; p++) random_traffic(p, 100);
@@ -833,7 +834,9 @@
     reg_write(A_REFRESH, {8'h00, 4'd8, 4'd8, 16'd390});
     reg_write(A_TIMING0, {8'd48, 8'd16, 8'd15, 8'd15});
 
-    // Column then PRE at the minimum tRTP and tWR: a row miss right behind a column.
+    // Column then PRE at the minimum tRTP and tWR: a row miss right behind a column. Refresh is off in this sweep
+    // and in the tRAS sweep, since on an idle channel it pulls in a REFpb that each wait for idle would sit out.
+    reg_write(A_CTRL, 32'h0000_0005);
     for (int k = 0; k < 8; k++) begin
       wait_idle(3000);
       send(P_CPU, next_req(P_CPU, 0, 1 + k, k % 2, 'h100, k >= 4, 0, 2, 65535, 0));
@@ -844,6 +847,7 @@
              u_model.min_rd_pre, u_model.lo[12], u_model.min_wr_pre, u_model.lo[11]);
     if (u_model.min_rd_pre != u_model.lo[12]) bench_fail("no PRE at the minimum tRTP after RD16");
     if (u_model.min_wr_pre != u_model.lo[11]) bench_fail("no PRE at the minimum tWR after WR16");
+    reg_write(A_CTRL, 32'h0000_0007);
 
     // Write with auto-precharge, then a read of the same row at several spacings.
     for (int gap = 0; gap < 48; gap += 6) begin
@@ -886,6 +890,7 @@
     // tRAS after the ACT, in every bank.
     reg_write(A_TIMING0, {8'd80, 8'd60, 8'd15, 8'd15});
     reg_write(A_TIMING2, {8'd20, 8'd12, 8'd21, 8'd16});
+    reg_write(A_CTRL, 32'h0000_0005);
     wait_idle(3000);
     u_model.max_act_pre = 0;
     for (int k = 0; k < 64; k++) begin
@@ -901,6 +906,7 @@
     wait_idle(3000);
     $display("longest ACT to PRE with tRAS 60: %0d cycles", u_model.max_act_pre);
     if (u_model.max_act_pre != 60) bench_fail($sformatf("PRE %0d cycles after ACT where tRAS 60 was the only wait", u_model.max_act_pre));
+    reg_write(A_CTRL, 32'h0000_0007);
     reg_write(A_TIMING0, {8'd48, 8'd16, 8'd15, 8'd15});
     reg_write(A_TIMING2, 32'h270C_1510);
 
@@ -1077,8 +1083,10 @@
       $display("port %0d regulated at %0d/256: %0d bursts in 4000 cycles, %0d expected", p, rates[p], n, expected);
       if (n < expected - 8 || n > expected + 4 + 8) bench_fail($sformatf("port %0d regulator passes %0d bursts, expected %0d", p, n, expected));
     end
-    drain(8000);
+    // The regulators go off before the drain, so that the backlog in the port FIFOs leaves at full rate.
+    all_ports_off();
     for (int p = 0; p < 8; p++) reg_write(A_REGULATOR + 12'(4 * p), 32'd0);
+    drain(8000);
     reg_write(A_CTRL, 32'h0000_0007);
 
     // Every read-write register takes random values through full and partial byte strobes, on an idle channel.
