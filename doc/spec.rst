@@ -1219,6 +1219,13 @@ run               covers
                   holds
 ================  ============================================================
 
+The sign-off command repeats these runs for every netlist and mutant, so
+their time is kept short. In run r15 it measured 17.0 s of processor time
+for the eleven runs and 14.7 s for the twelve of release 1.1, at a load
+average above 20 (``runs/r15_bench_time.rst``). Note that the model's
+sampling processes must not wait themselves, because the sign-off build
+compiles a long waiting process without optimisation.
+
 Protocol models
 ~~~~~~~~~~~~~~~
 

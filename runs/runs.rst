@@ -201,3 +201,15 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - n/a
      - n/a
      - r14_promotion_mutant.rst
+   * - 21:27 bench time
+     - commit 7bac2a6, 1.0 RTL and release 1.1 patches
+     - testbench and mutants of both releases, 30 of 30 and 19 of 20 caught,
+       bench 17.0 s (1.0) and 14.7 s (1.1) of processor time, from 31.5 s
+       and 40.0 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r15_bench_time.rst
