@@ -1338,11 +1338,16 @@ buffers. What stays open:
   event-free bound is checked in the runs.
 * Every figure that touches the SRAMs (timing through them, power and IR
   drop) rests on their typical-only model and is an estimate.
-* Sign-off reads +9.5 ps of hold at FF, 0.5 ps short of the 10 ps that the
-  ECO stage aims at in the layout tool's timing. The target itself (0 ps) is
-  met.
+* Sign-off reads +9.5 ps of hold at FF on 1.0 and +10.1 ps on 1.1, against
+  the 10 ps that the ECO stage aims at in the layout tool's timing. The
+  target itself (0 ps) is met.
+* Release 1.1's functional patch is found by random simulation of the two
+  netlists, which is evidence only. The equivalence check of the patched
+  netlist against the patched RTL, and the sign-off's ``equiv`` and ``rtl``
+  checks of the ECO's layout, prove it (``runs/r15_eco_release_1v1.rst``).
 * No parent design has read the views yet.
-* CI aims at 20 minutes and took 59 minutes in two lanes
-  (``runs/r10_ci_time.rst``). The coverage check converts the RTL twice, one
+* CI aims at 20 minutes. It took 59 minutes in two lanes
+  (``runs/r10_ci_time.rst``), and 83 minutes in three lanes with the release
+  1.1 bench on a heavily shared machine (``runs/r15_eco_release_1v1.rst``). The coverage check converts the RTL twice, one
   after the other and on one core each, and each conversion takes 27 to 33
   minutes, mostly in the select's ``HIGHEST KEY`` loops.
