@@ -179,6 +179,17 @@ passed:
 ``make handoff`` collected 16 files of each release with its manifest in
 ``build/handoff/1.0`` and ``build/handoff/1.1``.
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit 9cf6ffb, with an empty home
+folder, passed all 13 steps in 5,006 s (83 minutes). The release 1.1 lane
+ran its bench in the sign-off command (854 s) and the three mutant cases
+(23 s) beside the 1.0 bench group, which took the whole time because of its
+coverage check. The machine ran this ECO's sign-off run and a second clean
+build at the same time, at a load average of about 22 on 15 cores, so the
+figure is not that of a quiet machine, where 1.0 took 71 minutes.
+
 Not checked
 -----------
 
