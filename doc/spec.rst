@@ -1347,7 +1347,8 @@ buffers. What stays open:
   checks of the ECO's layout, prove it (``runs/r15_eco_release_1v1.rst``).
 * No parent design has read the views yet.
 * CI aims at 20 minutes. It took 59 minutes in two lanes
-  (``runs/r10_ci_time.rst``), and 83 minutes in three lanes with the release
-  1.1 bench on a heavily shared machine (``runs/r15_eco_release_1v1.rst``). The coverage check converts the RTL twice, one
-  after the other and on one core each, and each conversion takes 27 to 33
-  minutes, mostly in the select's ``HIGHEST KEY`` loops.
+  (``runs/r10_ci_time.rst``). With the release 1.1 bench in a third lane it
+  took 57 minutes on commit fb83fb8 (``runs/r16_release_1v1.rst``). The
+  coverage check converts the RTL twice, one after the other and on one core
+  each, and each conversion takes 27 to 33 minutes, mostly in the select's
+  ``HIGHEST KEY`` loops.
