@@ -224,3 +224,16 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - n/a
      - n/a
      - r17_bench_time.rst
+   * - 20:31 clean rebuild and release 1.1
+     - fresh clones of 9cf6ffb, moved to 9ba46b6 (tag 1.1) before the
+       1.1 runs
+     - ``make signoff`` of both releases with every own check, SIGNOFF PASS
+       (29 and 30 passed); release run of 1.1, SIGNOFF PASS (30 passed); CI
+       13 of 13 on 9cf6ffb and on fb83fb8
+     - +38.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 8,598
+     - r16_release_1v1.rst
