@@ -8,12 +8,14 @@ PNR_SIGNOFF_SDC ?= constraints/func.sdc
 PNR_STAGE_SDCS = $(sort $(PNR_SDC) $(PNR_SIGNOFF_SDC))   # the layout SDC sources the sign-off one
 PNR_BUMPS ?= flow/bumps.csv
 PNR_HOOKS ?= tools/pnr_hooks.tcl
+# PNR_SETTINGS names a settings file that flow/config.tcl sources after its own.
+PNR_SETTINGS ?=
 PNR_ENV = NETLIST=$(PNR_NETLIST) SIGNOFF_SDC=$(PNR_SIGNOFF_SDC) BUMPS=$(PNR_BUMPS) PNR_DIR=$(PNR_DIR) \
-	PNR_HOOKS=$(PNR_HOOKS)
+	PNR_HOOKS=$(PNR_HOOKS) $(if $(PNR_SETTINGS),PNR_TRIAL=$(PNR_SETTINGS))
 PNR_TIME = /usr/bin/time -f '%e s wall, %M kB peak'
 
-PNR_SETUP = flow/config.tcl flow/setup.tcl
-PNR_CORNERS = flow/config.tcl flow/corners.tcl $(PNR_HOOKS)
+PNR_SETUP = flow/config.tcl flow/setup.tcl $(PNR_SETTINGS)
+PNR_CORNERS = flow/config.tcl flow/corners.tcl $(PNR_HOOKS) $(PNR_SETTINGS)
 PNR_FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pin_order.tcl flow/macros.tcl flow/grid.tcl \
 	flow/landings.tcl flow/pins.tcl flow/scan_swap.tcl $(PNR_BUMPS)
 PNR_PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
@@ -173,3 +175,12 @@ $(PNR_DIR)/final_picture.stamp: $(PNR_DIR)/final.def flow/config.tcl flow/pictur
 $(PNR_DIR)/final.png: $(PNR_DIR)/final_picture.stamp
 	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.25 PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_init flow/picture.tcl \
 	  > $(PNR_DIR)/final_picture.log 2>&1 && test -s $@
+
+# Worst setup path of each unit and interface, on UNIT_DB with its parasitics.
+UNIT_DB ?= $(PNR_DIR)/final.odb
+.PHONY: unit-paths
+unit-paths: $(UNIT_DB) scripts/unit_paths.tcl
+	UNIT_DB=$(UNIT_DB) UNIT_REPORT=$(basename $(UNIT_DB))_units.rpt SDC=$(PNR_SIGNOFF_SDC) $(PNR_ENV) \
+	  $(LAYPNR) -exit scripts/unit_paths.tcl > $(basename $(UNIT_DB))_units.log 2>&1 \
+	  || { tail -20 $(basename $(UNIT_DB))_units.log; exit 1; }
+	@cat $(basename $(UNIT_DB))_units.rpt

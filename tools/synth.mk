@@ -5,6 +5,8 @@ ASAP7_NLDM    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_DIR     ?= build/synth
 SYNTH_LIB_DIR := $(SYNTH_DIR)/lib
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC     ?= constraints/func.sdc
+SYNTH_SCRIPT  ?= tools/synth.tcl
 
 .PHONY: synth equivalence
 
@@ -33,7 +35,7 @@ $(SYNTH_LIB_DIR)/.unpacked:
 .PHONY: synth-force
 synth-force:
 
-$(SYNTH_DIR)/synth.stamp: tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(RTL_FILES) synth-force
+$(SYNTH_DIR)/synth.stamp: $(SYNTH_SCRIPT) $(SYNTH_SDC) $(DESIGN_JSON) $(RTL_FILES) synth-force
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out synth-force,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
@@ -41,7 +43,7 @@ $(SYNTH_DIR)/synth.stamp: tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(
 # The stage folder guides the equivalence check and must come from the same run as the netlist.
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp $(SYNTH_LIB_DIR)/.unpacked
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_LIB_DIR) constraints/func.sdc \
+	gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(SYNTH_DIR) $(SYNTH_LIB_DIR) $(SYNTH_SDC) \
 	  $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|OUT-0|SDC-0' $(SYNTH_DIR)/synth.log || true
 
