@@ -267,3 +267,5 @@ eco-picture: $(ECO_PNR)/eco.png
 
 $(ECO_PNR)/eco.png: $(ECO_PNR)/final.def $(PNR_DIR)/final.def scripts/eco_picture.py
 	/usr/bin/python3 scripts/eco_picture.py --start $(PNR_DIR)/final.def --final $(ECO_PNR)/final.def --output $@
+
+include g7500/g7500.mk

@@ -6,16 +6,19 @@ set thread_count 4
 # The routed grid carries each instance's power from the sign-off power
 # report, times 1.25. Case a takes the report as it stands, with macro_mw
 # added to each SRAM as sign-off adds it, and case b puts every SRAM at
-# exactly 2.0 mW before the scaling. Sources are the bump landings, as for
+# exactly 2.0 mW (IR_SRAM_MW) before the scaling. Sources are the bump landings, as for
 # the bare grid.
 set power_factor [setting_from_env IR_POWER_FACTOR 1.25]
 set cases [setting_from_env IR_CASES {a b}]
-set sram_mw 2.0
+set sram_mw [setting_from_env IR_SRAM_MW 2.0]
 set limit_pct [expr {2.4 * $power_factor}]   ;# the specification's 3% at 1.25 times power
 
 # In the specification's accounting (case b) the block keeps a tenth of the
-# limit for the package and bumps, whose drop adds to its own.
+# limit for the package and bumps, whose drop adds to its own. With
+# IR_PACKAGE_OHM set, the package's share is that resistance times the rail's
+# own current in case b instead.
 set block_share 0.9
+set package_ohm [setting_from_env IR_PACKAGE_OHM ""]
 
 # A trial on a layout other than the one that the report was taken on sets
 # IR_UNMATCHED to spread. Each instance that the report lacks then gets an
@@ -26,7 +29,7 @@ set block_share 0.9
 set unmatched_rule [setting_from_env IR_UNMATCHED fail]
 set start_db [setting_from_env IR_DB $result_dir/final.odb]
 set power_file [setting_from_env IR_POWER build/signoff/full/power/instances.tsv]
-set signoff_config [setting_from_env IR_SIGNOFF_CONFIG signoff/macrame_msch.common.toml]
+set signoff_config [setting_from_env IR_SIGNOFF_CONFIG signoff/macrame_msch.6400.toml]
 set run_name [setting_from_env IR_NAME ir_peak]
 set report_file $result_dir/$run_name.rpt
 file delete -force $report_file
@@ -291,6 +294,13 @@ foreach case $cases {
     set percent [expr {100.0 * $worst / $supply_volts}]
     set verdict pass
     set case_limit [expr {$case eq "b" ? $block_share * $limit_pct : $limit_pct}]
+    if {$case eq "b" && $package_ohm ne ""} {
+      set rail_amps [expr {$total / $supply_volts}]
+      set package_pct [expr {100.0 * $rail_amps * $package_ohm / $supply_volts}]
+      set case_limit [expr {$limit_pct - $package_pct}]
+      puts $report [format "case b %s: %.1f mA through the package's %.1f mohm drops %.2f %%, which leaves the block %.2f %%" \
+        $net [expr {$rail_amps * 1e3}] [expr {$package_ohm * 1e3}] $package_pct $case_limit]
+    }
     if {$percent > $case_limit} {
       set verdict FAIL
       set failed 1

@@ -1,4 +1,4 @@
-include = ["signoff/macrame_msch.limits.toml", "signoff/macrame_msch.common.toml"]
+include = ["signoff/macrame_msch.limits.toml", "signoff/macrame_msch.common.toml", "signoff/macrame_msch.6400.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/macrame_msch.limits.toml", "signoff/macrame_msch.common.toml"]
+include = ["signoff/macrame_msch.limits.toml", "signoff/macrame_msch.common.toml", "signoff/macrame_msch.6400.toml"]
 name = "macrame_msch-eco"
 design = "eco/design.json"
 

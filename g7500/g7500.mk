@@ -1,0 +1,124 @@
+# RELEASE 2.0, THE LPDDR5X-7500 GRADE
+# The grade builds under $(G7500_BUILD) with the shared rules of tools/*.mk,
+# given its own netlist, constraints and settings. Releases 1.0 and 1.1 build
+# as before: each shared rule keeps its default for them.
+
+G7500_BUILD   := $(BUILD)/g7500
+G7500_JSON    := g7500/design.json
+G7500_SDC     := g7500/constraints/func.sdc
+G7500_SIGNOFF := signoff/$(DESIGN)_7500.toml
+
+# $(call g7500_vars,build folder,design.json,settings) gives a sub-make the
+# folders and files of one build of the grade.
+g7500_vars = SYNTH_DIR=$(1)/synth DESIGN_JSON=$(2) SYNTH_SDC=$(G7500_SDC) \
+	PNR_DIR=$(1)/pnr PNR_NETLIST=$(1)/synth/$(DESIGN).v PNR_PLACE_SDC=$(G7500_SDC) \
+	PNR_SDC=g7500/constraints/flow.sdc PNR_SIGNOFF_SDC=$(G7500_SDC) PNR_SETTINGS=$(3)
+
+# BASELINE
+# The 1.1 RTL unchanged, synthesized at the grade's clocks and placed on the
+# 1.0 floorplan with the 1.0 settings.
+G7500_BASE := $(G7500_BUILD)/baseline
+G7500_BASE_VARS := $(call g7500_vars,$(G7500_BASE),$(ECO_JSON),)
+
+.PHONY: g7500-baseline g7500-baseline-timing
+g7500-baseline: eco-source
+	$(MAKE) --no-print-directory synth $(G7500_BASE_VARS)
+	$(MAKE) --no-print-directory place $(G7500_BASE_VARS)
+	$(MAKE) --no-print-directory check-floorplan $(G7500_BASE_VARS)
+
+# The baseline routed, and its timing as sign-off computes it.
+g7500-baseline-timing: g7500-baseline
+	$(MAKE) --no-print-directory finish $(G7500_BASE_VARS)
+	signoff run $(G7500_SIGNOFF) -D build=$(G7500_BASE) -D design=$(ECO_JSON) --only timing $(SIGNOFF_JOBS) \
+	  --out $(G7500_BASE)/signoff
+
+
+# THE GRADE
+G7500_SETTINGS :=
+G7500_VARS := $(call g7500_vars,$(G7500_BUILD),$(G7500_JSON),$(G7500_SETTINGS))
+G7500_PNR  := $(G7500_BUILD)/pnr
+G7500_STAGES := synth place cts route eco finish gds views final-picture unit-paths
+
+.PHONY: $(addprefix g7500-,$(G7500_STAGES)) g7500-pnr
+$(addprefix g7500-,$(G7500_STAGES)): g7500-%:
+	$(MAKE) --no-print-directory $* $(G7500_VARS)
+
+g7500-pnr:
+	$(MAKE) --no-print-directory pnr $(G7500_VARS)
+
+# OWN CHECKS OF THE GRADE
+# Files of the grade's layout are given by name, and -o keeps make from
+# rebuilding them by the rules of release 1.0.
+G7500_KEEP := $(foreach file,final.odb final.def final.spef final.v scan_chains.txt views/$(DESIGN).lef \
+	$(foreach corner,$(VIEW_CORNERS),views/$(DESIGN)_$(corner).lib),-o $(G7500_PNR)/$(file))
+G7500_CHECKS := g7500-slvt g7500-slvt-final g7500-check-floorplan g7500-check-dropin g7500-check-dropin-case \
+	g7500-check-grid g7500-check-grid-case g7500-xcheck g7500-ir-peak g7500-scan-shift g7500-check-views \
+	g7500-clock-report
+.PHONY: g7500-own-checks $(G7500_CHECKS)
+
+g7500-own-checks: $(G7500_CHECKS)
+
+g7500-slvt: g7500-synth
+	scripts/slvt_share.tcl $(G7500_BUILD)/synth/$(DESIGN).v
+
+g7500-slvt-final: $(G7500_PNR)/final.v
+	scripts/slvt_share.tcl $(G7500_PNR)/final.v
+
+# Starting utilization comes from the grade's own floorplan stage.
+g7500-check-floorplan: $(G7500_PNR)/final.def
+	python3 scripts/check_floorplan.py $(G7500_PNR)/final.def --floorplan $(G7500_PNR)/1_floorplan.def
+
+# Die, macros and pins against the 1.0 layout, and a copy with one SRAM moved.
+g7500-check-dropin: $(G7500_PNR)/final.def $(PNR_DIR)/final.def
+	python3 scripts/check_dropin.py $(G7500_PNR)/final.def --slot $(PNR_DIR)/final.def --macro fakeregfile_64x64
+
+g7500-check-dropin-case: $(G7500_PNR)/final.def $(PNR_DIR)/final.def
+	sed -f tests/cases/dropin_macro_moved.sed $(G7500_PNR)/final.def > $(G7500_PNR)/final_macro_moved.def
+	! python3 scripts/check_dropin.py $(G7500_PNR)/final_macro_moved.def --slot $(PNR_DIR)/final.def \
+	  --macro fakeregfile_64x64 > $(G7500_PNR)/check_dropin_case.log
+	cat $(G7500_PNR)/check_dropin_case.log
+	grep -q '^MISS macro g_ingress\\\[0\\\].u_ingress.u_fifo.u_ram at' $(G7500_PNR)/check_dropin_case.log
+	test $$(grep -c '^MISS' $(G7500_PNR)/check_dropin_case.log) -eq 1
+
+# The supply wires of the grade's layout must be those of the 1.0 floorplan.
+g7500-check-grid: $(G7500_PNR)/final.def $(PNR_DIR)/1_floorplan.def
+	python3 scripts/check_grid.py $(G7500_PNR)/final.def --floorplan $(PNR_DIR)/1_floorplan.def
+
+g7500-check-grid-case: $(G7500_PNR)/final.def $(PNR_DIR)/1_floorplan.def
+	python3 tests/cases/grid_strap_removed.py $(G7500_PNR)/final.def $(G7500_PNR)/final_strap_removed.def
+	! python3 scripts/check_grid.py $(G7500_PNR)/final_strap_removed.def --floorplan $(PNR_DIR)/1_floorplan.def \
+	  > $(G7500_PNR)/check_grid_case.log
+	cat $(G7500_PNR)/check_grid_case.log
+	grep -q '1 missing, 0 added' $(G7500_PNR)/check_grid_case.log
+	grep -q 'missing: M7 ' $(G7500_PNR)/check_grid_case.log
+
+g7500-xcheck:
+	$(MAKE) --no-print-directory -f tools/checks.mk xcheck DESIGN_JSON=$(G7500_JSON) XCHECK_DIR=$(BUILD)/checks/g7500_xcheck
+
+# Both accountings at 1.25 times the grade's peak power: case a with each SRAM at its Liberty power plus
+# macro_mw, case b with each SRAM at 2.34 mW and the package's 39 mohm a rail taken off the 3%.
+G7500_IR_SETTINGS := IR_SRAM_MW=2.34 IR_PACKAGE_OHM=0.039 IR_SIGNOFF_CONFIG=$(G7500_SIGNOFF)
+g7500-ir-peak: $(G7500_PNR)/final.odb
+	$(MAKE) --no-print-directory ir-peak $(G7500_VARS) PNR_POWER_REPORT=$(BUILD)/signoff/g7500/power/instances.tsv \
+	  $(G7500_IR_SETTINGS) $(G7500_KEEP)
+
+g7500-scan-shift: $(G7500_PNR)/final.odb $(G7500_PNR)/scan_chains.txt
+	$(MAKE) --no-print-directory -f tools/checks.mk scan-shift SCAN_DB=$(G7500_PNR)/final.odb \
+	  SCAN_CHAINS=$(G7500_PNR)/scan_chains.txt SCAN_DIR=$(BUILD)/checks/g7500_scan
+
+g7500-check-views:
+	$(MAKE) --no-print-directory views $(G7500_VARS)
+	$(MAKE) --no-print-directory check-views $(G7500_VARS) VIEWS_CHECK_DIR=$(BUILD)/views_check_g7500 $(G7500_KEEP)
+
+g7500-clock-report: $(G7500_PNR)/final.odb $(G7500_PNR)/final.spef
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(G7500_PNR)/final.odb CLOCK_OUT=$(BUILD)/clock_report_g7500 \
+	  CLOCK_SDC=$(G7500_SDC) PNR_DIR=$(G7500_PNR) $(G7500_KEEP)
+
+# TRIALS
+# make g7500-trial TRIAL=NAME STAGE=place builds the grade's sources of the
+# moment in a folder of its own, to judge a change at placement or later.
+TRIAL ?= trial
+STAGE ?= place
+.PHONY: g7500-trial
+g7500-trial:
+	$(MAKE) --no-print-directory $(STAGE) $(call g7500_vars,$(G7500_BUILD)/trials/$(TRIAL),$(G7500_JSON),$(G7500_SETTINGS))
