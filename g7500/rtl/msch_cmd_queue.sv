@@ -81,13 +81,14 @@ module msch_cmd_queue
     first_one = value & ~lower;
   endfunction
 
-  function automatic logic [31:0] first_bank(input logic [31:0] value);
+  // Parallel prefix: bit b is set when any bank below b is set.
+  function automatic logic [31:0] lower_banks(input logic [31:0] value);
     logic [31:0] lower;
     lower = value << 1;
     for (int step = 1; step < 32; step = step * 2) begin
       lower = lower | (lower << step);
     end
-    first_bank = value & ~lower;
+    lower_banks = lower;
   endfunction
 
   function automatic logic [5:0] encode(input logic [N-1:0] onehot);
@@ -525,6 +526,9 @@ module msch_cmd_queue
   logic [31:0] rescan_first;
   logic [31:0] rescan_above;      // banks above the one scanned last
   logic [31:0] waiting_above;
+  logic [31:0] waiting_lower;
+  logic [31:0] request_lower;
+  logic [31:0] rescan_lower;      // banks above the one picked now
   logic [4:0]  scan_bank;
   logic [4:0]  sweep_bank;
   logic [4:0]  scan_bank_next;
@@ -560,11 +564,16 @@ module msch_cmd_queue
     end
     // Requests that already waited a cycle are served round robin, so a bank with a high number is not held
     // off by lower banks that keep being invalidated. New requests go by bank order when none waits above.
+    // Both prefixes are formed side by side, and the one of the late requests feeds the pointer directly.
     waiting_above = rescan_request & rescan_above;
+    waiting_lower = lower_banks(waiting_above);
+    request_lower = lower_banks(rescan_request_next);
     if (|waiting_above) begin
-      rescan_first = first_bank(waiting_above);
+      rescan_first = waiting_above & ~waiting_lower;
+      rescan_lower = waiting_lower;
     end else begin
-      rescan_first = first_bank(rescan_request_next);
+      rescan_first = rescan_request_next & ~request_lower;
+      rescan_lower = request_lower;
     end
     scan_bank_next = sweep_bank;
     for (int b = 0; b < 32; b++) begin
@@ -586,7 +595,7 @@ module msch_cmd_queue
       rescan_request <= rescan_request_next & ~rescan_first;
       scan_bank      <= scan_bank_next;
       if (rescan_first != '0) begin
-        rescan_above <= ~(rescan_first | (rescan_first - 32'd1));
+        rescan_above <= rescan_lower;
       end
       if (rescan_first == '0) begin
         sweep_bank <= sweep_bank + 5'd1;

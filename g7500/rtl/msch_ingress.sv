@@ -83,9 +83,21 @@ module msch_ingress
 
   assign time_advanced = now4[0] ^ time_bit;
 
+  // The unit taken off is added as all ones, in carry-save form with the other two operands.
+  logic [15:0] stamp_save;
+  logic [15:0] stamp_carry;
+  logic [15:0] stamp_late;
+  logic [15:0] stamp_budget;
+
+  assign stamp_late = {16{time_advanced}};
+  assign stamp_budget = {2'b00, in_word.budget[15:2]};
+  assign stamp_save = now4 ^ stamp_budget ^ stamp_late;
+  assign stamp_carry = {(now4[14:0] & stamp_budget[14:0]) | (now4[14:0] & stamp_late[14:0])
+                        | (stamp_budget[14:0] & stamp_late[14:0]), 1'b0};
+
   always_comb begin
     in_stamped = in_word;
-    in_stamped.budget = now4 + {2'b00, in_word.budget[15:2]} - {15'd0, time_advanced};
+    in_stamped.budget = stamp_save + stamp_carry;
   end
 
   // FIFO POINTERS
@@ -209,40 +221,64 @@ module msch_ingress
 
   // BANDWIDTH REGULATOR
   // The bucket counts 1/256 bursts. Eligibility of the next head is registered with the head, so the
-  // arbiter sees a flop. Both outcomes of head_pop are computed, because head_pop arrives late, and
-  // the capped and uncapped bucket are compared side by side to keep the adders apart.
+  // arbiter sees a flop. Both outcomes of head_pop are computed, because head_pop arrives late.
+  // The capacity test and the head's fit are signs of three-operand sums taken straight from the
+  // registers in carry-save form, so neither waits for bucket plus rate.
   request_t    out_word;
   logic [19:0] bucket;
   logic [19:0] capacity;
   logic [20:0] bucket_sum;
+  logic [21:0] over_save;
+  logic [21:0] over_carry;
+  logic [21:0] over_margin;
   logic        over_capacity;
   logic [4:0]  head_bursts;
-  logic [4:0]  out_bursts;
-  logic [5:0]  both_bursts;
+  logic [12:0] out_room;
+  logic [13:0] both_room;
+  logic [21:0] spent_save;
+  logic [21:0] spent_carry;
+  logic [21:0] spent_sum;
   logic        head_fits;
   logic        out_fits;
   logic        both_fit;
-  logic [21:0] spent_sum;
   logic [20:0] spent_capacity;
   logic        head_eligible;
   logic        eligible_next;
   logic [19:0] bucket_next;
 
-  function automatic logic bucket_holds(logic over, logic [11:0] limit, logic [12:0] sum_bursts, logic [5:0] bursts);
-    bucket_holds = over ? (limit >= {6'd0, bursts}) : (sum_bursts >= {7'd0, bursts});
+  function automatic logic [21:0] save_bits(logic [21:0] a, logic [21:0] b, logic [21:0] c);
+    save_bits = a ^ b ^ c;
+  endfunction
+
+  function automatic logic [21:0] carry_bits(logic [21:0] a, logic [21:0] b, logic [21:0] c);
+    carry_bits = {(a[20:0] & b[20:0]) | (a[20:0] & c[20:0]) | (b[20:0] & c[20:0]), 1'b0};
   endfunction
 
   assign out_word = request_t'(read_word);
   assign capacity = {depth, 8'd0};
-  assign bucket_sum = {1'b0, bucket} + {9'd0, rate};
-  assign over_capacity = bucket_sum > {1'b0, capacity};
   assign head_bursts = {1'b0, head_word.length} + 5'd1;
-  assign out_bursts = {1'b0, out_word.length} + 5'd1;
-  assign both_bursts = {1'b0, head_bursts} + {1'b0, out_bursts};
-  assign head_fits = bucket_holds(over_capacity, depth, bucket_sum[20:8], {1'b0, head_bursts});
-  assign out_fits = bucket_holds(over_capacity, depth, bucket_sum[20:8], {1'b0, out_bursts});
-  assign both_fit = bucket_holds(over_capacity, depth, bucket_sum[20:8], both_bursts);
-  assign spent_sum = {2'b00, bucket} + {10'd0, rate} - {9'd0, head_bursts, 8'd0};
+
+  // bucket + rate > capacity, as bucket + rate - capacity - 1 >= 0
+  assign over_save = save_bits({2'b00, bucket}, {10'd0, rate}, ~{2'b00, capacity});
+  assign over_carry = carry_bits({2'b00, bucket}, {10'd0, rate}, ~{2'b00, capacity});
+  assign over_margin = over_save + over_carry;
+  assign over_capacity = ~over_margin[21];
+
+  // bucket + rate - 256 * head_bursts, whose sign tells whether the head fits below capacity.
+  // The third operand is -256 * (length + 1), which is the inverted length shifted up.
+  assign spent_save = save_bits({2'b00, bucket}, {10'd0, rate}, {~{10'd0, head_word.length}, 8'd0});
+  assign spent_carry = carry_bits({2'b00, bucket}, {10'd0, rate}, {~{10'd0, head_word.length}, 8'd0});
+  assign spent_sum = spent_save + spent_carry;
+  assign head_fits = over_capacity ? (depth >= {7'd0, head_bursts}) : ~spent_sum[21];
+
+  // The next head comes from the SRAM late in the cycle. Room for it, alone or after the current head,
+  // is formed from registers, so only a compare with its length follows the read. Below capacity the
+  // room after the head is the spent sum in whole bursts.
+  assign bucket_sum = {1'b0, bucket} + {9'd0, rate};
+  assign out_room = over_capacity ? {1'b0, depth} : bucket_sum[20:8];
+  assign both_room = over_capacity ? ({2'b00, depth} - {9'd0, head_bursts}) : spent_sum[21:8];
+  assign out_fits = out_room > {9'd0, out_word.length};
+  assign both_fit = ~both_room[13] & (both_room[12:0] > {9'd0, out_word.length});
   assign spent_capacity = {1'b0, capacity} - {8'd0, head_bursts, 8'd0};
 
   always_comb begin
