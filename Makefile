@@ -72,10 +72,11 @@ check-grid-case: $(BUILD)/pnr/final.def $(BUILD)/pnr/1_floorplan.def
 	grep -q 'missing: M7 ' $(BUILD)/pnr/check_grid_case.log
 
 # Both rails at 1.25 times peak power, each SRAM at 2.0 mW (case b of ir-peak).
+IR_MAP_LIMIT ?= 2.7
 ir-map: ir-peak
 	/usr/bin/python3 scripts/ir_map.py --def $(PNR_DIR)/final.def --sram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
 	  --vdd $(PNR_DIR)/ir_peak_b_VDD.csv --vss $(PNR_DIR)/ir_peak_b_VSS.csv --report $(PNR_DIR)/ir_peak.rpt \
-	  --bumps flow/bumps.csv --case b --limit-pct 2.7 --output $(PNR_DIR)/ir_map.png \
+	  --bumps flow/bumps.csv --case b --limit-pct $(IR_MAP_LIMIT) --output $(PNR_DIR)/ir_map.png \
 	  > $(PNR_DIR)/ir_map.log 2>&1 || { cat $(PNR_DIR)/ir_map.log; exit 1; }
 	cat $(PNR_DIR)/ir_map.log
 
@@ -115,7 +116,7 @@ handoff_items = \
 	$(DESIGN).spef=$(1)/final.spef,finish,$(if $(filter $(ECO_PNR),$(1)),$(1)/eco.log,$(1)/6_final.log) \
 	$(DESIGN).lef=$(1)/views/$(DESIGN).lef,views,$(1)/views_slow.log \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib=$(1)/views/$(DESIGN)_$(corner).lib,views,$(1)/views_$(corner).log) \
-	func.sdc=constraints/func.sdc,committed,- \
+	func.sdc=$(or $(3),constraints/func.sdc),committed,- \
 	shift.sdc=constraints/shift.sdc,committed,- \
 	func_views.sdc=$(1)/views/func_views.sdc,views,$(1)/views_slow.log \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).sdc=$(1)/views/$(DESIGN)_$(corner).sdc,views,$(1)/views_$(corner).log) \
@@ -123,8 +124,8 @@ handoff_items = \
 	bump_grid.csv=$(1)/bump_grid.csv,bump-grid,$(1)/bump_grid.log \
 	views_check.txt=$(2)/report.txt,check-views,-
 
-# Release 1.0 and release 1.1, each in a folder of its own.
-handoff: all check-views ir-map bump-grid eco-all eco-check-views eco-ir-map eco-bump-grid
+# Releases 1.0, 1.1 and 2.0, each in a folder of its own.
+handoff: all check-views ir-map bump-grid eco-all eco-check-views eco-ir-map eco-bump-grid g7500-handoff
 	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.0 $(call handoff_items,$(PNR_DIR),$(BUILD)/views_check)
 	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.1 $(call handoff_items,$(ECO_PNR),$(BUILD)/views_check_eco)
 	cat $(HANDOFF_DIR)/1.1/manifest.csv

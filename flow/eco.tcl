@@ -27,7 +27,11 @@ if {$eco_needed} {
   }
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin
+  if {![info exists eco_setup_moves]} {
+    set eco_setup_moves {}
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin {*}[expr {[llength $eco_setup_moves]
+    ? [list -sequence [join $eco_setup_moves ,]] : {}}]
   repair_timing -hold -hold_margin $eco_hold_margin
 
   set locked {}

@@ -34,7 +34,7 @@ g7500-baseline-timing: g7500-baseline
 
 
 # THE GRADE
-G7500_SETTINGS :=
+G7500_SETTINGS := g7500/flow/settings.tcl
 G7500_VARS := $(call g7500_vars,$(G7500_BUILD),$(G7500_JSON),$(G7500_SETTINGS))
 G7500_PNR  := $(G7500_BUILD)/pnr
 G7500_STAGES := synth place cts route eco finish gds views final-picture unit-paths
@@ -45,6 +45,29 @@ $(addprefix g7500-,$(G7500_STAGES)): g7500-%:
 
 g7500-pnr:
 	$(MAKE) --no-print-directory pnr $(G7500_VARS)
+
+# CI AND SIGN-OFF OF THE GRADE
+.PHONY: g7500-function g7500-early g7500-equivalence-place g7500-check-place g7500-all g7500-signoff g7500-signoff-record
+g7500-function: eco-source
+	signoff run $(G7500_SIGNOFF) --only lock,design,bench $(SIGNOFF_JOBS) --out $(BUILD)/signoff/g7500_function
+
+g7500-early: eco-source g7500-place
+	signoff run $(G7500_SIGNOFF) --early $(G7500_PNR)/2_place.def $(SIGNOFF_JOBS) --out $(BUILD)/signoff/g7500_early
+
+g7500-equivalence-place: g7500-place
+	$(MAKE) --no-print-directory equivalence $(G7500_VARS) NETLIST=$(G7500_PNR)/2_place.v EQ_NAME=g7500_place
+
+g7500-check-place: g7500-place
+	python3 scripts/check_floorplan.py $(G7500_PNR)/2_place.def --floorplan $(G7500_PNR)/1_floorplan.def
+
+g7500-all: eco-source g7500-pnr
+
+g7500-signoff: g7500-all
+	signoff run $(G7500_SIGNOFF) $(SIGNOFF_JOBS) --out $(BUILD)/signoff/g7500
+	$(MAKE) -k g7500-own-checks g7500-rtl-equivalence
+
+g7500-signoff-record: g7500-all
+	signoff run $(G7500_SIGNOFF) --record $(SIGNOFF_JOBS) --out $(BUILD)/signoff/g7500
 
 # OWN CHECKS OF THE GRADE
 # Files of the grade's layout are given by name, and -o keeps make from
@@ -109,6 +132,16 @@ g7500-scan-shift: $(G7500_PNR)/final.odb $(G7500_PNR)/scan_chains.txt
 g7500-check-views:
 	$(MAKE) --no-print-directory views $(G7500_VARS)
 	$(MAKE) --no-print-directory check-views $(G7500_VARS) VIEWS_CHECK_DIR=$(BUILD)/views_check_g7500 $(G7500_KEEP)
+
+# The map and the bump table of case b, whose limit is 3% less the package's share at the grade's current.
+.PHONY: g7500-ir-map g7500-bump-grid g7500-handoff
+g7500-ir-map g7500-bump-grid: g7500-%: g7500-ir-peak
+	$(MAKE) --no-print-directory $* $(G7500_VARS) $(G7500_KEEP) IR_MAP_LIMIT=2.65 -o ir-peak
+
+g7500-handoff: g7500-all g7500-check-views g7500-ir-map g7500-bump-grid
+	python3 scripts/handoff.py --out $(HANDOFF_DIR)/2.0 \
+	  $(call handoff_items,$(G7500_PNR),$(BUILD)/views_check_g7500,$(G7500_SDC))
+	cat $(HANDOFF_DIR)/2.0/manifest.csv
 
 g7500-clock-report: $(G7500_PNR)/final.odb $(G7500_PNR)/final.spef
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(G7500_PNR)/final.odb CLOCK_OUT=$(BUILD)/clock_report_g7500 \
