@@ -84,6 +84,8 @@ VIEWS_LEF       ?= $(VIEWS_DIR)/macrame_msch.lef
 VIEWS_LIB_DIR   ?= $(VIEWS_DIR)
 VIEWS_CHECK_DIR ?= build/views_check
 VIEWS_CORNERS   := slow fast typical
+VIEWS_CLK_PERIOD ?= 1250
+VIEWS_CFG_PERIOD ?= 2500
 
 .PHONY: check-views check-views-case
 
@@ -96,12 +98,13 @@ check-views: $(VIEWS_LEF) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LIB_DIR)/mac
 	    $(LAYPNR) -exit scripts/views_flat.tcl > $(VIEWS_CHECK_DIR)/flat_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_CHECK_DIR)/flat_$$corner.log; exit 1; }; \
 	  VIEW_CORNER=$$corner VIEWS_LEF=$(VIEWS_LEF) VIEWS_LIB=$(VIEWS_LIB_DIR)/macrame_msch_$$corner.lib \
+	    VIEWS_CLK_PERIOD=$(VIEWS_CLK_PERIOD) VIEWS_CFG_PERIOD=$(VIEWS_CFG_PERIOD) \
 	    VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(PNR_ENV) \
 	    $(LAYPNR) -exit scripts/views_read.tcl > $(VIEWS_CHECK_DIR)/model_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_CHECK_DIR)/model_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/check_views.py judge --check-dir $(VIEWS_CHECK_DIR) --def $(PNR_DIR)/final.def \
-	  --bumps $(PNR_BUMPS) --corners $(VIEWS_CORNERS)
+	  --bumps $(PNR_BUMPS) --corners $(VIEWS_CORNERS) --period clk=$(VIEWS_CLK_PERIOD) --period cfg_clk=$(VIEWS_CFG_PERIOD)
 
 # The bad case moves dfi_cs[0] to the north edge and cuts the setup arc of
 # noc_disp_req_valid from the slow model. It passes only when the check
