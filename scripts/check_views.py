@@ -378,6 +378,11 @@ def check_model(report, corner, flat_rows, model_rows, pin_rows):
 
 
 def judge(args):
+    for setting in args.period:
+        clock, _, value = setting.partition("=")
+        if clock not in PERIODS:
+            raise SystemExit(f"check_views: no clock {clock}")
+        PERIODS[clock] = float(value)
     report = Report()
     check_dir = args.check_dir
     die_width, die_height, def_layers = def_facts(args.def_file)
@@ -415,6 +420,8 @@ def main():
     verdict.add_argument("--def", dest="def_file", required=True)
     verdict.add_argument("--bumps", required=True)
     verdict.add_argument("--corners", nargs="+", required=True)
+    verdict.add_argument("--period", action="append", default=[], metavar="CLOCK=PS",
+                         help="a clock period in ps other than release 1.0's")
     args = parser.parse_args()
     if args.command == "wrapper":
         write_wrapper(args.lef, args.top, args.block, args.out)

@@ -63,9 +63,12 @@ foreach lib_pin [get_lib_pins -of_objects $model_cell] {
 close $channel
 
 # CLOCKS AND PORT ENVIRONMENT
-# Periods, uncertainties, derates and case analysis are those of func.sdc.
-create_clock -name clk -period 1250 -waveform {0 625} [get_ports clk]
-create_clock -name cfg_clk -period 2500 -waveform {0 1250} [get_ports cfg_clk]
+# Periods, uncertainties, derates and case analysis are those of func.sdc. A grade of another clock gives its
+# periods in VIEWS_CLK_PERIOD and VIEWS_CFG_PERIOD.
+set clk_period [expr {[info exists ::env(VIEWS_CLK_PERIOD)] ? $::env(VIEWS_CLK_PERIOD) : 1250}]
+set cfg_period [expr {[info exists ::env(VIEWS_CFG_PERIOD)] ? $::env(VIEWS_CFG_PERIOD) : 2500}]
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2.0}]] [get_ports clk]
+create_clock -name cfg_clk -period $cfg_period -waveform [list 0 [expr {$cfg_period / 2.0}]] [get_ports cfg_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
