@@ -32,12 +32,15 @@ function:
 early: $(BUILD)/pnr/2_place.def
 	signoff run $(SIGNOFF) --early $(BUILD)/pnr/2_place.def $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
-# Release 1.0 and release 1.1, each with its own checks.
-signoff: all eco-all
+# Releases 1.0, 1.1 and 2.0, each with its own checks, and the proof that the 2.0 RTL is the 1.1 function.
+signoff: all eco-all g7500-all
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full
 	$(MAKE) -k own-checks
 	signoff run $(ECO_SIGNOFF) --out $(BUILD)/signoff/eco
 	$(MAKE) -k eco-own-checks
+	signoff run $(G7500_SIGNOFF) --out $(BUILD)/signoff/g7500
+	$(MAKE) -k g7500-own-checks g7500-rtl-equivalence g7500-rtl-equivalence-case
+	$(MAKE) g7500-rtl-equivalence-top
 
 signoff-record: all
 	signoff run $(SIGNOFF) --record --out $(BUILD)/signoff/full
@@ -132,7 +135,7 @@ handoff: all check-views ir-map bump-grid eco-all eco-check-views eco-ir-map eco
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/ci $(BUILD)/views_check $(BUILD)/handoff $(BUILD)/eco \
-	  $(BUILD)/views_check_eco
+	  $(BUILD)/views_check_eco $(BUILD)/g7500 $(BUILD)/views_check_g7500 $(BUILD)/clock_report_g7500
 
 # RELEASE 1.1
 # The 1.0 sources stay as they are. The ECO's RTL and testbench are patched

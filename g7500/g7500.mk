@@ -64,7 +64,8 @@ g7500-all: eco-source g7500-pnr
 
 g7500-signoff: g7500-all
 	signoff run $(G7500_SIGNOFF) $(SIGNOFF_JOBS) --out $(BUILD)/signoff/g7500
-	$(MAKE) -k g7500-own-checks g7500-rtl-equivalence
+	$(MAKE) -k g7500-own-checks g7500-rtl-equivalence g7500-rtl-equivalence-case
+	$(MAKE) g7500-rtl-equivalence-top
 
 g7500-signoff-record: g7500-all
 	signoff run $(G7500_SIGNOFF) --record $(SIGNOFF_JOBS) --out $(BUILD)/signoff/g7500
@@ -131,7 +132,8 @@ g7500-scan-shift: $(G7500_PNR)/final.odb $(G7500_PNR)/scan_chains.txt
 
 g7500-check-views:
 	$(MAKE) --no-print-directory views $(G7500_VARS)
-	$(MAKE) --no-print-directory check-views $(G7500_VARS) VIEWS_CHECK_DIR=$(BUILD)/views_check_g7500 $(G7500_KEEP)
+	$(MAKE) --no-print-directory check-views $(G7500_VARS) VIEWS_CHECK_DIR=$(BUILD)/views_check_g7500 \
+	  VIEWS_CLK_PERIOD=1066.6 VIEWS_CFG_PERIOD=2133.2 $(G7500_KEEP)
 
 # The map and the bump table of case b, whose limit is 3% less the package's share at the grade's current.
 .PHONY: g7500-ir-map g7500-bump-grid g7500-handoff
@@ -155,3 +157,11 @@ STAGE ?= place
 .PHONY: g7500-trial
 g7500-trial:
 	$(MAKE) --no-print-directory $(STAGE) $(call g7500_vars,$(G7500_BUILD)/trials/$(TRIAL),$(G7500_JSON),$(G7500_SETTINGS))
+
+include tools/g7500_proof.mk
+
+# DIFFERENCE FROM RELEASE 1.1
+# The grade's RTL against the patched 1.1 copy; diff's status 1 only says that they differ.
+.PHONY: g7500-rtl-diff
+g7500-rtl-diff: eco-source
+	diff -u $(ECO_SRC)/rtl g7500/rtl; test $$? -le 1

@@ -11,14 +11,18 @@ results=$log_dir/results.txt
 
 # THREADS
 # The bench group spends most of its time in single-threaded builds of the bench,
-# so it runs beside the flow on 9 of the 15 cores, the release 1.1 bench takes 2
-# and the flow keeps 4.
+# so it runs beside the flow on 9 of the 15 cores, the benches of releases 1.1
+# and 2.0 take 2 and the flows keep 4.
 function_cores=${CI_FUNCTION_CORES:-9}
 eco_cores=${CI_ECO_CORES:-2}
 flow_threads=${CI_FLOW_THREADS:-4}
 echo "set thread_count $flow_threads" > "$log_dir/threads.tcl"
 flow_settings=(PNR_TRIAL="$log_dir/threads.tcl" SYNTH_THREADS="$flow_threads" EQ_THREADS="$flow_threads"
   SIGNOFF_CORES="$flow_threads")
+
+# The grade's own settings change only its ECO stage, which CI does not reach, so its trial flow takes the
+# thread count of the other flow instead.
+g7500_settings=(G7500_SETTINGS=)
 
 # Each line is written whole, so that the two lanes do not split each other's lines.
 step() {
@@ -41,11 +45,15 @@ function_lane() {
   step function make function SIGNOFF_CORES="$function_cores"
 }
 
-# RELEASE 1.1 LANE
-# The ECO's bench on the patched RTL, and the mutant cases that its runs must catch.
+# RELEASE 1.1 AND 2.0 LANE
+# The ECO's bench on the patched RTL and the mutant cases that its runs must catch, then the 7500 grade's bench
+# at its own period and the lockstep run of the grade's RTL against the patched 1.1 RTL, with its bad case.
 eco_lane() {
   step eco-function make eco-function SIGNOFF_CORES="$eco_cores"
   step mutant-cases make mutant-cases
+  step g7500-function make g7500-function SIGNOFF_CORES="$eco_cores"
+  step g7500-lockstep make g7500-lockstep
+  step g7500-lockstep-case make g7500-lockstep-case
 }
 
 # FLOW LANE
@@ -61,6 +69,10 @@ flow_lane() {
   step early make early "${flow_settings[@]}"
   step scan-shift make scan-shift "${flow_settings[@]}"
   step scan-shift-case make scan-shift-case "${flow_settings[@]}"
+  step g7500-place make g7500-place "${flow_settings[@]}" "${g7500_settings[@]}"
+  step g7500-check-place make g7500-check-place "${g7500_settings[@]}"
+  step g7500-equivalence make g7500-equivalence-place "${flow_settings[@]}" "${g7500_settings[@]}"
+  step g7500-early make g7500-early "${flow_settings[@]}" "${g7500_settings[@]}"
 }
 
 start=$SECONDS
@@ -75,7 +87,7 @@ wait $function_pid $eco_pid $flow_pid
 # COUNT
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
-expected=13
+expected=21
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  only $((passed + failed)) of $expected steps reported"
   failed=$((failed + 1))
