@@ -453,3 +453,101 @@ and own checks are recorded in ``runs/r15_eco_release_1v1.rst``.
        saturated traffic); ``make mutant-urgent-ports``, which keeps the
        1.0 compare of ports 0 and 1, fails it as expected
      - fixed, passes
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (the LPDDR5X-7500 grade, release 1.1's function with
+``clk`` at 937.5 MHz in the slot of release 1.0) was reviewed before the
+first change. Each case below held for that plan. The baseline is recorded
+in ``runs/r18_g7500_baseline.rst``, and the grade's closure, sign-off run
+and own checks in ``runs/r19_g7500_closure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 24 8
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - SG1
+     - The first plan held both SRAM accountings to 3% at 1.25 times power.
+       Release 1.0 holds the case with SRAMs at 2.0 mW to 2.7% and leaves
+       0.3% to the package. At the grade's current (about 62 mA a rail) the
+       package's 39 mohm drops about 0.35%, so a block at 2.8% passes the
+       plan and breaks 3% in total.
+     - serious
+     - The case with each SRAM at 2.34 mW is held to 3% less the package's
+       share at the grade's current, which the IR script computes from the
+       rail's current. The Liberty case stays at 3%. The grade's
+       integration notes restate the share.
+     - ``make g7500-ir-peak`` (case a, and case b with
+       ``IR_PACKAGE_OHM=0.039``) on the grade's routed layout
+     - fixed, see r19
+   * - SG2
+     - A lockstep run on the bench's stimulus passes any difference that the
+       stimulus never reaches, and leaves ``scan_en``, ``test_mode`` and
+       ``scan_in`` at 0. Two wrong 1.1 patches agreed with the old netlist
+       on every random pattern. The locked bench cannot be extended.
+     - serious
+     - The grade's RTL is proven equal to the patched 1.1 RTL by the
+       equivalence checker module by module, registers paired where kept
+       and free where added or moved, and unproven modules are listed. A
+       lockstep simulation with the test inputs driven is the second check.
+     - ``make g7500-rtl-equivalence`` and its bad case; ``make
+       g7500-lockstep`` and its bad case (an output one cycle late), which
+       CI runs
+     - fixed, see r19
+   * - SG3
+     - The plan named the 100,000-cell ceiling as the area limit. The
+       drop-in core holds about 208 um2 of cell area before starting
+       utilization leaves the floorplan rules' 53%, and closure by upsizing
+       and buffering can use more.
+     - serious
+     - Threshold swaps come before upsizing, starting utilization is
+       reported at every step, and a grade that cannot meet timing within
+       53% is a listed miss with the band kept.
+     - the floorplan rules on the grade's layout (``make
+       g7500-check-floorplan``), starting utilization in r18 and r19
+     - fixed, see r19
+   * - SG4
+     - The plan called the issue bus's 644.6 ps clock-to-output a miss
+       against 642.6 ps, but budgets count from the registers' mean clock
+       arrival, and the 1.0 sign-off has +385.8 ps there. NoC ready is the
+       tightest output. Step 2 proposed eligibility a cycle ahead and
+       flopped outputs, which release 1.0 already has.
+     - serious
+     - Every interface's slack is read as sign-off computes it at the
+       baseline, the issue registers stay in the command generator, and the
+       RTL changes are new relative to 1.0.
+     - ``runs/r18_g7500_baseline.rst`` (port slack by interface and worst
+       paths by unit, ``scripts/port_slack.py``)
+     - fixed, passes
+   * - SG5
+     - TIMING0 to TIMING5 reset to the slowest legal values at 1.25 ns. At
+       1.0666 ns tRFCpb 224 gives 238.9 ns against 280 ns, and tpbR2pbR and
+       tpbR2act fall short too, so software that enables without writing
+       them breaks DRAM timing. The locked bench expects the 1.1 reset
+       values.
+     - serious
+     - The reset values stay. The grade's interface note
+       (*Macrame-MSCH LPDDR5X-7500 interface*, Timing registers) says they
+       are illegal at 7500 and requires software to write TIMING0 to
+       TIMING5 before CTRL.enable.
+     - the grade's interface note; the bench's ``config`` run, which
+       programs the timing registers
+     - fixed, passes
+   * - SG6
+     - A shared script could change only if the 1.0 and 1.1 stages kept
+       their content stamps, which hold the scripts' checksums, so no shared
+       script could change.
+     - minor
+     - A shared script may change if the rebuilt 1.0 and 1.1 netlists and
+       DEFs are byte-identical to a build from before the change. Otherwise
+       the grade takes its own copy.
+     - checksum comparison of a clean rebuild against the earlier build, in
+       r19
+     - fixed, passes
