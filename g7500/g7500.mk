@@ -76,7 +76,7 @@ g7500-signoff-record: g7500-all
 G7500_KEEP := $(foreach file,final.odb final.def final.spef final.v scan_chains.txt views/$(DESIGN).lef \
 	$(foreach corner,$(VIEW_CORNERS),views/$(DESIGN)_$(corner).lib),-o $(G7500_PNR)/$(file))
 G7500_CHECKS := g7500-slvt g7500-slvt-final g7500-check-floorplan g7500-check-dropin g7500-check-dropin-case \
-	g7500-check-grid g7500-check-grid-case g7500-xcheck g7500-ir-peak g7500-scan-shift g7500-check-views \
+	g7500-check-grid g7500-check-grid-case g7500-xcheck g7500-ir-peak g7500-ir-peak-case g7500-scan-shift g7500-check-views \
 	g7500-clock-report
 .PHONY: g7500-own-checks $(G7500_CHECKS)
 
@@ -125,6 +125,19 @@ G7500_IR_SETTINGS := IR_SRAM_MW=2.34 IR_PACKAGE_OHM=0.039 IR_SIGNOFF_CONFIG=$(G7
 g7500-ir-peak: $(G7500_PNR)/final.odb
 	$(MAKE) --no-print-directory ir-peak $(G7500_VARS) PNR_POWER_REPORT=$(BUILD)/signoff/g7500/power/instances.tsv \
 	  $(G7500_IR_SETTINGS) $(G7500_KEEP)
+
+# The bad case gives the package ten times its resistance, which leaves the block less than its own drop, and
+# passes only when case b fails on both rails while case a passes.
+G7500_IR_CASE := $(G7500_BUILD)/ir_case
+g7500-ir-peak-case: $(G7500_PNR)/final.odb
+	rm -rf $(G7500_IR_CASE) && mkdir -p $(G7500_IR_CASE)
+	ln -s $(abspath $(G7500_PNR)/final.odb) $(G7500_IR_CASE)/final.odb
+	! $(MAKE) --no-print-directory ir-peak $(G7500_VARS) PNR_DIR=$(G7500_IR_CASE) \
+	  PNR_POWER_REPORT=$(BUILD)/signoff/g7500/power/instances.tsv IR_SRAM_MW=2.34 IR_PACKAGE_OHM=0.39 \
+	  IR_SIGNOFF_CONFIG=$(G7500_SIGNOFF) -o $(G7500_IR_CASE)/final.odb > $(G7500_IR_CASE)/case.log 2>&1
+	grep '^case' $(G7500_IR_CASE)/ir_peak.rpt
+	test $$(grep -c '^case b V[DS][DS]: worst drop .*, FAIL,' $(G7500_IR_CASE)/ir_peak.rpt) -eq 2
+	test $$(grep -c '^case a V[DS][DS]: worst drop .*, pass,' $(G7500_IR_CASE)/ir_peak.rpt) -eq 2
 
 g7500-scan-shift: $(G7500_PNR)/final.odb $(G7500_PNR)/scan_chains.txt
 	$(MAKE) --no-print-directory -f tools/checks.mk scan-shift SCAN_DB=$(G7500_PNR)/final.odb \
