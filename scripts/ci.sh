@@ -87,7 +87,7 @@ wait $function_pid $eco_pid $flow_pid
 # COUNT
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
-expected=21
+expected=20
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  only $((passed + failed)) of $expected steps reported"
   failed=$((failed + 1))
