@@ -127,7 +127,7 @@ def main():
                       (worst[0], worst[1]), xytext=(12 if worst[0] < die_box[2] / 2 else -150, -36),
                       textcoords="offset points", color="red", fontsize=9,
                       bbox=dict(facecolor="white", alpha=0.8, edgecolor="none"))
-        axis.set_title(f"{net} static drop, the block's share of the limit {args.limit_pct:.1f} % "
+        axis.set_title(f"{net} static drop, the block's share of the limit {args.limit_pct:.2f} % "
                        f"({args.limit_pct * args.supply * 10:.1f} mV)")
         axis.set_xlabel("x (um)")
         axis.set_ylabel("y (um)")
@@ -138,7 +138,7 @@ def main():
         bar.set_label("drop (mV)")
     figure.suptitle(f"Static IR drop at {scale.group(1)} times the peak workload's power, {power.group(1)} mW, "
                     f"with each of the {power.group(2)} SRAMs at "
-                    f"{float(power.group(3)) / int(power.group(2)) / float(scale.group(1)):.1f} mW before scaling "
+                    f"{float(power.group(3)) / int(power.group(2)) / float(scale.group(1)):.2f} mW before scaling "
                     f"(case {args.case}).\nAn estimate, because the SRAM model is typical only. "
                     "Solid green squares are the rail's own bump landings.", fontsize=10)
     figure.tight_layout()
