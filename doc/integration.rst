@@ -523,6 +523,44 @@ test logic must deliver it within that budget at 100 MHz. ``scan_en`` and
 stopped, never while the clocks run at their functional rates, because the
 block's layout counts their paths over the 10 ns of a shift cycle.
 
+LPDDR5X-7500 grade
+------------------
+
+Release 2.0 is the same block for LPDDR5X-7500 parts, with ``clk`` at
+937.5 MHz and ``cfg_clk`` at 468.75 MHz. It takes the slot of release 1.0:
+the outline, the pins and their order, the bump map, the ten SRAMs' places
+and the power grid are those of release 1.0 (``make g7500-check-dropin`` and
+``make g7500-check-grid``, and the ``frozen`` check of the grade's sign-off
+against the 1.0 layout). Its interface differs only as *Macrame-MSCH
+LPDDR5X-7500 interface* says: the clocks, the port budgets at the same
+shares of the faster periods, and the timing registers, which software must
+write for the part before CTRL.enable, because their reset values are too
+short at 1.0666 ns. The hand-off views are in ``build/handoff/2.0`` after
+``make handoff``, with the grade's ``func.sdc``.
+
+The grade's peak workload is release 1.0's at 937.5 MHz, with each SRAM at
+2.34 mW (2.0 mW scaled by the clock). The package's share of the 3% then
+follows from the grade's current in the case with each SRAM at 2.34 mW:
+
+=================================================================  =======  =======  =====
+IR drop, release 2.0                                               VDD      VSS      limit
+=================================================================  =======  =======  =====
+1.25 x peak power, each SRAM at 2.34 mW (44.2 mW, 63.1 mA a rail)  1.99%    1.72%    2.65%
+1.25 x peak power, SRAMs at Liberty plus ``macro_mw`` (48.8 mW)    2.19%    1.74%    3%
+peak power, sign-off (39.0 mW)                                     1.50%    1.28%    2.4%
+=================================================================  =======  =======  =====
+
+At 63.1 mA a rail the package's 39 mohm drops 0.35% (2.5 mV), which leaves
+the block 2.65%. The SoC must hold the package to 39 mohm a rail
+for this grade, the same resistance as for release 1.0, where the share was
+0.3% at the lower current. Figures are from our solver on the grade's final
+layout with the power report of its sign-off run (``make g7500-ir-peak``,
+``runs/r19_g7500_closure.rst``), and the last row is the sign-off ``ir``
+check. All are estimates, since the SRAM power rests on a typical-only
+model. The map of the first row is ``runs/g7500_ir_map.png``: the worst
+points lie on the north-west ingress SRAM (VDD, 13.9 mV) and the north-east
+one (VSS, 12.0 mV), as in release 1.0.
+
 Not run
 -------
 

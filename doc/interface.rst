@@ -10,7 +10,9 @@ note defines everything that is visible at the ports and registers. It is the
 document the testbench is written from.
 
 All cycle counts are cycles of ``clk`` (1.25 ns) unless a register says
-otherwise. "Edge k" is the k-th rising edge of ``clk``.
+otherwise. "Edge k" is the k-th rising edge of ``clk``. The LPDDR5X-7500
+grade (release 2.0) runs ``clk`` at 1.0666 ns and differs from release 1.1
+only as *Macrame-MSCH LPDDR5X-7500 interface* says.
 
 Ports
 -----

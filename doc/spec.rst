@@ -16,7 +16,10 @@ every DRAM timing rule, is defined in *Macrame-MSCH interface*. This note
 covers how the block is built, clocked, placed and powered, and how it is
 verified. The port arbitration, priority groups, aging and reordering follow
 the "DDR3 memory controller overview" article (sections "Core Controller
-Module" and "Command queue"), applied here to LPDDR5X commands.
+Module" and "Command queue"), applied here to LPDDR5X commands. Releases
+1.0 and 1.1 are the LPDDR5X-6400 grade described here. Release 2.0 is the
+same block at 937.5 MHz for LPDDR5X-7500 parts (Release 2.0: the LPDDR5X-7500
+grade).
 
 Measured figures in this note come from the whole sign-off run of commit
 345e24a (record ``runs/r11_closure_signoff.rst``, figures in
@@ -1310,6 +1313,161 @@ on their bad cases in the same session:
 
 The block is flat, so no timing across a hierarchy is needed.
 
+Release 2.0: the LPDDR5X-7500 grade
+-----------------------------------
+
+Release 2.0 is a second speed grade of the block for LPDDR5X-7500 parts:
+release 1.1's function with ``clk`` at 937.5 MHz (1.0666 ns, rounded to the
+stricter side) and ``cfg_clk`` at 468.75 MHz, dropped into the slot of
+release 1.0. One column command every second cycle on row hits then carries
+the 15.0 GB/s of a x16 LPDDR5X-7500 channel. Releases 1.0 and 1.1 stay the
+6400 grade and are built from the same tree. The grade's sources and
+settings are in ``g7500/`` and its build in ``build/g7500``. Its sign-off
+configuration is ``signoff/macrame_msch_7500.toml`` with the locked limits
+``signoff/macrame_msch_7500.limits.toml``. What differs at the ports and
+registers is given in *Macrame-MSCH LPDDR5X-7500 interface*.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Uncertainty, derates, corners and the 30 ps between the clock pins are those
+of release 1.0. Each port budget keeps its share of its clock's period, and
+``g7500/constraints/func.sdc`` rounds each figure up:
+
+===========================  ========  =======  ========  ========  =========  =========
+interface                    clock     share    input     output    left in    left out
+===========================  ========  =======  ========  ========  =========  =========
+NoC request and completion   clk       44, 40%  469.4 ps  426.7 ps  526 ps     540 ps
+issue bus ``dp_issue_*``     clk       36%                384.0 ps             580 ps
+DFI command and status       clk       48, 50%  512.0 ps  533.3 ps  474 ps     419 ps
+AXI4-Lite ``axil_*``         cfg_clk   44%      938.7 ps  938.7 ps  1,101 ps   1,068 ps
+===========================  ========  =======  ========  ========  =========  =========
+
+The time left inside follows the rule of Port budgets, with the grade's
+periods. Scan ports keep half a ``clk`` cycle (533.3 ps) in ``func``, and
+shift is unchanged at 100 MHz.
+
+RTL changes
+~~~~~~~~~~~
+
+``g7500/rtl/`` holds the grade's RTL as whole files. ``make g7500-rtl-diff``
+prints its difference from the patched 1.1 copy. The changes are timing
+changes only, with no register added, removed or moved:
+
+* The token bucket's capacity test (bucket plus rate above the capacity) and
+  the head's fit (bucket plus rate at least 256 times the head's bursts) are
+  the signs of three-operand sums formed in carry-save form straight from
+  the bucket, rate, depth and head registers, so neither waits for the
+  refill sum. In release 1.0 the refill sum, its compares and the next
+  bucket's select came one after the other behind the rate flop.
+* The room for the SRAM's next head, alone or after the current head, is
+  formed from registers. Below capacity the room after the head is the spent
+  sum in whole bursts. Only a compare with the next head's 4-bit length
+  follows the SRAM read, where the increment and a second sum did before.
+* The deadline stamp adds its late unit (all ones when the time base has
+  just advanced) in carry-save form with the time base and the budget.
+* In the command queue, the rescan pointer is taken from a parallel prefix
+  of the waiting or new requests, formed side by side for both, where it was
+  the picked bit with one subtracted. This is the grant's path into the
+  rescan, which the synthesis estimate named once the bucket was shorter.
+
+The grant loop stays a one-cycle loop and is not changed. The baseline
+(``runs/r18_g7500_baseline.rst``) gave it +75.8 ps from the tracker's ready
+flags back to them and +46.9 ps into the select's register, above the
+bucket's +37.5 ps, so the loop's depth needed no change at this clock.
+
+Proof of function
+~~~~~~~~~~~~~~~~~
+
+The grade's RTL is proven equal to the patched 1.1 RTL by the equivalence
+checker, module by module (``make g7500-rtl-equivalence``). Each module of
+the grade is synthesized with every register kept and proven against both
+RTLs, registers free and paired by the checker, sub-units compared at their
+pins. All twelve modules, the two changed ones among them, are equivalent
+from any power-up state, so ``g7500/unproven.txt`` lists none. The flat top
+is proven too (``make g7500-rtl-equivalence-top``, 72 s). Only the default
+parameters are proven (48 queue entries). The bench is release 1.1's, run at
+the grade's period, and is not changed for this release. A lockstep simulation of both RTLs
+with random traffic, register writes at random cycles, both resets and the
+test inputs driven compares every output in every cycle (``make
+g7500-lockstep``, in CI). Each check is seen to fail on its bad case: a
+changed bucket compare for the proof, and an output one cycle late for the
+lockstep run.
+
+Closure
+~~~~~~~
+
+The grade keeps the 1.0 floorplan and flow. Synthesis at 1.0666 ns spends
+more SLVT than at 1.25 ns, and the layout's ECO stage then repairs setup to
+60 ps on the routed database by threshold swaps alone
+(``g7500/flow/settings.tcl``), which cost no area. Upsizing and buffering
+for setup are left out of that repair. Hold repair is as in release 1.0.
+
+======================================  ============  ============  ============
+figure                                  baseline      grade, RTL    grade, with
+                                        (r18)         changes       swaps (r19)
+======================================  ============  ============  ============
+synthesized cells                       51,140        51,988        51,988
+SLVT share, synthesized                 10.4%         10.3%         10.3%
+starting utilization, netlist           52.03%        52.07%        52.07%
+setup at placement (layout tool)        +17.9 ps      +27.8 ps      +27.8 ps
+setup after routing (layout tool)       +37.5 ps      +33.5 ps      +33.5 ps
+setup after the ECO stage               +37.6 ps      +33.6 ps      +60.0 ps
+cells swapped to a faster threshold     none          none          68
+hold buffers of the ECO stage           888           948           948
+layout tool's design area, final        11,033 um2    11,123 um2    11,123 um2
+======================================  ============  ============  ============
+
+The floorplan check counts starting utilization from the floorplan stage,
+with the SRAM inputs' hold buffers, and reads 52.51% for the grade, within
+the rules' band of 51% to 53%.
+
+Power and IR
+~~~~~~~~~~~~
+
+The peak workload is release 1.0's at 937.5 MHz, and each SRAM counts at
+2.34 mW in the specification's accounting (2.0 mW at 800 MHz, scaled by the
+clock). Sign-off counts each SRAM at its Liberty power plus ``macro_mw``,
+2.17 mW, which brings the least-used SRAM (0.18 mW by its Liberty at
+937.5 MHz) to 2.35 mW. In the case with each SRAM at 2.34 mW the block is
+held to 3% less the package's share at the grade's current: 39 mohm a rail
+at 63.1 mA drops 0.35%, which leaves the block 2.65%. The IR script computes
+that share from the rail's current (``IR_PACKAGE_OHM``), and its bad case
+gives the package ten times the resistance.
+
+Results
+~~~~~~~
+
+The whole sign-off run of commit 780bafb ends in ``SIGNOFF PASS
+macrame_msch_7500: 29 passed`` (``runs/r19_g7500_closure.rst``, figures in
+``runs/signoff.csv``), and every own check passes on the same layout.
+
+=============================================  ==========================  ==================
+target                                         value                       as built
+=============================================  ==========================  ==================
+setup                                          SS, 0.63 V, 100 C, 5% OCV   +68.7 ps
+hold                                           SS and FF, 5% OCV           +11.4 ps at FF,
+                                                                           +24.9 ps at SS
+SLVT cells                                     at most 32%                 8.38%
+starting utilization                           51% to 53% (floorplan       52.51%
+                                               rules)
+static IR drop per rail, 1.25 x peak power,    at most 3%                  2.19% (estimate)
+SRAMs at Liberty plus ``macro_mw``
+static IR drop per rail, 1.25 x peak power,    at most 2.65%               1.99% (estimate)
+each SRAM at 2.34 mW
+static IR drop at peak power (sign-off)        at most 2.4%                1.50% (estimate)
+accepted request to ACT-1, idle channel        at most 10 cycles           9
+row-hit columns                                at least 500 per 1,000      500
+                                               cycles
+=============================================  ==========================  ==================
+
+After the swaps the worst setup paths at SS lie within 7 ps of each other
+in several units: the deadline stamp into the FIFO write data of port 2
+(+68.7 ps), the select's ``g_pre`` and ``g_entry`` from the queue's
+candidates (+71.8 and +72.3 ps), the rescan search and the rescan pointer
+(+72.2 to +75.0 ps). Hold repair inserted 948 buffers in the ECO stage, as
+many as before the swaps.
+
 Open items
 ----------
 
@@ -1352,3 +1510,9 @@ buffers. What stays open:
   coverage check converts the RTL twice, one after the other and on one core
   each, and each conversion takes 27 to 33 minutes, mostly in the select's
   ``HIGHEST KEY`` loops.
+* Release 2.0's grant loop was not changed. At the baseline its slack
+  exceeded the bucket's, and after the swaps its paths sit within 7 ps of
+  the worst (Release 2.0, Results).
+* Release 2.0's proof covers the default parameters only, and the bench is
+  release 1.1's, locked for the release. Survivor 95 stays in the grade's
+  mutant run, as in releases 1.0 and 1.1.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Times are of 2026-12-20. Slack is
+One row per run that decided something. Times are of 2026-12-20, and of 2026-12-21 where a row says so. Slack is
 the worst setup slack at SS and the worst hold slack at FF, in ps. Area is the
 standard-cell area without the 2,341 um2 of the ten SRAMs.
 
@@ -237,3 +237,96 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - 0
      - 8,598
      - r16_release_1v1.rst
+   * - 12-21 00:33 release 2.0 baseline
+     - commit 221f075, release 1.1's RTL at 1.0666 ns on the 1.0 floorplan
+     - sign-off timing group, 8 of 8 checks pass (layout tool: +37.5 ps
+       after routing)
+     - +42.7
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 8,692
+     - r18_g7500_baseline.rst
+   * - 12-21 00:47 release 2.0, bucket compares
+     - grade RTL with the bucket compares changed
+     - routed, layout tool's timing
+     - +37.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 8,810
+     - r19_g7500_closure.rst
+   * - 12-21 00:53 release 2.0 trials
+     - trials ``ingress3``, ``rescan``, ``derate115``
+     - placement, layout tool's timing
+     - -22.7, +2.9, +20.3
+     - -71.2, 0, 0
+     - n/a
+     - n/a
+     - n/a
+     - 8,229 to 8,262
+     - r19_g7500_closure.rst
+   * - 12-21 00:59 release 2.0 RTL
+     - commit 2f6125d
+     - routed, layout tool's timing
+     - +33.3
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 8,782
+     - r19_g7500_closure.rst
+   * - 12-21 01:15 release 2.0 with threshold swaps
+     - commit fcdb02e, 68 cells swapped in the ECO stage
+     - GDS and views, layout tool's timing
+     - +59.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 8,782
+     - r19_g7500_closure.rst
+   * - 12-21 01:10 shared scripts, 1.0 and 1.1 rebuilt
+     - clean clones of 221f075 and fcdb02e, empty build folder
+     - every 1.0 and 1.1 netlist and DEF byte-identical to the build from
+       before the grade's changes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r19_g7500_closure.rst
+   * - 12-21 02:13 release 2.0 sign-off
+     - commit 780bafb
+     - whole sign-off, SIGNOFF PASS (29 passed), every own check passes
+     - +68.7
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 8,700
+     - r19_g7500_closure.rst
+   * - 12-21 01:13 release 1.0 sign-off again
+     - clean clone at fcdb02e
+     - whole sign-off, SIGNOFF PASS (29 passed, ``record`` compared)
+     - +38.2
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 8,590
+     - r19_g7500_closure.rst
+   * - 12-21 02:30 release 1.1 sign-off again
+     - clean clone at fcdb02e
+     - whole sign-off, SIGNOFF PASS (30 passed, ``record`` compared), own
+       checks of both releases pass at 780bafb
+     - +38.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 8,598
+     - r19_g7500_closure.rst

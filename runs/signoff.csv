@@ -33,3 +33,20 @@ macrame_msch-eco,setup_slack_ns,0.038189
 macrame_msch-eco,synth_cells,50863
 macrame_msch-eco,timed_endpoints,49382
 macrame_msch-eco,wire_length_um,408517
+macrame_msch_7500,bench_act_latency_cycles,9
+macrame_msch_7500,bench_hit_columns_per_kcycle,500
+macrame_msch_7500,bench_peak_from_ns,1128
+macrame_msch_7500,bench_peak_to_ns,17247
+macrame_msch_7500,cell_area_um2,8699.59
+macrame_msch_7500,core_area_um2,17962.1
+macrame_msch_7500,die_area_um2,18582.1
+macrame_msch_7500,excepted_endpoints,20
+macrame_msch_7500,exceptions,4
+macrame_msch_7500,hold_slack_ns,0.011418
+macrame_msch_7500,max_delays_ns,1.0666
+macrame_msch_7500,period_ns,1.0666
+macrame_msch_7500,power_mw,39.0484
+macrame_msch_7500,setup_slack_ns,0.068672
+macrame_msch_7500,synth_cells,51988
+macrame_msch_7500,timed_endpoints,49382
+macrame_msch_7500,wire_length_um,422607
