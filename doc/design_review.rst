@@ -486,7 +486,7 @@ and own checks in ``runs/r19_g7500_closure.rst``.
        integration notes restate the share.
      - ``make g7500-ir-peak`` (case a, and case b with
        ``IR_PACKAGE_OHM=0.039``) on the grade's routed layout
-     - fixed, see r19
+     - fixed, passes
    * - SG2
      - A lockstep run on the bench's stimulus passes any difference that the
        stimulus never reaches, and leaves ``scan_en``, ``test_mode`` and
@@ -500,7 +500,7 @@ and own checks in ``runs/r19_g7500_closure.rst``.
      - ``make g7500-rtl-equivalence`` and its bad case; ``make
        g7500-lockstep`` and its bad case (an output one cycle late), which
        CI runs
-     - fixed, see r19
+     - fixed, passes
    * - SG3
      - The plan named the 100,000-cell ceiling as the area limit. The
        drop-in core holds about 208 um2 of cell area before starting
@@ -512,7 +512,7 @@ and own checks in ``runs/r19_g7500_closure.rst``.
        53% is a listed miss with the band kept.
      - the floorplan rules on the grade's layout (``make
        g7500-check-floorplan``), starting utilization in r18 and r19
-     - fixed, see r19
+     - fixed, passes
    * - SG4
      - The plan called the issue bus's 644.6 ps clock-to-output a miss
        against 642.6 ps, but budgets count from the registers' mean clock
