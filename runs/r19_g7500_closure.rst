@@ -187,8 +187,8 @@ The views check first failed on the grade: its model session set release
 (183.3 ps on ``clk``, 366.8 ps on ``cfg_clk``). The periods became settings
 (commits e9464c3 and 23a84a2), and the check then passed with gaps under
 1 ps. ``make g7500-handoff`` wrote ``build/handoff/2.0`` with its manifest
-on commit 780bafb, whose working tree then held uncommitted documents, so
-the manifest marks it modified.
+on a clean tree at commit a567873 (same layout and views), every file marked
+``clean``.
 
 Proof of function
 -----------------
