@@ -158,3 +158,8 @@ set eco_hold_margin 10
 if {[setting_from_env PNR_TRIAL ""] ne ""} {
   source $::env(PNR_TRIAL)
 }
+
+# SPARE CELLS
+if {[setting_from_env SPARE_PLAN ""] ne ""} {
+  source $::env(SPARE_PLAN)
+}

@@ -45,5 +45,12 @@ source flow/pins.tcl
 # SCAN FLOPS
 source flow/scan_swap.tcl
 
+# SPARE CELLS
+if {[info exists spare_cluster]} {
+  source flow/spares.tcl
+  spare_lattice
+  spare_area_report
+}
+
 write_db $result_dir/1_floorplan.odb
 write_def $result_dir/1_floorplan.def

@@ -4,6 +4,15 @@ source flow/setup.tcl
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# SPARE CELLS
+# cfg_clk flops for stray configuration registers and the TIMING register extras join their
+# registers, and are fixed before legalization and the clock tree.
+if {[info exists spare_cluster]} {
+  source flow/spares.tcl
+  spare_cfg_flops
+  spare_timing_extras
+}
 source flow/scan_stitch.tcl
 source flow/scan_enable.tcl
 
@@ -17,6 +26,10 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement -effort $improve_effort
+if {[info exists spare_cluster]} {
+  spare_slvt_sites
+  spare_area_report
+}
 check_placement -verbose
 
 # REPORTS
