@@ -246,31 +246,35 @@ def sram_port(name, ports):
     return int(numbers[-1]) if numbers else None
 
 
-def check_utilization(checks, config, floorplan, masters, core):
+def check_utilization(checks, config, floorplan, design, masters, core):
     # The starting utilization is that of the synthesized netlist, so each scan
-    # flop counts at the size of the flop that it replaced.
+    # flop counts at the size of the flop that it replaced. Spare cells count at
+    # their own size, from the layout, wherever the flow inserted them.
     mapping = config["scan_flop_map"].split()
     unscanned = {scan: plain for plain, scan in zip(mapping[0::2], mapping[1::2])}
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = 0.0
-    for component in floorplan["components"].values():
+    for name, component in floorplan["components"].items():
         master_name = component["master"]
         master = masters[master_name]
-        if "WELLTAP" in master["class"] or "ENDCAP" in master["class"]:
+        if "WELLTAP" in master["class"] or "ENDCAP" in master["class"] or name.startswith("spare_"):
             continue
         match = re.match(r"(SDFHx\d)(_ASAP7_75t_\w+)$", master_name)
         if match and match.group(1) in unscanned:
             master = masters[unscanned[match.group(1)] + match.group(2)]
         width, height = master["size"]
         area += width * height
-    utilization = 100.0 * area / core_area
+    spare_area = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1]
+                     for name, component in design["components"].items() if name.startswith("spare_"))
+    without = 100.0 * area / core_area
+    utilization = 100.0 * (area + spare_area) / core_area
     target = 100.0 * float(config["core_utilization"])
     checks.expect(abs(float(config["core_utilization"]) - 0.52) < 1e-9,
                   f"flow setting core_utilization is {config['core_utilization']}, the target is 0.52")
     checks.expect(target - UTILIZATION_TOLERANCE <= utilization <= target + UTILIZATION_TOLERANCE,
                   f"starting utilization {utilization:.2f} % lies more than {UTILIZATION_TOLERANCE:.0f} point "
                   f"from {target:.0f} %")
-    return utilization
+    return utilization, without, spare_area
 
 
 def check_macros(checks, config, design, masters, core, north_pins):
@@ -471,8 +475,10 @@ def check_scan(checks, config, design, masters):
     checks.expect(not plain, f"{len(plain)} flops have no scan, such as {plain[:3]}")
     checks.expect(len(flops) > 0, "no scan flop")
 
+    # The cfg_clk tree has its delay buffers, the clock tree and a clock gate
+    # ahead of the flops, 13 stages in release 2.1.
     def clock_source(net, depth=0):
-        if net is None or depth > 12:
+        if net is None or depth > 40:
             return None
         ports = [pin for pin, port_net_name in port_net.items() if port_net_name == net]
         if ports and net not in driver:
@@ -606,7 +612,7 @@ def main():
                 if component["master"] not in masters:
                     raise InputError(f"component {name} has the unknown master {component['master']}")
         core = core_box(design, masters)
-        utilization = check_utilization(checks, config, floorplan, masters, core)
+        utilization, without, spare_area = check_utilization(checks, config, floorplan, design, masters, core)
         north = check_pins(checks, config, design)
         macros = check_macros(checks, config, design, masters, core, north)
         check_keepouts(checks, config, design, masters, macros)
@@ -617,8 +623,9 @@ def main():
         return 2
 
     chain_text = ", ".join(f"{clock} {len(sizes)} chains of {min(sizes)} to {max(sizes)}"
-                           for clock, sizes in sorted(lengths.items()))
-    print(f"check_floorplan: starting utilization {utilization:.2f} %, {len(north)} north pins, "
+                           for clock, sizes in sorted(lengths.items(), key=lambda item: str(item[0])))
+    spares = f" ({without:.2f} % without the {spare_area:.1f} um2 of spare cells)" if spare_area else ""
+    print(f"check_floorplan: starting utilization {utilization:.2f} %{spares}, {len(north)} north pins, "
           f"{len(macros)} macros, {chain_text}")
     for failure in checks.failures:
         print(f"FAIL {failure}")

@@ -32,6 +32,13 @@ PIN_GROUPS = [
 ]
 BIN_UM = 2.7
 LARGEST_NET = 16
+SPARE_GROUPS = [
+    (re.compile(r"^spare_l\d+_"), "lattice cluster", 0x000000),
+    (re.compile(r"^spare_c\d+_"), "cfg_clk flop", 0x8000c0),
+    (re.compile(r"^spare_s\d+_"), "SLVT site", 0xd00000),
+    (re.compile(r"^spare_"), "TIMING extra", 0x0040ff),
+]
+SPARE_MARK_UM = 0.9
 
 
 # DEF
@@ -141,6 +148,7 @@ def main():
     parser.add_argument("--sram-master", default="fakeregfile_64x64")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--spares", action="store_true", help="mark the spare cells over the units")
     args = parser.parse_args()
 
     die, components, pins, nets = read_def(args.def_file)
@@ -149,9 +157,13 @@ def main():
 
     bins = defaultdict(Counter)
     macros = []
+    spares = []
     for name, (master, x, y) in components.items():
         if master == args.sram_master:
             macros.append((name, x, y))
+            continue
+        if args.spares and name.startswith("spare_"):
+            spares.append((name, x, y))
             continue
         if labels.get(name):
             bins[(int(x / BIN_UM), int(y / BIN_UM))][labels[name]] += 1
@@ -178,6 +190,14 @@ def main():
 
     outline = layer("die", 0xffffff, 0x000000, 1)
     top.shapes(outline).insert(db.DBox(*die))
+
+    # spares as marks, one a cell, drawn over the units
+    spare_counts = Counter()
+    for name, x, y in spares:
+        group, color = next((group, color) for pattern, group, color in SPARE_GROUPS if pattern.match(name))
+        spare_counts[group] += 1
+        half = SPARE_MARK_UM / 2
+        top.shapes(layer(f"spare {group}", color, color)).insert(db.DBox(x - half, y - half, x + half, y + half))
 
     macro_layer = layer("macro", 0xd8d8d8, 0x202020)
     generator = db.TextGenerator.default_generator()
@@ -266,6 +286,8 @@ def main():
     aspect = (die[3] - die[1] + 2 * margin) / (die[2] - die[0] + margin * 4 / 3)
     view.save_image(args.output, args.width, int(args.width * aspect))
 
+    if spares:
+        print("floorplan_picture: spares " + ", ".join(f"{group} {count} cells" for group, count in spare_counts.items()))
     counts = Counter(label for label in labels.values() if label)
     unlabeled = sum(1 for name, label in labels.items()
                     if label is None and not PHYSICAL.match(name) and components[name][0] != args.sram_master)

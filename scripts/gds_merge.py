@@ -87,6 +87,7 @@ def main():
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
     options.write_context_info = False
+    options.gds2_write_timestamps = False   # so that a rebuild repeats the file's digest
     top.write(args.gds_file, options)
     print(f"gds_merge: {top.name} with {top.child_instances()} instances, {copied} pin shapes drawn, "
           f"no layout for {', '.join(empty) if empty else 'none'}")
