@@ -10,15 +10,19 @@ PNR_BUMPS ?= flow/bumps.csv
 PNR_HOOKS ?= tools/pnr_hooks.tcl
 # PNR_SETTINGS names a settings file that flow/config.tcl sources after its own.
 PNR_SETTINGS ?=
+# PNR_SPARES names a spare plan, which flow/config.tcl sources last, and PNR_SPARE_INPUTS every
+# file that the plan reads.
+PNR_SPARES ?=
+PNR_SPARE_INPUTS ?= $(PNR_SPARES)
 PNR_ENV = NETLIST=$(PNR_NETLIST) SIGNOFF_SDC=$(PNR_SIGNOFF_SDC) BUMPS=$(PNR_BUMPS) PNR_DIR=$(PNR_DIR) \
-	PNR_HOOKS=$(PNR_HOOKS) $(if $(PNR_SETTINGS),PNR_TRIAL=$(PNR_SETTINGS))
+	PNR_HOOKS=$(PNR_HOOKS) $(if $(PNR_SETTINGS),PNR_TRIAL=$(PNR_SETTINGS)) $(if $(PNR_SPARES),SPARE_PLAN=$(PNR_SPARES))
 PNR_TIME = /usr/bin/time -f '%e s wall, %M kB peak'
 
-PNR_SETUP = flow/config.tcl flow/setup.tcl $(PNR_SETTINGS)
-PNR_CORNERS = flow/config.tcl flow/corners.tcl $(PNR_HOOKS) $(PNR_SETTINGS)
+PNR_SETUP = flow/config.tcl flow/setup.tcl $(PNR_SETTINGS) $(PNR_SPARE_INPUTS)
+PNR_CORNERS = flow/config.tcl flow/corners.tcl $(PNR_HOOKS) $(PNR_SETTINGS) $(PNR_SPARE_INPUTS)
 PNR_FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pin_order.tcl flow/macros.tcl flow/grid.tcl \
-	flow/landings.tcl flow/pins.tcl flow/scan_swap.tcl $(PNR_BUMPS)
-PNR_PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
+	flow/landings.tcl flow/pins.tcl flow/scan_swap.tcl flow/spares.tcl $(PNR_BUMPS)
+PNR_PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/spares.tcl
 PNR_VIEW_CORNERS = slow fast typical
 
 # CONTENT STAMPS
@@ -59,7 +63,7 @@ $(PNR_DIR)/1_floorplan.stamp: $(PNR_NETLIST) $(PNR_PLACE_SDC) $(PNR_SETUP) $(PNR
 
 $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_DIR)/1_floorplan.stamp
 	$(call pnr_stage,flow/floorplan.tcl,1_floorplan,$(PNR_PLACE_SDC))
-	@grep -E '^(floorplan|pins|scan swap):' $(PNR_DIR)/1_floorplan.log
+	@grep -E '^(floorplan|pins|scan swap|spares):' $(PNR_DIR)/1_floorplan.log
 
 $(PNR_DIR)/2_place.stamp: $(PNR_DIR)/1_floorplan.odb $(PNR_STAGE_SDCS) $(PNR_SETUP) $(PNR_PLACE_SCRIPTS) pnr-force
 	$(pnr_stamp)
@@ -184,3 +188,22 @@ unit-paths: $(UNIT_DB) scripts/unit_paths.tcl
 	  $(LAYPNR) -exit scripts/unit_paths.tcl > $(basename $(UNIT_DB))_units.log 2>&1 \
 	  || { tail -20 $(basename $(UNIT_DB))_units.log; exit 1; }
 	@cat $(basename $(UNIT_DB))_units.rpt
+
+# Worst setup slack of every register endpoint of SLACK_DB, with its parasitics
+# when they exist and estimated at placement otherwise.
+SLACK_DB ?= $(PNR_DIR)/final.odb
+.PHONY: endpoint-slack spare-cost
+endpoint-slack: $(SLACK_DB) scripts/endpoint_slack.tcl
+	SLACK_DB=$(SLACK_DB) SDC=$(PNR_SIGNOFF_SDC) $(PNR_ENV) $(LAYPNR) -exit scripts/endpoint_slack.tcl \
+	  > $(basename $(SLACK_DB))_slack.log 2>&1 || { tail -20 $(basename $(SLACK_DB))_slack.log; exit 1; }
+	@grep '^endpoint slack:' $(basename $(SLACK_DB))_slack.log
+
+# Setup cost of a fix through one spare gate, fitted at the slow corner.
+spare-cost: scripts/spare_cost.tcl
+	$(LAYPNR) -exit scripts/spare_cost.tcl > $(BUILD)/spare_cost.log 2>&1 || { tail -20 $(BUILD)/spare_cost.log; exit 1; }
+	@grep '^spare_cost:' $(BUILD)/spare_cost.log
+
+# Versions by step, for the digests of a tape-out base.
+BASE_TOOLS = --tool "synthesis=$$(gatesyn --version | cut -d' ' -f2-)" \
+	--tool "layout=$$($(LAYPNR) --version | cut -d' ' -f2-)" \
+	--tool "gds merge=klayout $$(python3 -c 'import klayout.db as db; print(db.__version__)')"
