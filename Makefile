@@ -32,8 +32,8 @@ function:
 early: $(BUILD)/pnr/2_place.def
 	signoff run $(SIGNOFF) --early $(BUILD)/pnr/2_place.def $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
-# Releases 1.0, 1.1 and 2.0, each with its own checks, and the proof that the 2.0 RTL is the 1.1 function.
-signoff: all eco-all g7500-all
+# Releases 1.0, 1.1, 2.0 and 2.1, each with its own checks, and the proof that the 2.0 RTL is the 1.1 function.
+signoff: all eco-all g7500-all g7500s-all
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full
 	$(MAKE) -k own-checks
 	signoff run $(ECO_SIGNOFF) --out $(BUILD)/signoff/eco
@@ -41,6 +41,8 @@ signoff: all eco-all g7500-all
 	signoff run $(G7500_SIGNOFF) --out $(BUILD)/signoff/g7500
 	$(MAKE) -k g7500-own-checks g7500-rtl-equivalence g7500-rtl-equivalence-case
 	$(MAKE) g7500-rtl-equivalence-top
+	signoff run $(G7500S_SIGNOFF) --out $(BUILD)/signoff/g7500s
+	$(MAKE) -k g7500s-own-checks
 
 signoff-record: all
 	signoff run $(SIGNOFF) --record --out $(BUILD)/signoff/full
@@ -127,15 +129,16 @@ handoff_items = \
 	bump_grid.csv=$(1)/bump_grid.csv,bump-grid,$(1)/bump_grid.log \
 	views_check.txt=$(2)/report.txt,check-views,-
 
-# Releases 1.0, 1.1 and 2.0, each in a folder of its own.
-handoff: all check-views ir-map bump-grid eco-all eco-check-views eco-ir-map eco-bump-grid g7500-handoff
+# Releases 1.0, 1.1, 2.0 and 2.1, each in a folder of its own.
+handoff: all check-views ir-map bump-grid eco-all eco-check-views eco-ir-map eco-bump-grid g7500-handoff g7500s-handoff
 	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.0 $(call handoff_items,$(PNR_DIR),$(BUILD)/views_check)
 	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.1 $(call handoff_items,$(ECO_PNR),$(BUILD)/views_check_eco)
 	cat $(HANDOFF_DIR)/1.1/manifest.csv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/ci $(BUILD)/views_check $(BUILD)/handoff $(BUILD)/eco \
-	  $(BUILD)/views_check_eco $(BUILD)/g7500 $(BUILD)/views_check_g7500 $(BUILD)/clock_report_g7500
+	  $(BUILD)/views_check_eco $(BUILD)/g7500 $(BUILD)/views_check_g7500 $(BUILD)/clock_report_g7500 \
+	  $(BUILD)/g7500s $(BUILD)/views_check_g7500s $(BUILD)/clock_report_g7500s
 
 # RELEASE 1.1
 # The 1.0 sources stay as they are. The ECO's RTL and testbench are patched

@@ -57,7 +57,8 @@ eco_lane() {
 }
 
 # FLOW LANE
-# Four-state check, then the trial flow through placement and the checks on its result
+# Four-state check, then the trial flows through placement and the checks on their results. Release
+# 2.1's placement carries its spares, and the reach report and its bad case judge them.
 flow_lane() {
   step xcheck make xcheck
   step xcheck-case make xcheck-case
@@ -73,6 +74,12 @@ flow_lane() {
   step g7500-check-place make g7500-check-place "${g7500_settings[@]}"
   step g7500-equivalence make g7500-equivalence-place "${flow_settings[@]}" "${g7500_settings[@]}"
   step g7500-early make g7500-early "${flow_settings[@]}" "${g7500_settings[@]}"
+  step g7500s-timing-bits make g7500s-timing-bits
+  step g7500s-timing-bits-case make g7500s-timing-bits-case
+  step g7500s-place make g7500s-place "${flow_settings[@]}" "${g7500_settings[@]}"
+  step g7500s-check-place make g7500s-check-place "${g7500_settings[@]}"
+  step g7500s-reach-place make g7500s-reach-place "${flow_settings[@]}" "${g7500_settings[@]}"
+  step g7500s-reach-place-case make g7500s-reach-place-case "${flow_settings[@]}" "${g7500_settings[@]}"
 }
 
 start=$SECONDS
@@ -87,7 +94,7 @@ wait $function_pid $eco_pid $flow_pid
 # COUNT
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
-expected=20
+expected=26
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  only $((passed + failed)) of $expected steps reported"
   failed=$((failed + 1))
