@@ -33,16 +33,35 @@ early: $(BUILD)/pnr/2_place.def
 	signoff run $(SIGNOFF) --early $(BUILD)/pnr/2_place.def $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
 # Releases 1.0, 1.1, 2.0 and 2.1, each with its own checks, and the proof that the 2.0 RTL is the 1.1 function.
-signoff: all eco-all g7500-all g7500s-all
-	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full
-	$(MAKE) -k own-checks
-	signoff run $(ECO_SIGNOFF) --out $(BUILD)/signoff/eco
-	$(MAKE) -k eco-own-checks
-	signoff run $(G7500_SIGNOFF) --out $(BUILD)/signoff/g7500
-	$(MAKE) -k g7500-own-checks g7500-rtl-equivalence g7500-rtl-equivalence-case
-	$(MAKE) g7500-rtl-equivalence-top
-	signoff run $(G7500S_SIGNOFF) --out $(BUILD)/signoff/g7500s
-	$(MAKE) -k g7500s-own-checks
+# The four layouts are built one after the other, since releases 1.1 and 2.1 start from the builds of 1.0 and 2.0.
+# The four sign-off runs, each followed by its release's own checks, then run SIGNOFF_SIDE at a time, each pinned
+# to SIGNOFF_RELEASE_CORES cores. SIGNOFF_FLAGS=--release applies the release bars to all four runs.
+SIGNOFF_SIDE ?= 2
+SIGNOFF_RELEASE_CORES ?= 4
+SIGNOFF_FLAGS ?=
+RELEASE_SIGNOFF = signoff run $(SIGNOFF_FLAGS) -j $(SIGNOFF_RELEASE_CORES)
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
+signoff:
+	$(MAKE) --no-print-directory all eco-all g7500-all g7500s-all
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE) -O signoff-2.0 signoff-2.1 signoff-1.0 signoff-1.1
+
+# Each of these expects its release built, as make signoff leaves it.
+signoff-1.0:
+	$(RELEASE_SIGNOFF) $(SIGNOFF) --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory -k own-checks
+
+signoff-1.1:
+	$(RELEASE_SIGNOFF) $(ECO_SIGNOFF) --out $(BUILD)/signoff/eco
+	$(MAKE) --no-print-directory -k eco-own-checks
+
+signoff-2.0:
+	$(RELEASE_SIGNOFF) $(G7500_SIGNOFF) --out $(BUILD)/signoff/g7500
+	$(MAKE) --no-print-directory -k g7500-own-checks g7500-rtl-equivalence g7500-rtl-equivalence-case
+	$(MAKE) --no-print-directory g7500-rtl-equivalence-top
+
+signoff-2.1:
+	$(RELEASE_SIGNOFF) $(G7500S_SIGNOFF) --out $(BUILD)/signoff/g7500s
+	$(MAKE) --no-print-directory -k g7500s-own-checks
 
 signoff-record: all
 	signoff run $(SIGNOFF) --record --out $(BUILD)/signoff/full

@@ -132,7 +132,7 @@ g7500-check-grid-case: $(G7500_CHECK_PNR)/final.def $(PNR_DIR)/1_floorplan.def
 	grep -q 'missing: M7 ' $(G7500_CHECK_PNR)/check_grid_case.log
 
 g7500-xcheck:
-	$(MAKE) --no-print-directory -f tools/checks.mk xcheck DESIGN_JSON=$(G7500_JSON) XCHECK_DIR=$(BUILD)/checks/g7500_xcheck
+	$(MAKE) --no-print-directory -f tools/checks.mk xcheck DESIGN_JSON=$(G7500_JSON) XCHECK_DIR=$(BUILD)/checks/$(G7500_CHECK_TAG)_xcheck
 
 # Both accountings at 1.25 times the grade's peak power: case a with each SRAM at its Liberty power plus
 # macro_mw, case b with each SRAM at 2.34 mW and the package's 39 mohm a rail taken off the 3%.

@@ -78,6 +78,7 @@ flow_lane() {
   step g7500s-timing-bits-case make g7500s-timing-bits-case
   step g7500s-place make g7500s-place "${flow_settings[@]}" "${g7500_settings[@]}"
   step g7500s-check-place make g7500s-check-place "${g7500_settings[@]}"
+  step g7500s-early make g7500s-early "${flow_settings[@]}" "${g7500_settings[@]}"
   step g7500s-reach-place make g7500s-reach-place "${flow_settings[@]}" "${g7500_settings[@]}"
   step g7500s-reach-place-case make g7500s-reach-place-case "${flow_settings[@]}" "${g7500_settings[@]}"
 }
@@ -94,7 +95,7 @@ wait $function_pid $eco_pid $flow_pid
 # COUNT
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
-expected=26
+expected=27
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  only $((passed + failed)) of $expected steps reported"
   failed=$((failed + 1))
