@@ -296,6 +296,15 @@ g7500s-base-check-case: g7500s-pnr
 	grep -q '^FAIL $(DESIGN).def differs' $(G7500S_BUILD)/base_case.log
 	test $$(grep -c '^FAIL' $(G7500S_BUILD)/base_case.log) -eq 1
 
+# HOLD BUFFERS OF THE ECO STAGE
+# Where each build's ECO stage put its hold buffers, by end, corner and hold slack ahead of the stage.
+.PHONY: g7500-hold-buffers g7500s-hold-buffers
+g7500-hold-buffers:
+	$(MAKE) --no-print-directory hold-buffers $(G7500_VARS)
+
+g7500s-hold-buffers: g7500-synth
+	$(MAKE) --no-print-directory hold-buffers $(G7500S_VARS)
+
 # SIGN-OFF, OWN CHECKS AND HAND-OFF OF RELEASE 2.1
 .PHONY: g7500s-all g7500s-early g7500s-check-place g7500s-signoff g7500s-signoff-record g7500s-own-checks g7500s-handoff
 g7500s-all: eco-source g7500s-pnr
