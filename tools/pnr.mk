@@ -198,6 +198,16 @@ endpoint-slack: $(SLACK_DB) scripts/endpoint_slack.tcl
 	  > $(basename $(SLACK_DB))_slack.log 2>&1 || { tail -20 $(basename $(SLACK_DB))_slack.log; exit 1; }
 	@grep '^endpoint slack:' $(basename $(SLACK_DB))_slack.log
 
+# Where the ECO stage's hold buffers sit: the ends under the margin ahead of the stage (extracted wires of
+# 4_route), then each new buffer followed to the ends that it delays, in $(PNR_DIR)/hold_buffers.
+.PHONY: hold-buffers
+hold-buffers: $(PNR_DIR)/5_eco.odb scripts/hold_buffers.tcl
+	HOLD_MODE=endpoints SDC=$(PNR_SDC) $(PNR_ENV) $(LAYPNR) -exit scripts/hold_buffers.tcl \
+	  > $(PNR_DIR)/hold_endpoints.log 2>&1 || { tail -20 $(PNR_DIR)/hold_endpoints.log; exit 1; }
+	HOLD_MODE=buffers SDC=$(PNR_SDC) $(PNR_ENV) $(LAYPNR) -exit scripts/hold_buffers.tcl \
+	  > $(PNR_DIR)/hold_buffers.log 2>&1 || { tail -20 $(PNR_DIR)/hold_buffers.log; exit 1; }
+	@cat $(PNR_DIR)/hold_buffers/summary.rpt
+
 # Setup cost of a fix through one spare gate, fitted at the slow corner.
 spare-cost: scripts/spare_cost.tcl
 	$(LAYPNR) -exit scripts/spare_cost.tcl > $(BUILD)/spare_cost.log 2>&1 || { tail -20 $(BUILD)/spare_cost.log; exit 1; }
