@@ -153,6 +153,10 @@ set gds_allow_empty {fakeregfile_.*}   ;# the kit ships no layout for its regist
 # timing reads hold inside a block a few ps worse than the block alone.
 set eco_setup_margin 0
 set eco_hold_margin 10
+# With eco_hold_padding at 1 the repair may also pad ends that already meet the margin; at 0 it mends
+# only the ends that miss it. eco_hold_options carries the repair's own option for that (tools/pnr_hooks.tcl).
+set eco_hold_padding 1
+set eco_hold_options {}
 
 # TRIAL SETTINGS
 if {[setting_from_env PNR_TRIAL ""] ne ""} {

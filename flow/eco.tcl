@@ -32,7 +32,7 @@ if {$eco_needed} {
   }
   repair_timing -setup -setup_margin $eco_setup_margin {*}[expr {[llength $eco_setup_moves]
     ? [list -sequence [join $eco_setup_moves ,]] : {}}]
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 
   set locked {}
   foreach inst [$block getInsts] {

@@ -51,3 +51,10 @@ source g7500/flow/spare_timing_bits.tcl
 # Setup slack that a fix inserting one spare gate d um away costs at SS: gate + slope * d + tap,
 # fitted by scripts/spare_cost.tcl (make g7500s-spare-cost).
 set spare_cost {rvt_gate_ps 25 slvt_gate_ps 16 wire_ps_per_um 3.8 slvt_wire_ps_per_um 2.5 tap_ps 3}
+
+# HOLD REPAIR OF THE ECO STAGE
+# Release 2.0's ECO stage padded ends that already met its 10 ps hold margin: of its 948 hold buffers most
+# sit before scan and data inputs with 10 to 25 ps of hold slack at FF before the stage (make
+# g7500-hold-buffers). The 2.1 base mends only the ends that miss the margin, which leaves room and
+# power to the spares.
+set eco_hold_padding 0
