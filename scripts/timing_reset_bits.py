@@ -69,7 +69,9 @@ def main():
         out.write("\n".join(table) + "\n")
         out.write(f"# {len(lines)} bits: field, register, bit, change\n")
         out.write("set spare_timing_bits {\n" + "\n".join(lines) + "\n}\n")
-    print(f"timing_reset_bits: {len(lines)} bits in {len(table)} fields change, written to {args.out}")
+    changed_fields = len({line.split()[0] for line in lines})
+    print(f"timing_reset_bits: {len(lines)} bits in {changed_fields} of {len(table)} fields change, "
+          f"written to {args.out}")
     return 0
 
 
