@@ -54,16 +54,16 @@ macrame_msch_7500_spares,bench_act_latency_cycles,9
 macrame_msch_7500_spares,bench_hit_columns_per_kcycle,500
 macrame_msch_7500_spares,bench_peak_from_ns,1128
 macrame_msch_7500_spares,bench_peak_to_ns,17247
-macrame_msch_7500_spares,cell_area_um2,8795.05
+macrame_msch_7500_spares,cell_area_um2,8728.32
 macrame_msch_7500_spares,core_area_um2,17962.1
 macrame_msch_7500_spares,die_area_um2,18582.1
 macrame_msch_7500_spares,excepted_endpoints,20
 macrame_msch_7500_spares,exceptions,4
-macrame_msch_7500_spares,hold_slack_ns,0.010629
+macrame_msch_7500_spares,hold_slack_ns,0.008988
 macrame_msch_7500_spares,max_delays_ns,1.0666
 macrame_msch_7500_spares,period_ns,1.0666
-macrame_msch_7500_spares,power_mw,39.1827
-macrame_msch_7500_spares,setup_slack_ns,0.064725
+macrame_msch_7500_spares,power_mw,39.1765
+macrame_msch_7500_spares,setup_slack_ns,0.065401
 macrame_msch_7500_spares,synth_cells,51988
 macrame_msch_7500_spares,timed_endpoints,49565
-macrame_msch_7500_spares,wire_length_um,432758
+macrame_msch_7500_spares,wire_length_um,431657
