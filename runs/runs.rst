@@ -330,3 +330,123 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - 0
      - 8,598
      - r19_g7500_closure.rst
+   * - 12-21 06:20 release 2.1 spare lattice trials
+     - spare plans of the moment, pitch 17 to 19 um, anchor offsets 0 to
+       35 um
+     - floorplan, spares only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - spares 62.4 to 88.5
+     - r20_g7500s_spares.rst
+   * - 12-21 06:32 release 2.1 first placements
+     - pitch 17.5 um, then one INV a cluster and SLVT within 9 um
+     - placement, layout tool's timing; 86.5 then 79.5 um2 of spares
+     - +27.8, +25.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r20_g7500s_spares.rst
+   * - 12-21 06:45 release 2.1 first route
+     - the second placement routed
+     - final layout; reach fails (complete cluster 20.17 um, select SLVT
+       12.6 um)
+     - +56.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - n/a
+     - r20_g7500s_spares.rst
+   * - 12-21 06:52 release 2.1 kept plan at placement
+     - complete-cluster samples, SLVT after legalization, cfg_clk flops
+       beside strays
+     - placement; reach PASS, 82.84 um2 of spares, 52.97%
+     - +16.4
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r20_g7500s_spares.rst
+   * - 12-21 08:10 release 2.1 sign-off
+     - first 2.1 layout, DEF digest f886ae61 (superseded by r21)
+     - whole sign-off, SIGNOFF PASS (29 passed, ``--record``), every own
+       check and the reach report pass
+     - +64.7
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 8,795
+     - r20_g7500s_spares.rst
+   * - 12-21 11:44 releases 1.0 to 2.1 rebuilt
+     - clean clones of b6f2044 and f0d130d, empty build folders
+     - 1.0, 1.1 and 2.0 netlists and DEFs byte-identical, GDS equal with
+       header dates zeroed; the first 2.1 layout matches its digests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r21_release_2v1_hold_and_rebuild.rst
+   * - 12-21 11:45 CI
+     - clean clone of f0d130d, empty environment
+     - 27 of 27 steps passed in 1,703 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r21_release_2v1_hold_and_rebuild.rst
+   * - 12-21 11:46 release 2.1 hold repair to the missing ends
+     - ``eco_hold_padding`` 0 in the spare plan; trial of slack and
+       electrical
+     - final layout; 77 hold buffers in place of 958
+     - +65.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - n/a
+     - r21_release_2v1_hold_and_rebuild.rst
+   * - 12-21 12:27 release 2.1 sign-off
+     - layout of 7fc701a's inputs (pinned by 2e5edfe)
+     - whole sign-off, SIGNOFF PASS (29 passed, ``--record``), every own
+       check and the reach report pass, digests pinned
+     - +65.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 8,728
+     - r21_release_2v1_hold_and_rebuild.rst
+   * - 12-21 12:59 CI
+     - clean clone of 2e5edfe, empty environment, beside ``make signoff``
+     - 27 of 27 steps passed in 1,824 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r21_release_2v1_hold_and_rebuild.rst
+   * - 12-21 14:30 ``make signoff`` of the four releases
+     - clean clone of 2e5edfe, empty build folder and environment,
+       ``SIGNOFF_FLAGS=--release``
+     - all four built, whole sign-off runs two at a time: SIGNOFF PASS for
+       1.0 (29), 1.1, 2.0 and 2.1 (30 each, ``record`` compared); every own
+       check passes; 7,253 s
+     - +65.4 (2.1)
+     - 0
+     - +9.0 (2.1)
+     - 0
+     - 0
+     - 8,728 (2.1)
+     - r21_release_2v1_hold_and_rebuild.rst
