@@ -551,3 +551,97 @@ and own checks in ``runs/r19_g7500_closure.rst``.
      - checksum comparison of a clean rebuild against the earlier build, in
        r19
      - fixed, passes
+
+Release 2.1 review
+------------------
+
+The plan of release 2.1 (release 2.0 laid out again with spare cells, so
+that a later fix needs only metal masks) was reviewed before the first
+change. Each case below held for that plan. The plan's runs are recorded
+in ``runs/r20_g7500s_spares.rst``; the final 2.1 layout's sign-off run, own
+checks, reach report and digests, the one-piece sign-off of all four
+releases and CI in ``runs/r21_release_2v1_hold_and_rebuild.rst`` (r21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 24 8
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - SP1
+     - The stitch script chains every SDFH instance. A spare placed before
+       the stitch would get SI on a chain but SE on its tie cell, load 0 in
+       shift and make its chain shift out constants. If the stitch skipped
+       spares instead, the floorplan check would fail on scan flops without
+       a chain and on SE pins that ``scan_en`` does not reach.
+     - serious
+     - Spare flops take their clock and ``scan_en`` when they are placed,
+       only D is tied, and the stitch chains them with every other flop of
+       their clock.
+     - scan shift through every chain and the floorplan check on the 2.1
+       layout, the reach report's structure check (no SE or SI on a tie)
+       (r21); the floorplan check at placement in CI
+     - fixed, passes
+   * - SP2
+     - The bank tracker (``clk``) sits beside the configuration registers
+       (``cfg_clk``). A reach report by cell kind passes when a tracker fix
+       finds only a ``cfg_clk`` spare, whose register would update on every
+       second ``clk`` edge.
+     - serious
+     - Flop reach is counted per clock from the chains. Clusters over the
+       configuration registers carry a flop of each clock, and registers
+       that placement pulls away get a ``cfg_clk`` flop beside them.
+     - the reach report's per-clock rows, at placement in CI and on the
+       final layout (r21)
+     - fixed, passes
+   * - SP3
+     - Nothing keeps the TIMING0 to TIMING5 flops in the west, and
+       timing-driven placement can pull them 20 to 35 um from extras fixed
+       at the floorplan.
+     - serious
+     - The extras are placed after global placement beside their placed
+       registers and fixed before legalization and the clock tree.
+     - the reach report's TIMING count, at placement in CI and on the final
+       layout (r21); the TIMING list against the RTL and its bad case in CI
+     - fixed, passes
+   * - SP4
+     - Setup closed at +68.7 ps only after 68 threshold swaps. An RVT NAND2
+       with its wire costs tens of ps at SS, and a base-frozen fix can
+       neither swap thresholds nor resize.
+     - serious
+     - SLVT NAND2x2 and NOR2x2 sites within 10 um of the bucket, select
+       and grant-loop registers, inside the 32% share. The insertion cost
+       is measured (an RVT gate at 20 um costs about 105 ps, not 40), and
+       the reach report names each cone whose slack one insertion would not
+       fit.
+     - the reach report's SLVT rows and cone list; the SLVT share of the
+       final netlist (r21); the cost fit (r20)
+     - fixed, passes; the queue's cones are listed
+   * - SP5
+     - A later metal change would start from a rebuild of 2.1, and a
+       ``base_layers`` comparison with that rebuild passes after a tool
+       change that moved cells, while the new metal no longer fits the
+       wafers.
+     - serious
+     - ``g7500/base_2.1.csv`` keeps the sha256 digests of the final DEF,
+       netlist and GDS with each step's tool version, and the 2.1 hand-off
+       folder holds the same. The GDS is written without timestamps.
+     - ``make g7500s-base-check`` and its bad case, one cell moved in a copy
+       of the DEF, on the build where the digests were pinned and on the
+       clean clone of ``make signoff`` (r21)
+     - fixed, passes
+   * - SP6
+     - One cluster of one cell of each kind is about 1.3 um2, so the first
+       estimate of 50 um2 was low, and the floorplan check read the
+       floorplan DEF with scan flops at plain-flop size, which misses spares
+       inserted later and undercounts spare flops.
+     - minor
+     - A staggered lattice, and every spare counted at its own size from
+       the final layout, wherever the flow inserted it. Starting utilization
+       is reported with and without spares.
+     - the floorplan check on the 2.1 layout (r21) and at placement in CI
+     - fixed, passes: 52.97% with spares, 52.51% without

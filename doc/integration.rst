@@ -561,6 +561,67 @@ model. The map of the first row is ``runs/g7500_ir_map.png``: the worst
 points lie on the north-west ingress SRAM (VDD, 13.9 mV) and the north-east
 one (VSS, 12.0 mV), as in release 1.0.
 
+Spare cells (release 2.1)
+-------------------------
+
+Release 2.1 is release 2.0 with spare cells in its base layers, and it is
+the grade that goes to masks. Ports, pins, outline, bump map, grid, clocks,
+constraints and the function are release 2.0's, so it drops into the same
+slot; its timing views are its own, written from its layout as release
+2.0's were. The spares are 689 cells (82.8 um2): a
+lattice of 45 clusters, each a tie-low cell and one INV, BUF, NAND2, NOR2,
+AND2, OR2, AOI22, OAI22, XOR2 and ``clk`` scan flop, within 20 um of every
+cell, ``cfg_clk`` flops within 20 um of every configuration register, SLVT
+NAND2x2 and NOR2x2 sites within 10 um of the token bucket, select and
+grant-loop registers, and one two-input gate beside each TIMING0 to TIMING5
+reset bit that a LPDDR5X-7500 part changes (45 bits). The derivation is in
+*Macrame-MSCH specification*, Release 2.1: spare cells.
+
+A fix in metal is expected to work as follows:
+
+* The fix is mapped onto the nearest free spares of the kinds it needs.
+  Their names (``spare_<cluster>_<kind>``) go into the ``except`` list of the
+  fix's ``[frozen]`` table, whose ``base_layers`` hold every other cell.
+* A spare's inputs are cut from its cluster's tie net and wired to the new
+  signals, and its open output to the load. A new register uses a spare flop
+  of its own clock, which is already balanced on the clock tree and in a
+  scan chain, so the scan checks need no rework.
+* An RVT gate 20 um away costs a path about 105 ps at SS and an SLVT gate
+  10 um away about 44 ps. Cones with less slack than the cheapest insertion
+  are listed by the reach report (13 endpoints of the command queue's
+  rescan on the final layout, 61.1 to 81.3 ps). A fix there is a new base,
+  not a metal change.
+* The new TIMING reset values need one of the extras per changed bit, an
+  OR2 where the bit sets and an AND2 where it clears, placed beside their
+  registers.
+* The fix starts from a rebuild of 2.1 that matches ``g7500/base_2.1.csv``
+  (``make g7500s-base-check``), the digests of the DEF, netlist and GDS that
+  went to masks, with the tool versions that built them. The hand-off
+  folder ``build/handoff/2.1`` holds the same digests in ``base.csv``.
+
+The package's share and the IR limits are release 2.0's. On the 2.1 layout
+(``make g7500-ir-peak G7500_RELEASE=2.1``, power report of the 2.1 sign-off
+run, ``runs/r21_release_2v1_hold_and_rebuild.rst``):
+
+=================================================================  =======  =======  =====
+IR drop, release 2.1                                               VDD      VSS      limit
+=================================================================  =======  =======  =====
+1.25 x peak power, each SRAM at 2.34 mW (44.3 mW, 63.3 mA a rail)  2.00%    2.00%    2.65%
+1.25 x peak power, SRAMs at Liberty plus ``macro_mw`` (49.0 mW)    2.20%    2.11%    3%
+peak power, sign-off (39.2 mW)                                     1.51%    1.43%    2.4%
+=================================================================  =======  =======  =====
+
+Release 2.1's ECO stage mends only the hold ends that miss its 10 ps
+margin, where release 2.0's also padded ends that met it. Its sign-off hold
+at FF is +9.0 ps (release 2.0: +11.4 ps), so a parent's flat timing, which
+reads hold inside a block a few ps worse than the block alone, should
+expect less in hand at the block's scan and data inputs than with release
+2.0's views; the 2.1 views carry the 2.1 figures.
+
+The VSS drop rose from 1.72% to 2.00% in the first row. Its worst point is
+now a clock buffer east of RAM B at (119.6, 18.4) um, where release 2.0's was
+on the north-east ingress SRAM. The map is ``runs/g7500s_ir_map.png``.
+
 Not run
 -------
 

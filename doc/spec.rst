@@ -1468,6 +1468,238 @@ candidates (+71.8 and +72.3 ps), the rescan search and the rescan pointer
 (+72.2 to +75.0 ps). Hold repair inserted 948 buffers in the ECO stage, as
 many as before the swaps.
 
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 is release 2.0 laid out again with spare cells, so that a later
+change of function needs new metal masks only. Function, RTL, netlist,
+clocks, limits and the drop-in slot are release 2.0's. The spare plan is
+``g7500/flow/spare_plan.tcl``, which the flow reads only when ``PNR_SPARES``
+names it, so release 2.0's build does not see it. The layout builds in
+``build/g7500s`` from release 2.0's synthesized netlist, and its sign-off
+configuration is ``signoff/macrame_msch_7500_spares.toml`` with the locked
+limits of release 2.0 and its ``[frozen]`` table against the 1.0 layout.
+
+Clusters
+~~~~~~~~
+
+A cluster is one tie-low cell and one cell of each kind that a fix of this
+design uses, at the netlist's common RVT drive. The synthesized netlist's
+mix (``make g7500s-spare-mix``, 42,432 logic cells) shows each kind in use,
+and the AND-OR and OR-AND gates, a third of the logic, are what an AOI22 or
+OAI22 with an inverter replaces in a fix:
+
+==========  ========================  ========  ==========  ================
+kind        cell                      area      share of    stands for
+                                      um2       netlist
+==========  ========================  ========  ==========  ================
+inverter    ``INVx1_ASAP7_75t_R``     0.044     22.2%       INV
+buffer      ``BUFx2_ASAP7_75t_R``     0.073     0.5%        BUF
+NAND2       ``NAND2x1_ASAP7_75t_R``   0.087     1.6%        NAND2
+NOR2        ``NOR2x1_ASAP7_75t_R``    0.087     2.2%        NOR2
+AND2        ``AND2x2_ASAP7_75t_R``    0.087     7.5%        AND2
+OR2         ``OR2x2_ASAP7_75t_R``     0.087     3.4%        OR2
+AOI22       ``AOI22x1_ASAP7_75t_R``   0.146     33.6%       AO, AOI
+OAI22       ``OAI22x1_ASAP7_75t_R``   0.146     10.8%       OA, OAI
+XOR2        ``XOR2x2_ASAP7_75t_R``    0.160     3.5%        XOR2, XNOR2
+flip-flop   ``SDFHx1_ASAP7_75t_R``    0.365                 the chains' flop
+tie-low     ``TIELOx1_ASAP7_75t_R``   0.044
+==========  ========================  ========  ==========  ================
+
+Wider gates (14.7%) are built from two of these. A cluster with its
+``clk`` flop takes 1.33 um2. Every spare input is tied to its own cluster's
+tie-low cell, at most 22 inputs on a tie net against the bound of 24 that
+the scan enable tree keeps, and gate outputs are left open. Spare flops are
+sinks of their clock's tree and are stitched into the chains of their clock
+like every other scan flop, with SE on ``scan_en`` and only D tied. Instances
+are named ``spare_<cluster>_<kind>``, with the copy or bit number appended
+where a cluster has more than one of a kind: ``l<n>`` for the lattice,
+``c<n>`` for added ``cfg_clk`` flops, ``s<n>`` for SLVT sites and the
+field's name (``trcd``) for the TIMING extras.
+
+Lattice
+~~~~~~~
+
+Every standard cell must have a complete cluster within 20 um, Manhattan
+distance between centres. Rows of anchors run along the core's bottom and
+top edges and evenly between, and odd rows are offset by half the spacing
+along the row. With rows s apart and anchors 2h apart along a row, no point
+is farther than (s + h) / 2 from an anchor. The plan sets that figure, the
+pitch, to 17.5 um: a cluster spreads its cells up to 1.1 um from its centre,
+and the flow samples the rows every 0.5 um on every second row, which can
+miss about 0.5 um. Seven rows then lie 15.66 um apart with anchors 38.7 um
+apart along them (35 anchors). Anchors over a macro are dropped, and every
+hole that the samples still find beyond 19.5 um gets a cluster where it
+covers most of the hole, which took 10 more clusters around the SRAMs. The
+lattice is placed and fixed at the floorplan, after the macros and taps, so
+placement, the clock trees and routing are built around it.
+
+The pitch was chosen at the floorplan stage (``runs/r20_g7500s_spares.rst``).
+At 18 and 18.5 um more holes opened than the longer pitch saved, and an
+anchor offset along the rows moved the edge anchors away from the core's
+edges and cost 8 to 16 clusters more.
+
+Flip-flops by clock
+~~~~~~~~~~~~~~~~~~~
+
+Every cluster carries a ``clk`` flop. The clusters nearest to the holes of
+the configuration registers' box (x 0 to 46 um, y 24 to 86 um, where release
+2.0 placed its ``cfg_clk`` registers) carry a ``cfg_clk`` flop as well, 11
+of them. Timing-driven placement pulls a few configuration registers toward
+the units that read them, such as AGING bits toward the queue, and in the
+first placement of the plan one lay 32 um from every ``cfg_clk`` spare. So
+after global placement each ``cfg_clk`` register farther than 18 um from
+every ``cfg_clk`` spare gets a cluster of a tie-low cell and a ``cfg_clk``
+flop beside it, before the chains are stitched. Five were added, two east of
+the box and three inside it, where the lattice's flops lie up to 19.5 um
+away. A ``cfg_clk`` spare never stands for a ``clk`` register, because the
+reach report counts flops by the chain's clock.
+
+SLVT gates
+~~~~~~~~~~
+
+A fix through metal can neither swap a threshold nor resize. The ECO stage's
+threshold swaps left release 2.0's tightest cones near 60 ps, so the
+regions of those cones get SLVT sites, each a tie-low cell, a NAND2x2 and a
+NOR2x2 (0.34 um2). A region is the set of its registers, because the flat
+netlist's gates carry no unit name: the token bucket (``bucket``,
+``head_eligible``), the select (``u_select``) and the tracker's grant loop
+(``bank_open``, the ready flags, ``block``, ``idle_ok``), 458 registers.
+After legalization every such register without both SLVT gates within 9 um
+gets a site in the free sites nearest to it, which leaves 1 um for the
+moves of the clock tree's repairs against the 10 um of the plan. That took
+37 sites.
+
+TIMING register extras
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's most likely first fix sets TIMING0 to TIMING5's reset values
+for a LPDDR5X-7500 part (*Macrame-MSCH LPDDR5X-7500 interface*, Timing
+registers). ``scripts/timing_reset_bits.py`` counts from the RTL the reset
+bits that change: a field that stands for a time is scaled from 1.25 ns to
+1.0666 ns cycles and rounded up, and tCCD_S, tCCD_L and tRTRS, which are
+given in clock cycles, keep their values. 45 bits in 17 fields change, among
+them tRFCpb (224 to 263, seven bits) and tpbR2pbR (72 to 85, four bits).
+Each bit gets one two-input gate beside its register, an OR2 where the bit
+sets and an AND2 where it clears, with one tie-low cell a field. Placement
+moves these registers, so the extras are placed after global placement,
+beside the placed registers, and fixed before legalization and the clock
+tree. The committed list ``g7500/flow/spare_timing_bits.tcl`` is generated,
+and CI compares it with the generator's output.
+
+Insertion cost and cones
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix through one spare gate costs the path the gate, the wire to the spare
+and back, and the driver's extra load. ``scripts/spare_cost.tcl`` measures
+it at SS with the flow's wire estimate, for a flop and a gate driving two
+typical loads, and fits the worse driver (worst residual 5.7 ps):
+
+===========================  ==========  ==========  ==========
+spare                        at 0 um     at 10 um    at 20 um
+===========================  ==========  ==========  ==========
+NAND2x1 RVT (lattice)        31 ps       65 ps       107 ps
+NAND2x2 SLVT (SLVT sites)    25 ps       42 ps       70 ps
+===========================  ==========  ==========  ==========
+
+The plan's cost model is 25 ps + 3.8 ps/um + 3 ps for RVT and 16 ps +
+2.5 ps/um + 3 ps for SLVT. An RVT gate 20 um away thus costs about 105 ps,
+well above the 40 ps that the plan of the spares first assumed, and most
+fixes on a tight cone need an SLVT site or an RVT gate within a few microns.
+The reach report names every endpoint whose setup slack is below the
+cheapest one-gate insertion from the spares around it.
+
+Area
+~~~~
+
+The floorplan check counts starting utilization from the floorplan stage as
+before, and adds every spare at its own size from the final layout, wherever
+the flow inserted it.
+
+===============================  ===========  ========
+spares                           cells        area
+===============================  ===========  ========
+lattice, 45 clusters             506          63.71 um2
+``cfg_clk`` flops beside strays  10           2.04 um2
+SLVT sites, 37                   111          12.41 um2
+TIMING extras, 17 fields         62           4.68 um2
+total                            689          82.84 um2
+===============================  ===========  ========
+
+Starting utilization is 52.97% with the spares and 52.51% without, within
+the floorplan rules' band of 51% to 53%. The spares leave 0.03 points
+(about 5 um2) of the band.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A later fix is mapped onto the nearest free spares of the kinds it needs,
+and only the wires change: the spare's inputs are cut from its tie net and
+joined to the new signals, and its output to the load. A new register uses
+a spare flop of its clock, which is already on the clock tree and in a
+chain. The tape-out base is pinned by ``g7500/base_2.1.csv``, the sha256
+digests of the final DEF, netlist and GDS with the version of each step's
+tool. ``make g7500s-base-check`` compares a rebuild with them, and a
+metal-only change starts only from a rebuild that matches. The GDS carries
+no timestamps, so a rebuild repeats it byte for byte.
+
+Hold repair
+~~~~~~~~~~~
+
+Release 2.0's ECO stage inserted 948 hold buffers for 128 ends that missed
+its 10 ps margin at FF. Followed to their ends, more than four in five sit
+before scan and data inputs that already had 10 to 25 ps of hold at FF
+ahead of the stage: the repair also kept slack in hand at ends that met the
+margin. Release 2.1's spare plan sets ``eco_hold_padding`` to 0, so its ECO
+stage mends only the ends that miss the margin: 77 buffers and 13 resized
+cells for the same 84 ends that the first 2.1 layout mended with 958
+buffers. The sign-off hold at FF went from +10.6 to +9.0 ps, and the cell
+area from 8,795 to 8,728 um2 (``runs/r21_release_2v1_hold_and_rebuild.rst``,
+``make hold-buffers``). Placement, the clock tree and routing are the same,
+so the spares and their reach are unchanged.
+
+Results
+~~~~~~~
+
+The whole sign-off run of ``signoff/macrame_msch_7500_spares.toml`` on the
+layout built from commit 2e5edfe ends in ``SIGNOFF PASS
+macrame_msch_7500_spares: 29 passed``
+(``runs/r21_release_2v1_hold_and_rebuild.rst``, figures in
+``runs/signoff.csv``). ``equiv`` and ``rtl`` pass on the netlist
+with its spares, and ``structure`` needs no entry for them. Every own check
+of release 2.0 passes on the 2.1 layout, and so do the spare-reach report,
+the TIMING list and the digest check, each with its bad case.
+
+=============================================  ==========================  ==================
+target                                         value                       as built
+=============================================  ==========================  ==================
+setup                                          SS, 0.63 V, 100 C, 5% OCV   +65.4 ps
+hold                                           SS and FF, 5% OCV           +9.0 ps at FF,
+                                                                           +22.1 ps at SS
+complete cluster within                        20 um of every cell         19.36 um worst,
+                                                                           17.58 um p95
+spare flop of the register's clock within      20 um                       18.74 um (clk),
+                                                                           17.06 um (cfg_clk)
+SLVT gates within                              10 um in their regions      9.15 um worst
+TIMING extras within 20 um of their registers  45                          45
+SLVT cells                                     at most 32%                 9.63%
+starting utilization                           51% to 53% (floorplan       52.97%
+                                               rules)
+static IR drop per rail, 1.25 x peak power,    at most 3%                  2.20% (estimate)
+SRAMs at Liberty plus ``macro_mw``
+static IR drop per rail, 1.25 x peak power,    at most 2.65%               2.00% (estimate)
+each SRAM at 2.34 mW
+static IR drop at peak power (sign-off)        at most 2.4%                1.51% (estimate)
+=============================================  ==========================  ==================
+
+The worst setup path is now a NoC input (``noc_sys_req_data[41]`` into the
+ingress word of port 7). The worst hold paths run between neighbouring
+registers: ``u_select.act2_slot`` to ``g_candidate[0]`` at SS (+22.1 ps)
+and the queue's ``miss_valid[17]`` to ``miss_valid[21]`` at FF (+9.0 ps).
+The peak workload draws 39.18 mW, against 39.05 mW in release 2.0. The
+13 endpoints that the reach report lists (61.1 to 81.3 ps against a
+cheapest insertion of 68.6 to 85.1 ps) all lie in the queue's rescan.
+
 Open items
 ----------
 
@@ -1496,9 +1728,9 @@ buffers. What stays open:
   event-free bound is checked in the runs.
 * Every figure that touches the SRAMs (timing through them, power and IR
   drop) rests on their typical-only model and is an estimate.
-* Sign-off reads +9.5 ps of hold at FF on 1.0 and +10.1 ps on 1.1, against
-  the 10 ps that the ECO stage aims at in the layout tool's timing. The
-  target itself (0 ps) is met.
+* Sign-off reads +9.5 ps of hold at FF on 1.0, +10.1 ps on 1.1 and +9.0 ps
+  on 2.1, against the 10 ps that the ECO stage aims at in the layout tool's
+  timing. The target itself (0 ps) is met.
 * Release 1.1's functional patch is found by random simulation of the two
   netlists, which is evidence only. The equivalence check of the patched
   netlist against the patched RTL, and the sign-off's ``equiv`` and ``rtl``
@@ -1508,11 +1740,24 @@ buffers. What stays open:
   (``runs/r10_ci_time.rst``). With the release 1.1 bench in a third lane it
   took 57 minutes on commit fb83fb8 (``runs/r16_release_1v1.rst``). The
   coverage check converts the RTL twice, one after the other and on one core
-  each, and each conversion takes 27 to 33 minutes, mostly in the select's
-  ``HIGHEST KEY`` loops.
+  each, and each conversion took 27 to 33 minutes there, mostly in the
+  select's ``HIGHEST KEY`` loops. On the present machine CI with 27 steps
+  took 28 minutes, of which the two conversions took 13 and 15 minutes
+  (``runs/r21_release_2v1_hold_and_rebuild.rst``).
 * Release 2.0's grant loop was not changed. At the baseline its slack
   exceeded the bucket's, and after the swaps its paths sit within 7 ps of
   the worst (Release 2.0, Results).
 * Release 2.0's proof covers the default parameters only, and the bench is
   release 1.1's, locked for the release. Survivor 95 stays in the grade's
   mutant run, as in releases 1.0 and 1.1.
+* Release 2.1's reach report lists 13 endpoints of the queue's rescan whose
+  slack (60.7 to 81.3 ps) is below the cheapest one-gate insertion from the
+  spares around them. A fix there needs a new base. An SLVT region for them
+  would leave less than 0.01 points of the utilization band.
+* Release 2.1's spares leave 0.03 points of the floorplan rules' band.
+* The reach report knows a region only by its registers, because the flat
+  netlist's gates carry no unit name.
+* The metal-only change itself, with its ``[frozen]`` table and
+  ``base_layers``, belongs to a later release. The digests of the tape-out
+  base were matched by rebuilds on this machine with the same tool
+  versions, one of them from a clean clone.
