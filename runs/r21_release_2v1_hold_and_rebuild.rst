@@ -248,6 +248,12 @@ levels and faults as not applicable.
   for 1.0 and at placement, ECO and final for 2.0, and its GDS matched with
   the header dates zeroed.
 
+After the run, ``make g7500s-handoff`` on the same clone wrote
+``build/handoff/2.1``: 17 files in its manifest, each with its sha256, the
+commit 2e5edfe and a clean tree, and ``base.csv`` with the DEF, netlist and
+GDS digests of ``g7500/base_2.1.csv`` and the three tool versions; its
+digest check passed.
+
 These four runs are the release runs of this tree: each is ``signoff run
 --release -j 4`` on its configuration from a clean clone. Tag ``2.1`` is on
 commit 2e5edfe.
@@ -279,7 +285,4 @@ What was not run
 ----------------
 
 * No metal-only change was tried on the 2.1 base.
-* The hand-off folder of 2.1 (``make g7500s-handoff``) was written on the
-  build where the digests were pinned, from a tree with uncommitted
-  documents; it was not rebuilt on the clean clone.
 * No parent design has read the 2.1 views.
