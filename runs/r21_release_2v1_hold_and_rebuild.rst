@@ -270,6 +270,8 @@ f0d130d       27 of    1,703 s      beside other builds for its first 15 minutes
               27
 2e5edfe       27 of    1,824 s      beside the builds and first sign-off runs of
               27                    ``make signoff``
+e15ab22       27 of    1,705 s      alone; the tree of 2e5edfe with the records
+              27                    and documents
 ============  =======  ===========  =============================================
 
 The new step, the early sign-off of 2.1's placement, took 235 and 266 s.

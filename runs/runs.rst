@@ -450,3 +450,13 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - 0
      - 8,728 (2.1)
      - r21_release_2v1_hold_and_rebuild.rst
+   * - 12-21 15:05 CI
+     - clean clone of e15ab22, empty environment
+     - 27 of 27 steps passed in 1,705 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r21_release_2v1_hold_and_rebuild.rst
