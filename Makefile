@@ -32,18 +32,18 @@ function:
 early: $(BUILD)/pnr/2_place.def
 	signoff run $(SIGNOFF) --early $(BUILD)/pnr/2_place.def $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
-# Releases 1.0, 1.1, 2.0 and 2.1, each with its own checks, and the proof that the 2.0 RTL is the 1.1 function.
-# The four layouts are built one after the other, since releases 1.1 and 2.1 start from the builds of 1.0 and 2.0.
-# The four sign-off runs, each followed by its release's own checks, then run SIGNOFF_SIDE at a time, each pinned
-# to SIGNOFF_RELEASE_CORES cores. SIGNOFF_FLAGS=--release applies the release bars to all four runs.
+# Releases 1.0, 1.1, 2.0, 2.1 and 2.2, each with its own checks, and the proof that the 2.0 RTL is the 1.1 function.
+# The five layouts are built one after the other, since releases 1.1, 2.1 and 2.2 start from the builds of 1.0, 2.0
+# and 2.1. The five sign-off runs, each followed by its release's own checks, then run SIGNOFF_SIDE at a time, each
+# pinned to SIGNOFF_RELEASE_CORES cores. SIGNOFF_FLAGS=--release applies the release bars to all five runs.
 SIGNOFF_SIDE ?= 2
 SIGNOFF_RELEASE_CORES ?= 4
 SIGNOFF_FLAGS ?=
 RELEASE_SIGNOFF = signoff run $(SIGNOFF_FLAGS) -j $(SIGNOFF_RELEASE_CORES)
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2
 signoff:
-	$(MAKE) --no-print-directory all eco-all g7500-all g7500s-all
-	$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE) -O signoff-2.0 signoff-2.1 signoff-1.0 signoff-1.1
+	$(MAKE) --no-print-directory all eco-all g7500-all g7500s-all g7500m-all
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE) -O signoff-2.2 signoff-2.1 signoff-2.0 signoff-1.0 signoff-1.1
 
 # Each of these expects its release built, as make signoff leaves it.
 signoff-1.0:
@@ -62,6 +62,10 @@ signoff-2.0:
 signoff-2.1:
 	$(RELEASE_SIGNOFF) $(G7500S_SIGNOFF) --out $(BUILD)/signoff/g7500s
 	$(MAKE) --no-print-directory -k g7500s-own-checks
+
+signoff-2.2:
+	$(RELEASE_SIGNOFF) $(G7500M_SIGNOFF) --out $(BUILD)/signoff/g7500m
+	$(MAKE) --no-print-directory g7500m-own-checks
 
 signoff-record: all
 	signoff run $(SIGNOFF) --record --out $(BUILD)/signoff/full
@@ -148,8 +152,9 @@ handoff_items = \
 	bump_grid.csv=$(1)/bump_grid.csv,bump-grid,$(1)/bump_grid.log \
 	views_check.txt=$(2)/report.txt,check-views,-
 
-# Releases 1.0, 1.1, 2.0 and 2.1, each in a folder of its own.
-handoff: all check-views ir-map bump-grid eco-all eco-check-views eco-ir-map eco-bump-grid g7500-handoff g7500s-handoff
+# Releases 1.0, 1.1, 2.0, 2.1 and 2.2, each in a folder of its own.
+handoff: all check-views ir-map bump-grid eco-all eco-check-views eco-ir-map eco-bump-grid g7500-handoff g7500s-handoff \
+	g7500m-handoff
 	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.0 $(call handoff_items,$(PNR_DIR),$(BUILD)/views_check)
 	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.1 $(call handoff_items,$(ECO_PNR),$(BUILD)/views_check_eco)
 	cat $(HANDOFF_DIR)/1.1/manifest.csv
@@ -157,7 +162,8 @@ handoff: all check-views ir-map bump-grid eco-all eco-check-views eco-ir-map eco
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/ci $(BUILD)/views_check $(BUILD)/handoff $(BUILD)/eco \
 	  $(BUILD)/views_check_eco $(BUILD)/g7500 $(BUILD)/views_check_g7500 $(BUILD)/clock_report_g7500 \
-	  $(BUILD)/g7500s $(BUILD)/views_check_g7500s $(BUILD)/clock_report_g7500s
+	  $(BUILD)/g7500s $(BUILD)/views_check_g7500s $(BUILD)/clock_report_g7500s $(BUILD)/g7500m $(BUILD)/views_check_g7500m \
+	  $(BUILD)/clock_report_g7500m
 
 # RELEASE 1.1
 # The 1.0 sources stay as they are. The ECO's RTL and testbench are patched
@@ -294,4 +300,13 @@ eco-picture: $(ECO_PNR)/eco.png
 $(ECO_PNR)/eco.png: $(ECO_PNR)/final.def $(PNR_DIR)/final.def scripts/eco_picture.py
 	/usr/bin/python3 scripts/eco_picture.py --start $(PNR_DIR)/final.def --final $(ECO_PNR)/final.def --output $@
 
+# The grade's own checks judge release 2.2's layout when G7500_RELEASE is 2.2. The folders are set ahead of
+# the grade's rules, whose prerequisites name them.
+ifeq ($(G7500_RELEASE),2.2)
+override G7500_CHECK_BUILD = $(BUILD)/g7500m
+override G7500_CHECK_VARS = $(G7500M_VARS)
+override G7500_CHECK_SIGNOFF = signoff/$(DESIGN)_7500_metal.toml
+override G7500_CHECK_TAG = g7500m
+endif
 include g7500/g7500.mk
+include eco/metal/metal.mk
