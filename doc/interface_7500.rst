@@ -46,7 +46,9 @@ AXI4-Lite in, out   938.7 ps                44% of ``cfg_clk``
 Timing registers
 ----------------
 
-TIMING0 to TIMING5 reset to the same values as in release 1.1. Those values
+In releases 2.0 and 2.1, TIMING0 to TIMING5 reset to the same values as in
+release 1.1; release 2.2 resets them to the values of a LPDDR5X-7500 part
+(see "Reset values of release 2.2" below). The release 1.1 values
 count 1.25 ns cycles and are the slowest legal values for LPDDR5X-6400, so
 at 1.0666 ns every field that stands for a time is too short for a
 LPDDR5X-7500 part. For example:
@@ -70,3 +72,65 @@ The registers keep their values through a reset of the core alone, so reset
 recovery waits out tRAS, tWR and tRFCpb at the part's values. After both
 resets together they are back at their LPDDR5X-6400 values and must be
 written again before CTRL.enable is set.
+
+Reset values of release 2.2
+---------------------------
+
+Release 2.2 resets TIMING0 to TIMING5 to the values of a LPDDR5X-7500 part.
+Each field that stands for a time is the release 1.1 value in 1.25 ns
+cycles, taken as a time and divided by 1.0666 ns, rounded up. tCCD_S,
+tCCD_L and tRTRS count clock cycles and keep their values. Only the joint
+reset (``cfg_rst_n`` and ``rst_n`` asserted together) loads these values, as
+before; a reset of either alone keeps what was written.
+
+==========  ========  ==========  =========  ================  ============
+register    field     bits        1.1, 2.0,  time at 1.25 ns   2.2 reset
+                                  2.1 reset                    (cycles of
+                                                               1.0666 ns)
+==========  ========  ==========  =========  ================  ============
+TIMING0     tRCD      [7:0]       15         18.75 ns          18
+TIMING0     tRPpb     [15:8]      15         18.75 ns          18
+TIMING0     tRAS      [23:16]     34         42.5 ns           40
+TIMING0     tRC       [31:24]     48         60.0 ns           57
+TIMING1     tRRD      [7:0]       4          5.0 ns            5
+TIMING1     tFAW      [15:8]      16         20.0 ns           19
+TIMING1     tCCD_S    [23:16]     2          cycles            2
+TIMING1     tCCD_L    [31:24]     4          cycles            4
+TIMING2     tWTR_S    [7:0]       16         20.0 ns           19
+TIMING2     tWTR_L    [15:8]      21         26.25 ns          25
+TIMING2     tRTW      [23:16]     12         15.0 ns           15
+TIMING2     tWR       [31:24]     39         48.75 ns          46
+TIMING3     tRTP      [7:0]       8          10.0 ns           10
+TIMING3     tpbR2act  [15:8]      6          7.5 ns            8
+TIMING3     tpbR2pbR  [23:16]     72         90.0 ns           85
+TIMING3     tRPab     [31:24]     17         21.25 ns          20
+TIMING4     tRFCpb    [8:0]       224        280.0 ns          263
+TIMING4     tWCKSYNC  [23:16]     6          7.5 ns            8
+TIMING4     tWCKIDLE  [31:24]     32         40.0 ns           38
+TIMING5     tRTRS     [7:0]       4          cycles            4
+==========  ========  ==========  =========  ================  ============
+
+The words that software reads after the joint reset:
+
+==========  =======  ==============  ==============
+register    address  2.0, 2.1        2.2
+==========  =======  ==============  ==============
+TIMING0     0x010    0x3022_0F0F     0x3928_1212
+TIMING1     0x014    0x0402_1004     0x0402_1305
+TIMING2     0x018    0x270C_1510     0x2E0F_1913
+TIMING3     0x01C    0x1148_0608     0x1455_080A
+TIMING4     0x020    0x2006_00E0     0x2608_0107
+TIMING5     0x024    0x0000_0004     0x0000_0004
+==========  =======  ==============  ==============
+
+What software sees on each release of the grade:
+
+- Releases 2.0 and 2.1: after the joint reset the registers hold the
+  LPDDR5X-6400 values above. Software must write all six before it sets
+  CTRL.enable.
+- Release 2.2: after the joint reset the registers hold the LPDDR5X-7500
+  values, and traffic may start without a TIMING write. A part whose data
+  sheet needs longer times is written as before.
+- On every release, software that writes the six registers before enabling
+  the channel works unchanged, and the written values are kept through a
+  reset of either domain alone.
