@@ -45,15 +45,22 @@ function_lane() {
   step function make function SIGNOFF_CORES="$function_cores"
 }
 
-# RELEASE 1.1 AND 2.0 LANE
+# RELEASE 1.1, 2.0 AND 2.2 LANE
 # The ECO's bench on the patched RTL and the mutant cases that its runs must catch, then the 7500 grade's bench
 # at its own period and the lockstep run of the grade's RTL against the patched 1.1 RTL, with its bad case.
+# Release 2.2's bench with its reset mutant, and the proof that its RTL differs from 2.0 only in the 45 reset
+# bits, with both bad cases.
 eco_lane() {
   step eco-function make eco-function SIGNOFF_CORES="$eco_cores"
   step mutant-cases make mutant-cases
   step g7500-function make g7500-function SIGNOFF_CORES="$eco_cores"
   step g7500-lockstep make g7500-lockstep
   step g7500-lockstep-case make g7500-lockstep-case
+  step g7500m-function make g7500m-function SIGNOFF_CORES="$eco_cores"
+  step g7500m-mutant-reset make g7500m-mutant-reset
+  step g7500m-rtl-proof make g7500m-rtl-proof
+  step g7500m-rtl-proof-write-case make g7500m-rtl-proof-write-case
+  step g7500m-rtl-proof-ctrl-case make g7500m-rtl-proof-ctrl-case
 }
 
 # FLOW LANE
@@ -95,7 +102,7 @@ wait $function_pid $eco_pid $flow_pid
 # COUNT
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
-expected=27
+expected=32
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  only $((passed + failed)) of $expected steps reported"
   failed=$((failed + 1))
