@@ -40,8 +40,7 @@ g7500m-function: g7500m-source
 
 # LAYOUT
 # The stage starts from the 2.1 layout, built by its own rules and checked against its pinned digests.
-G7500M_KEEP = $(foreach file,final.odb final.def final.spef final.v scan_chains.txt views/$(DESIGN).lef \
-	$(foreach corner,$(VIEW_CORNERS),views/$(DESIGN)_$(corner).lib),-o $(G7500M_PNR)/$(file))
+G7500M_KEEP = $(foreach file,final.odb final.def final.spef final.v scan_chains.txt,-o $(G7500M_PNR)/$(file))
 G7500M_VARS = $(G7500S_VARS) PNR_DIR=$(G7500M_PNR)
 
 .PHONY: g7500m-layout g7500m-gds g7500m-views g7500m-picture g7500m-metal-picture g7500m-all
