@@ -75,7 +75,7 @@ include tools/metal.mk
 # G7500_RELEASE=2.2 (see the Makefile), then the checks of the metal change itself.
 G7500M_GRADE_CHECKS := g7500-slvt-final g7500-check-floorplan g7500-check-dropin g7500-check-dropin-case g7500-check-grid \
 	g7500-check-grid-case g7500-ir-peak g7500-ir-peak-case g7500-scan-shift g7500-check-views g7500-clock-report
-G7500M_CHECKS := g7500m-slvt g7500m-xcheck g7500m-reach g7500m-reach-case g7500m-mask-report g7500m-mask-report-case \
+G7500M_CHECKS := g7500m-slvt g7500m-xcheck g7500m-wiring g7500m-wiring-case g7500m-reach g7500m-reach-case g7500m-mask-report g7500m-mask-report-case \
 	g7500m-base-case g7500m-rtl-proof g7500m-rtl-proof-write-case g7500m-rtl-proof-ctrl-case
 .PHONY: g7500m-own-checks g7500m-slvt g7500m-xcheck g7500m-signoff g7500m-signoff-record g7500m-handoff
 
@@ -90,6 +90,21 @@ g7500m-slvt: g7500m-synth
 
 g7500m-xcheck: g7500m-source
 	$(MAKE) --no-print-directory -f tools/checks.mk xcheck DESIGN_JSON=$(G7500M_JSON) XCHECK_DIR=$(BUILD)/checks/g7500m_xcheck
+
+# Net by net against the 2.1 layout: only nets whose connections changed change their routing, a net that
+# only gains connections keeps every path, and every added or removed path lies on M1 to M4. The bad case
+# takes one path out of a net that the change does not touch.
+G7500M_WIRING = python3 scripts/metal_wiring.py --start $(G7500S_PNR)/final.def --report $(G7500M_PNR)/$(1).rpt --final
+.PHONY: g7500m-wiring g7500m-wiring-case
+g7500m-wiring: g7500m-layout
+	$(call G7500M_WIRING,wiring) $(G7500M_PNR)/final.def
+
+g7500m-wiring-case: g7500m-layout
+	python3 tests/cases/def_path_removed.py $(G7500M_PNR)/final.def $(G7500M_BUILD)/final_path_removed.def net12290
+	! $(call G7500M_WIRING,wiring_case) $(G7500M_BUILD)/final_path_removed.def > /dev/null
+	grep '^FAIL\|^metal_wiring' $(G7500M_PNR)/wiring_case.rpt
+	test $$(grep -c '^FAIL' $(G7500M_PNR)/wiring_case.rpt) -eq 1
+	grep -q '^FAIL net net12290 lost 1 paths but no connection' $(G7500M_PNR)/wiring_case.rpt
 
 # SIGN-OFF AND HAND-OFF
 g7500m-signoff: g7500m-all
