@@ -276,12 +276,15 @@ def pattern_regex(pattern):
 
 # FIGURES
 class Figure:
-    def __init__(self, what, limit=None, spares=0, cells=0, distances=None):
+    def __init__(self, what, limit=None, spares=0, cells=0, distances=None, targets=None):
         self.what = what
         self.limit = limit
         self.spares = spares
         self.cells = cells
         self.checks = Checks()
+        self.distances = distances or []
+        self.targets = targets or []
+        self.left = False
         self.worst = max(distances) if distances else math.nan
         self.p95 = percentile(distances or [])
         if distances and math.isinf(self.worst):
@@ -294,8 +297,12 @@ class Figure:
         return not self.checks.failures
 
 
-def reach_figure(what, limit, queries, points):
-    return Figure(what, limit, len(points), len(queries), nearest(queries, points))
+# A target is a spare's name and centre.
+def reach_figure(what, limit, queries, targets):
+    figure = Figure(what, limit, len(targets), len(queries),
+                    nearest(queries, [(x, y) for _, x, y in targets]), targets)
+    figure.queries = queries
+    return figure
 
 
 def parse_spares(cells, plan, structure):
@@ -339,18 +346,24 @@ def gate_figures(plan, design_cells, spares):
     queries = [(cell["x"], cell["y"]) for cell in design_cells]
     figures = []
     for kind in plan["cluster"]:
-        targets = [(spare["x"], spare["y"]) for spare in spares.values() if spare["kind"] == kind]
+        targets = [(spare["name"], spare["x"], spare["y"]) for spare in spares.values() if spare["kind"] == kind]
         figures.append(reach_figure(f"gate {kind}", plan["reach"], queries, targets))
 
     members = defaultdict(lambda: defaultdict(list))
     for spare in spares.values():
         members[spare["cluster"]][spare["kind"]].append((spare["x"], spare["y"]))
     complete = []
+    centres = []
     for cluster, kinds in sorted(members.items()):
         if all(len(kinds.get(kind, [])) >= count for kind, (_, count) in plan["cluster"].items()):
             complete.append([kinds[kind] for kind in plan["cluster"]])
+            points = [point for kind in plan["cluster"] for point in kinds[kind]]
+            centres.append((f"cluster {cluster}", sum(x for x, _ in points) / len(points),
+                            sum(y for _, y in points) / len(points)))
     distances = nearest_cluster(queries, complete)
-    figures.append(Figure("complete cluster", plan["reach"], len(complete), len(queries), distances))
+    figure = Figure("complete cluster", plan["reach"], len(complete), len(queries), distances, centres)
+    figure.queries = queries
+    figures.append(figure)
     return figures, len(complete)
 
 
@@ -385,7 +398,7 @@ def flop_figures(plan, cells, by_plain, spares, chains):
         if chain["clock"] != clock:
             problems[clock].append(f"spare flop {spare['name']} of kind {spare['kind']} ({clock}) "
                                    f"is on chain {chain['chain']} of {chain['clock']}")
-        targets[chain["clock"]].append((spare["x"], spare["y"]))
+        targets[chain["clock"]].append((spare["name"], spare["x"], spare["y"]))
 
     figures = []
     for clock in clocks:
@@ -409,12 +422,12 @@ def slvt_figures(plan, design_cells, spares):
         unique = {cell["name"]: (cell["x"], cell["y"]) for cell in matched}
         queries = list(unique.values())
         for kind in plan["slvt"]:
-            targets = [(spare["x"], spare["y"]) for spare in spares.values() if spare["kind"] == kind]
+            targets = [(spare["name"], spare["x"], spare["y"]) for spare in spares.values() if spare["kind"] == kind]
             figures.append(reach_figure(f"SLVT {region} {kind}", plan["slvt_reach"], queries, targets))
     return figures
 
 
-def timing_figure(plan, cells, by_plain, spares):
+def timing_registers(plan, by_plain):
     bases = defaultdict(list)
     for plain, name in by_plain.items():
         match = re.match(r"(u_csr\.g_register\[\d+\]\.g_bit\[\d+\]\.g_stored\.field_bit)(\$.*)?$", plain)
@@ -425,7 +438,12 @@ def timing_figure(plan, cells, by_plain, spares):
         base = f"u_csr.g_register[{register}].g_bit[{bit}].g_stored.field_bit"
         if len(bases[base]) != 1:
             raise InputError(f"TIMING bit {field}: {len(bases[base])} instances named {base}")
-        registers.append(cells[bases[base][0]])
+        registers.append(bases[base][0])
+    return registers
+
+
+def timing_figure(plan, cells, by_plain, spares):
+    registers = [cells[name] for name in timing_registers(plan, by_plain)]
 
     gates = [spare for spare in spares.values() if spare["kind"] in plan["two_input"]]
     options = []
@@ -459,6 +477,86 @@ def timing_figure(plan, cells, by_plain, spares):
     return figure
 
 
+# On a layout that uses its TIMING extras, a bit is served by its own extra when that extra takes
+# no tie, drives the register's D pin and sits within reach of the register.
+def served_figure(plan, cells, by_plain, masters, spares, wiring, used):
+    pin_net = wiring["pin_net"]
+    connections = wiring["connections"]
+    figure = Figure("TIMING registers", plan["reach"], 0, len(plan["timing_bits"]))
+    figure.matched = 0
+    figure.unserved = []
+    by_name = {spare["name"]: name for name, spare in spares.items()}
+    for (field, _, bit, change), register in zip(plan["timing_bits"], timing_registers(plan, by_plain)):
+        extra = f"spare_{field}_{'or2' if change == 'set' else 'and2'}_{bit}"
+        name = by_name.get(extra)
+        reasons = []
+        if name is None:
+            reasons.append(f"no extra {extra}")
+        elif name not in used:
+            reasons.append(f"{extra} is tied")
+        else:
+            figure.spares += 1
+            tie_net = wiring["tie_net"].get(spares[name]["cluster"])
+            for pin, net in sorted(used[name].items()):
+                if net is None or net == tie_net:
+                    reasons.append(f"{extra}/{pin} is on {'no net' if net is None else 'its tie net'}")
+            out = pin_net.get((name, output_pin(spares[name], masters)))
+            if out is None or (register, "D") not in connections[out]:
+                reasons.append(f"{extra} does not drive the register's D pin")
+            distance = abs(spares[name]["x"] - cells[register]["x"]) + abs(spares[name]["y"] - cells[register]["y"])
+            if distance > plan["reach"] + EPSILON:
+                reasons.append(f"{extra} is {distance:.2f} um from the register")
+        if reasons:
+            figure.unserved.append(cells[register]["name"])
+            figure.checks.expect(False, f"TIMING {field} bit {bit} ({cells[register]['name']}) is not served: "
+                                        + ", ".join(reasons))
+        else:
+            figure.matched += 1
+    return figure
+
+
+# Cells that some spare reached within the limit and that no unused spare now reaches. Cells in
+# touching buckets form one area, which names the used targets that were nearest to its cells.
+def left_areas(remaining, whole):
+    kept = {label for label, _, _ in remaining.targets}
+    taken = [target for target in whole.targets if target[0] not in kept]
+    if not taken:
+        return []
+    cells = defaultdict(list)
+    for index, (x, y) in enumerate(whole.queries):
+        if remaining.distances[index] > remaining.limit + EPSILON and whole.distances[index] <= whole.limit + EPSILON:
+            cells[(math.floor(x / BUCKET_UM), math.floor(y / BUCKET_UM))].append(index)
+
+    parent = {bucket: bucket for bucket in cells}
+
+    def root(bucket):
+        while parent[bucket] != bucket:
+            parent[bucket] = parent[parent[bucket]]
+            bucket = parent[bucket]
+        return bucket
+
+    for column, row in cells:
+        for step in ((1, -1), (1, 0), (1, 1), (0, 1)):
+            neighbour = (column + step[0], row + step[1])
+            if neighbour in cells:
+                parent[root(neighbour)] = root((column, row))
+    groups = defaultdict(list)
+    for bucket, members in cells.items():
+        groups[root(bucket)] += members
+
+    areas = []
+    for members in groups.values():
+        points = [whole.queries[index] for index in members]
+        labels = defaultdict(int)
+        for x, y in points:
+            labels[min(taken, key=lambda target: abs(target[1] - x) + abs(target[2] - y))[0]] += 1
+        areas.append({"cells": len(members), "worst": max(remaining.distances[index] for index in members),
+                      "box": (min(x for x, _ in points), min(y for _, y in points),
+                              max(x for x, _ in points), max(y for _, y in points)),
+                      "used": sorted(labels, key=lambda label: (-labels[label], label))})
+    return sorted(areas, key=lambda area: (-area["worst"], area["box"]))
+
+
 def cone_list(plan, cells, by_plain, design_names, spares, slack_rows):
     cost = plan["cost"]
     kinds = plan["two_input"]
@@ -489,18 +587,8 @@ def cone_list(plan, cells, by_plain, design_names, spares, slack_rows):
     return len(endpoints), named, stems
 
 
-def structure_check(plan, design, masters, spares, structure):
-    by_cluster = defaultdict(list)
-    for name, spare in spares.items():
-        by_cluster[spare["cluster"]].append(name)
-    fields = {field for field, _, _, _ in plan["timing_bits"]}
-    for cluster, names in sorted(by_cluster.items()):
-        structure.expect(cluster_type(cluster, fields) is not None,
-                         f"cluster {cluster} is not a lattice (l<n>), SLVT (s<n>), cfg_clk flop (c<n>) or TIMING field cluster")
-        ties = [name for name in names if spares[name]["kind"] == TIE_KIND]
-        structure.expect(len(ties) == 1, f"cluster {cluster} has {len(ties)} tie-low cells")
-
-    # nets of the spares
+# NETS OF THE SPARES
+def spare_wiring(design, masters, spares):
     pin_net = {}
     connections = {}
     for net, data in design["nets"].items():
@@ -518,16 +606,62 @@ def structure_check(plan, design, masters, spares, structure):
             return None
         return masters[component["master"]]["pins"].get(pin, {}).get("direction")
 
-    def tie_output(name):
-        outputs = [pin for pin, info in masters[spares[name]["master"]]["pins"].items() if info["direction"] == "OUTPUT"]
-        if len(outputs) != 1:
-            raise InputError(f"tie master {spares[name]['master']} has {len(outputs)} outputs")
-        return outputs[0]
-
     tie_of = {}
     for name, spare in spares.items():
         if spare["kind"] == TIE_KIND:
-            tie_of[spare["cluster"]] = (name, tie_output(name))
+            outputs = [pin for pin, info in masters[spare["master"]]["pins"].items() if info["direction"] == "OUTPUT"]
+            if len(outputs) != 1:
+                raise InputError(f"tie master {spare['master']} has {len(outputs)} outputs")
+            tie_of[spare["cluster"]] = (name, outputs[0])
+    return {"pin_net": pin_net, "connections": connections, "direction": direction, "tie_of": tie_of,
+            "tie_net": {cluster: pin_net.get(pin) for cluster, pin in tie_of.items()}}
+
+
+# The pins that the base ties low: every input of a gate and the D input of a flop.
+def tied_pins(spare, masters):
+    pins = masters[spare["master"]]["pins"]
+    if spare["role"] == "flop":
+        return ["D"]
+    if spare["role"] == "gate":
+        return [pin for pin, info in pins.items()
+                if info["use"] not in ("POWER", "GROUND") and info["direction"] == "INPUT"]
+    return []
+
+
+def output_pin(spare, masters):
+    outputs = [pin for pin, info in masters[spare["master"]]["pins"].items()
+               if info["use"] not in ("POWER", "GROUND") and info["direction"] == "OUTPUT"]
+    if len(outputs) != 1:
+        raise InputError(f"spare master {spare['master']} has {len(outputs)} outputs")
+    return outputs[0]
+
+
+# A spare is used when one of its tied pins is on a net other than its cluster's tie net.
+def find_used(masters, spares, wiring):
+    used = {}
+    for name, spare in spares.items():
+        tie_net = wiring["tie_net"].get(spare["cluster"])
+        nets = {pin: wiring["pin_net"].get((name, pin)) for pin in tied_pins(spare, masters)}
+        if any(net is not None and net != tie_net for net in nets.values()):
+            used[name] = nets
+    return used
+
+
+def structure_check(plan, masters, spares, wiring, used, structure):
+    by_cluster = defaultdict(list)
+    for name, spare in spares.items():
+        by_cluster[spare["cluster"]].append(name)
+    fields = {field for field, _, _, _ in plan["timing_bits"]}
+    for cluster, names in sorted(by_cluster.items()):
+        structure.expect(cluster_type(cluster, fields) is not None,
+                         f"cluster {cluster} is not a lattice (l<n>), SLVT (s<n>), cfg_clk flop (c<n>) or TIMING field cluster")
+        ties = [name for name in names if spares[name]["kind"] == TIE_KIND]
+        structure.expect(len(ties) == 1, f"cluster {cluster} has {len(ties)} tie-low cells")
+
+    pin_net = wiring["pin_net"]
+    connections = wiring["connections"]
+    direction = wiring["direction"]
+    tie_of = wiring["tie_of"]
 
     def check_tied(name, pin):
         net = pin_net.get((name, pin))
@@ -539,6 +673,16 @@ def structure_check(plan, design, masters, spares, structure):
         structure.expect(want is not None and drivers == [want],
                          f"{name}/{pin} is on net {net}, driven by "
                          f"{', '.join('/'.join(driver) for driver in drivers) or 'nothing'}, not by its cluster's tie-low cell")
+
+    # A used spare keeps no input open, and a used gate drives a load.
+    def check_used(name):
+        for pin, net in used[name].items():
+            structure.expect(net is not None, f"{name}/{pin} of a used spare is on no net")
+        if spares[name]["role"] == "gate":
+            out = output_pin(spares[name], masters)
+            net = pin_net.get((name, out))
+            structure.expect(net is not None and len(connections[net]) > 1,
+                             f"output {name}/{out} of a used spare drives nothing")
 
     tie_nets = {}
     tie_loads = []
@@ -555,6 +699,8 @@ def structure_check(plan, design, masters, spares, structure):
                 tie_loads.append(loads)
                 structure.expect(loads <= plan["tie_fanout"],
                                  f"tie net {net} has {loads} loads, over {plan['tie_fanout']}")
+        elif name in used:
+            check_used(name)
         elif spare["role"] == "gate":
             for pin, info in pins.items():
                 if info["use"] in ("POWER", "GROUND"):
@@ -568,11 +714,12 @@ def structure_check(plan, design, masters, spares, structure):
                                      f"output {name}/{pin} drives net {net}")
         else:
             flops += 1
-            clock_pins = [pin for pin, info in pins.items() if info["use"] == "CLOCK"]
             for pin in ("D", "SE", "SI"):
                 if pin not in pins:
                     raise InputError(f"spare flop master {spare['master']} has no pin {pin}")
             check_tied(name, "D")
+        if spare["role"] == "flop":
+            clock_pins = [pin for pin, info in pins.items() if info["use"] == "CLOCK"]
             for pin in clock_pins + ["SE", "SI"]:
                 net = pin_net.get((name, pin))
                 live = net is not None and len(connections[net]) > 1
@@ -630,12 +777,33 @@ def main():
             design_cells.append(cell)
         design_names = {by_plain[cell["name"]] for cell in design_cells}
 
-        gates, complete = gate_figures(plan, design_cells, spares)
-        flops = flop_figures(plan, cells, by_plain, spares, chains)
-        slvt = slvt_figures(plan, design_cells, spares)
-        timing = timing_figure(plan, cells, by_plain, spares)
-        judged_endpoints, named, stems = cone_list(plan, cells, by_plain, design_names, spares, slack_rows)
-        summary = structure_check(plan, design, masters, spares, structure)
+        wiring = spare_wiring(design, masters, spares)
+        used = find_used(masters, spares, wiring)
+        remaining = {name: spare for name, spare in spares.items() if name not in used}
+        fields = {field for field, _, _, _ in plan["timing_bits"]}
+        extras_used = any(cluster_type(spares[name]["cluster"], fields) == "TIMING" for name in used)
+
+        # Reach is judged on the unused spares. On a layout that uses spares the figures over every
+        # spare tell an area that a used spare left from one that never had a spare in reach.
+        gates, complete = gate_figures(plan, design_cells, remaining)
+        flops = flop_figures(plan, cells, by_plain, remaining, chains)
+        slvt = slvt_figures(plan, design_cells, remaining)
+        areas = []
+        if used:
+            whole = gate_figures(plan, design_cells, spares)[0] + flop_figures(plan, cells, by_plain, spares, chains) \
+                + slvt_figures(plan, design_cells, spares)
+            for figure, before in zip(gates + flops + slvt, whole):
+                found = left_areas(figure, before)
+                areas += [(figure.what, area) for area in found]
+                if found and not figure.passed() and before.passed():
+                    figure.left = True
+                    figure.checks = Checks()
+        if extras_used:
+            timing = served_figure(plan, cells, by_plain, masters, spares, wiring, used)
+        else:
+            timing = timing_figure(plan, cells, by_plain, remaining)
+        judged_endpoints, named, stems = cone_list(plan, cells, by_plain, design_names, remaining, slack_rows)
+        summary = structure_check(plan, masters, spares, wiring, used, structure)
     except (InputError, OSError, KeyError, ValueError, IndexError) as error:
         message = f"spare_reach: cannot read the inputs: {error}"
         print(message)
@@ -649,22 +817,53 @@ def main():
     table = gates + flops + slvt
     lines.append(f"{'figure':30s} {'spares':>6s} {'cells':>6s} {'worst um':>9s} {'p95 um':>7s} {'limit':>6s}  result")
     for figure in table:
+        result = "left" if figure.left else ("pass" if figure.passed() else "FAIL")
         lines.append(f"{figure.what:30s} {figure.spares:6d} {figure.cells:6d} {number(figure.worst):>9s} "
-                     f"{number(figure.p95):>7s} {figure.limit:6.1f}  {'pass' if figure.passed() else 'FAIL'}")
+                     f"{number(figure.p95):>7s} {figure.limit:6.1f}  {result}")
     lines.append("Distances are Manhattan between cell centres. An SLVT region is its registers (the cells that its "
                  "patterns match), because the flat netlist's gates carry no unit name.")
+    if used:
+        lines.append("Only unused spares count. A figure marked left is over its limit only where used spares were "
+                     "the nearest, and those areas are listed below.")
     lines.append("")
 
-    lines.append(f"TIMING: {timing.matched} of {timing.cells} registers have their own two-input spare within "
-                 f"{plan['reach']:.1f} um ({timing.spares} two-input spares in reach), "
-                 f"{'pass' if timing.passed() else 'FAIL'}")
+    if extras_used:
+        lines.append(f"TIMING: {timing.matched} of {timing.cells} bits served ({timing.spares} extras used, "
+                     f"connected within {plan['reach']:.1f} um), {'pass' if timing.passed() else 'FAIL'}")
+    else:
+        lines.append(f"TIMING: {timing.matched} of {timing.cells} registers have their own two-input spare within "
+                     f"{plan['reach']:.1f} um ({timing.spares} two-input spares in reach), "
+                     f"{'pass' if timing.passed() else 'FAIL'}")
     if timing.unserved:
         more = f" and {len(timing.unserved) - 3} more" if len(timing.unserved) > 3 else ""
-        lines.append(f"  without a spare: {', '.join(timing.unserved[:3])}{more}")
+        lines.append(f"  {'not served' if extras_used else 'without a spare'}: {', '.join(timing.unserved[:3])}{more}")
     lines.append(f"Structure: {summary['gate_pins']} gate inputs and {summary['flops']} flop D pins tied in "
                  f"{summary['clusters']} clusters, {summary['tie_nets']} tie nets of at most {summary['largest']} "
-                 f"loads (limit {plan['tie_fanout']}), {'pass' if not structure.failures else 'FAIL'}")
+                 f"loads (limit {plan['tie_fanout']}), " + (f"{len(used)} spares used, " if used else "")
+                 + f"{'pass' if not structure.failures else 'FAIL'}")
     lines.append("")
+
+    # USED SPARES
+    if used:
+        kinds = defaultdict(list)
+        for name in sorted(used):
+            kinds[cluster_type(spares[name]["cluster"], fields) or "unknown"].append(spares[name]["name"])
+        lines.append(f"Used spares: {len(used)}, " + ", ".join(f"{kind} {len(names)}" for kind, names in sorted(kinds.items())))
+        for kind, names in sorted(kinds.items()):
+            if kind != "TIMING":
+                lines.append(f"  {kind}: {', '.join(names)}")
+        lines.append(f"Areas that used spares leave without a spare of the kind within the limit: {len(areas) or 'none'}")
+        if areas:
+            lines.append(f"  {'figure':24s} {'cells':>6s} {'x0, y0 - x1, y1 um':>26s} {'worst um':>9s}  used spares")
+            for what, area in areas:
+                box = "{:.1f}, {:.1f} - {:.1f}, {:.1f}".format(*area["box"])
+                more = f" and {len(area['used']) - 3} more" if len(area["used"]) > 3 else ""
+                lines.append(f"  {what:24s} {area['cells']:6d} {box:>26s} {area['worst']:9.2f}  "
+                             f"{', '.join(area['used'][:3])}{more}")
+            lines.append("  The worst distance is that of the nearest unused spare, which a next fix in the area "
+                         "would take. Used spares are listed by the number of the area's cells that they were "
+                         "nearest to.")
+        lines.append("")
 
     # CONES
     lines.append(f"Cones that a one-gate insertion would not fit: {named} of {judged_endpoints} endpoints")
@@ -681,18 +880,17 @@ def main():
     # COUNTS
     by_kind = defaultdict(int)
     clusters = defaultdict(set)
-    areas = defaultdict(float)
-    fields = {field for field, _, _, _ in plan["timing_bits"]}
+    spare_area = defaultdict(float)
     for spare in spares.values():
         by_kind[spare["kind"]] += 1
         kind = cluster_type(spare["cluster"], fields) or "unknown"
         clusters[kind].add(spare["cluster"])
-        areas[kind] += spare["area"]
+        spare_area[kind] += spare["area"]
     lines.append("Spares by kind: " + ", ".join(f"{kind} {by_kind[kind]}" for kind in plan["kinds"]))
     lines.append("Clusters: " + "".join(f"{kind} {len(names)}, " for kind, names in sorted(clusters.items()))
                  + f"{complete} complete")
-    lines.append(f"Spare area: {sum(areas.values()):.2f} um2 in {len(spares)} cells"
-                 + "".join(f", {kind} {area:.2f}" for kind, area in sorted(areas.items())))
+    lines.append(f"Spare area: {sum(spare_area.values()):.2f} um2 in {len(spares)} cells"
+                 + "".join(f", {kind} {area:.2f}" for kind, area in sorted(spare_area.items())))
     lines.append("")
 
     judged = table + [timing]
@@ -702,11 +900,13 @@ def main():
     failures += structure.failures[:FAIL_LINES]
     if len(structure.failures) > FAIL_LINES:
         failures.append(f"structure: {len(structure.failures) - FAIL_LINES} more misses")
+    left = sum(figure.left for figure in table)
+    left_note = f", {left} left by used spares" if left else ""
     if failed:
-        lines.append(f"spare_reach: FAIL, {failed} of {total} figures")
+        lines.append(f"spare_reach: FAIL, {failed} of {total} figures{left_note}")
         lines += [f"FAIL {message}" for message in failures]
     else:
-        lines.append(f"spare_reach: PASS, {total} figures")
+        lines.append(f"spare_reach: PASS, {total} figures{left_note}")
 
     text = "\n".join(lines) + "\n"
     print(text, end="")

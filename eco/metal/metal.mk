@@ -75,7 +75,8 @@ include tools/metal.mk
 # G7500_RELEASE=2.2 (see the Makefile), then the checks of the metal change itself.
 G7500M_GRADE_CHECKS := g7500-slvt-final g7500-check-floorplan g7500-check-dropin g7500-check-dropin-case g7500-check-grid \
 	g7500-check-grid-case g7500-ir-peak g7500-ir-peak-case g7500-scan-shift g7500-check-views g7500-clock-report
-G7500M_CHECKS := g7500m-slvt g7500m-xcheck g7500m-wiring g7500m-wiring-case g7500m-reach g7500m-reach-case g7500m-mask-report g7500m-mask-report-case \
+G7500M_CHECKS := g7500m-slvt g7500m-xcheck g7500m-wiring g7500m-wiring-case g7500m-reach g7500m-reach-case g7500m-reach-rules \
+	g7500m-mask-report g7500m-mask-report-case \
 	g7500m-base-case g7500m-rtl-proof g7500m-rtl-proof-write-case g7500m-rtl-proof-ctrl-case
 .PHONY: g7500m-own-checks g7500m-slvt g7500m-xcheck g7500m-signoff g7500m-signoff-record g7500m-handoff
 
