@@ -50,6 +50,24 @@ macrame_msch_7500,setup_slack_ns,0.068672
 macrame_msch_7500,synth_cells,51988
 macrame_msch_7500,timed_endpoints,49382
 macrame_msch_7500,wire_length_um,422607
+macrame_msch_7500_metal,bench_act_latency_cycles,9
+macrame_msch_7500_metal,bench_hit_columns_per_kcycle,500
+macrame_msch_7500_metal,bench_peak_from_ns,1128
+macrame_msch_7500_metal,bench_peak_to_ns,17247
+macrame_msch_7500_metal,cell_area_um2,8728.32
+macrame_msch_7500_metal,core_area_um2,17962.1
+macrame_msch_7500_metal,die_area_um2,18582.1
+macrame_msch_7500_metal,excepted_endpoints,20
+macrame_msch_7500_metal,exceptions,4
+macrame_msch_7500_metal,hold_slack_ns,0.008988
+macrame_msch_7500_metal,max_delays_ns,1.0666
+macrame_msch_7500_metal,nets_rerouted_recorded,112
+macrame_msch_7500_metal,period_ns,1.0666
+macrame_msch_7500_metal,power_mw,38.2833
+macrame_msch_7500_metal,setup_slack_ns,0.065401
+macrame_msch_7500_metal,synth_cells,51599
+macrame_msch_7500_metal,timed_endpoints,49565
+macrame_msch_7500_metal,wire_length_um,431845
 macrame_msch_7500_spares,bench_act_latency_cycles,9
 macrame_msch_7500_spares,bench_hit_columns_per_kcycle,500
 macrame_msch_7500_spares,bench_peak_from_ns,1128
