@@ -301,10 +301,11 @@ $(ECO_PNR)/eco.png: $(ECO_PNR)/final.def $(PNR_DIR)/final.def scripts/eco_pictur
 	/usr/bin/python3 scripts/eco_picture.py --start $(PNR_DIR)/final.def --final $(ECO_PNR)/final.def --output $@
 
 # The grade's own checks judge release 2.2's layout when G7500_RELEASE is 2.2. The folders are set ahead of
-# the grade's rules, whose prerequisites name them.
+# the grade's rules, whose prerequisites name them, and the sub-makes that they start keep the layout's
+# files, which the flow's stage rules would otherwise make again from a floorplan.
 ifeq ($(G7500_RELEASE),2.2)
 override G7500_CHECK_BUILD = $(BUILD)/g7500m
-override G7500_CHECK_VARS = $(G7500M_VARS)
+override G7500_CHECK_VARS = $(G7500M_VARS) $(G7500M_KEEP)
 override G7500_CHECK_SIGNOFF = signoff/$(DESIGN)_7500_metal.toml
 override G7500_CHECK_TAG = g7500m
 endif

@@ -40,7 +40,7 @@ g7500m-function: g7500m-source
 
 # LAYOUT
 # The stage starts from the 2.1 layout, built by its own rules and checked against its pinned digests.
-G7500M_KEEP = $(foreach file,final.odb final.def final.spef final.v scan_chains.txt,-o $(G7500M_PNR)/$(file))
+G7500M_KEEP = $(foreach file,final.odb final.def final.spef final.v scan_chains.txt 1_floorplan.def,-o $(G7500M_PNR)/$(file))
 G7500M_VARS = $(G7500S_VARS) PNR_DIR=$(G7500M_PNR)
 
 .PHONY: g7500m-layout g7500m-gds g7500m-views g7500m-picture g7500m-metal-picture g7500m-all
@@ -77,7 +77,7 @@ G7500M_GRADE_CHECKS := g7500-slvt-final g7500-check-floorplan g7500-check-dropin
 	g7500-check-grid-case g7500-ir-peak g7500-ir-peak-case g7500-scan-shift g7500-check-views g7500-clock-report
 G7500M_CHECKS := g7500m-slvt g7500m-xcheck g7500m-wiring g7500m-wiring-case g7500m-reach g7500m-reach-case g7500m-reach-rules \
 	g7500m-mask-report g7500m-mask-report-case \
-	g7500m-base-case g7500m-rtl-proof g7500m-rtl-proof-write-case g7500m-rtl-proof-ctrl-case
+	g7500m-base-case g7500m-rtl-proof g7500m-rtl-proof-write-case g7500m-rtl-proof-ctrl-case g7500m-mutant-reset
 .PHONY: g7500m-own-checks g7500m-slvt g7500m-xcheck g7500m-signoff g7500m-signoff-record g7500m-handoff
 
 g7500m-own-checks:
