@@ -645,3 +645,80 @@ releases and CI in ``runs/r21_release_2v1_hold_and_rebuild.rst`` (r21).
        is reported with and without spares.
      - the floorplan check on the 2.1 layout (r21) and at placement in CI
      - fixed, passes: 52.97% with spares, 52.51% without
+
+Release 2.2 review
+------------------
+
+The plan of release 2.2 (TIMING0 to TIMING5 reset to a LPDDR5X-7500 part's
+values, in metal only on the 2.1 base) was reviewed before the first change.
+Each case below held for that plan. The runs are recorded in
+``runs/r22_release_2v2_metal.rst`` (r22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 24 8
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - ME1
+     - A set bit of TIMING2 joins its OR2 extra to ``both_reset`` and to the
+       flop's old D net. If every net whose pins change is ripped up and
+       routed again on M1 to M4, ``both_reset`` loses any 2.1 segment on M5
+       to M7 and its V4 cuts, so the held layers from V4 up and the mask
+       claim fail although the new wiring is low.
+     - serious
+     - Every net keeps its 2.1 shapes. The nets that lose a pin are pruned
+       to the routing that still joins their pins, and a net that keeps its
+       routing gets its new pins by a branch routed in a scratch session
+       with every other net held, ending on a via to its own M2 to M4 wire.
+       The mask report counts removed shapes as well as added ones.
+     - the 2.2 sign-off's ``[frozen]`` check with ``base_layers`` and
+       layers V4 to M9, the mask report (six layers differ, V1 to M4, none
+       from V4 up) and the wiring check (three nets kept all their routing
+       and gained a branch), each with its bad case (r22)
+     - fixed, passes
+   * - ME2
+     - 2.1's reach report compares the TIMING extras in reach with the 45
+       that the change needs; after 2.2 all 45 are used, so it would read 0
+       of 45 and fail. An inverting gate taken from a lattice cluster leaves
+       cells near it far from the next of its kind, and a later fix there
+       loses it without warning.
+     - serious
+     - Rules for a layout that uses spares: a used extra is served when it
+       is connected and within 20 um of its register, reach is judged on
+       the spares left, and every area that a used spare leaves without a
+       kind within 20 um is listed with its figure. The reset complement is
+       one lattice OR2 for the whole group, from the synchronized resets.
+     - the reach report on the 2.2 layout (45 of 45 served; the OR2 of
+       cluster l16 leaves 1,720 cells up to 33.78 um from an OR2, listed),
+       its region-removed bad case, and the rules on rewired copies of the
+       2.1 DEF with a tied extra as bad case (r22)
+     - fixed, passes; the hole is listed
+   * - ME3
+     - The RTL patch also changes CTRL's reset value by a context error. The
+       register block compared with ``both_reset`` low passes, ``equiv``
+       and ``rtl`` compare with the same patched RTL, and the bench reads
+       back only TIMING0 to TIMING5, so the extra change is built into
+       metal unseen.
+     - minor
+     - A second proof with ``both_reset`` high: every register bit but the
+       45 takes 2.0's value and the 45 take the interface note's table.
+     - ``make g7500m-rtl-proof`` in CI, with the bad cases of a changed
+       write path and of CTRL's reset value, each failing at its own bit
+       (r22)
+     - fixed, passes
+   * - ME4
+     - If the bench's DRAM timing checks and reset read-back took the 7500
+       values from the RTL patch, the generator's list or the model, a
+       wrong value there would be checked against itself.
+     - minor
+     - The bench patch types the six reset words and the 20 field values
+       from the interface note's table of release 2.2.
+     - the 2.2 bench's read-back after the joint reset and its traffic
+       from reset in the sign-off run and in CI, and ``make
+       g7500m-mutant-reset`` (tRFCpb reset 262 is caught) (r22)
+     - fixed, passes

@@ -622,6 +622,45 @@ The VSS drop rose from 1.72% to 2.00% in the first row. Its worst point is
 now a clock buffer east of RAM B at (119.6, 18.4) um, where release 2.0's was
 on the north-east ingress SRAM. The map is ``runs/g7500s_ir_map.png``.
 
+Metal change (release 2.2)
+--------------------------
+
+Release 2.2 is the 2.1 base with TIMING0 to TIMING5 reset to a LPDDR5X-7500
+part's values, made in metal only. Ports, pins, outline, bump map, grid,
+clock trees, scan chains, constraints and every cell are release 2.1's, so
+the block drops into the same slot and the base layers already on order
+stay valid. What software sees after the joint reset is in *Macrame-MSCH
+LPDDR5X-7500 interface*, Reset values of release 2.2.
+
+Masks to be remade, from the mask report of the 2.2 GDS against the 2.1
+GDS (``build/handoff/2.2/masks.txt``):
+
+=======  ======================================================
+mask     change
+=======  ======================================================
+V1       cuts added and removed
+M2       wires added and removed
+V2       cuts added and removed
+M3       wires added and removed
+V3       cuts added and removed
+M4       wires added and removed
+=======  ======================================================
+
+Every other layer is release 2.1's: the base layers up to V0 and M1, which
+the change leaves alone because each new V1 lands inside a cell pin, and
+V4 to M9. The hand-off folder ``build/handoff/2.2`` holds the views, the
+digests of the 2.2 DEF, netlist and GDS (``digests.csv``) and the list of
+masks. The timing views are written from the 2.2 layout; the abstract
+(LEF) has the same pins and obstructions as release 2.1's, listed in
+another order.
+
+The change used 46 of the 689 spares: the 45 TIMING extras and the OR2 of
+lattice cluster l16, which makes the complement of ``both_reset``. A later
+fix in the configuration registers' area finds the nearest unused OR2 up
+to 33.8 um away and the nearest complete cluster up to 34.8 um away (the
+reach report's areas left by used spares); every other kind and area is
+within its 20 um as in release 2.1.
+
 Not run
 -------
 

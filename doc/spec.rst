@@ -19,7 +19,9 @@ the "DDR3 memory controller overview" article (sections "Core Controller
 Module" and "Command queue"), applied here to LPDDR5X commands. Releases
 1.0 and 1.1 are the LPDDR5X-6400 grade described here. Release 2.0 is the
 same block at 937.5 MHz for LPDDR5X-7500 parts (Release 2.0: the LPDDR5X-7500
-grade).
+grade), release 2.1 lays it out again with spare cells (Release 2.1: spare
+cells), and release 2.2 changes its TIMING reset values in metal on that
+base (Release 2.2: TIMING reset values in metal).
 
 Measured figures in this note come from the whole sign-off run of commit
 345e24a (record ``runs/r11_closure_signoff.rst``, figures in
@@ -1700,6 +1702,168 @@ The peak workload draws 39.18 mW, against 39.05 mW in release 2.0. The
 13 endpoints that the reach report lists (61.1 to 81.3 ps against a
 cheapest insertion of 68.6 to 85.1 ps) all lie in the queue's rescan.
 
+Release 2.2: TIMING reset values in metal
+-----------------------------------------
+
+Release 2.2 resets TIMING0 to TIMING5 to the values of a LPDDR5X-7500 part
+(*Macrame-MSCH LPDDR5X-7500 interface*, Reset values of release 2.2), so
+that traffic can start after the joint reset without a TIMING write. The
+change is made in metal only on the 2.1 tape-out base: every cell keeps its
+master, place and orientation, fill included, and only wires and vias
+change. The RTL is ``g7500/rtl`` patched by ``eco/metal/rtl.patch``, which
+changes the five reset words of TIMING0 to TIMING4 and nothing else; TIMING5
+keeps tRTRS. Only the joint reset (``both_reset``) loads them, as before.
+The layout builds in ``build/g7500m`` and signs off with
+``signoff/macrame_msch_7500_metal.toml``, which includes release 2.0's
+locked limits.
+
+Mapping
+~~~~~~~
+
+The patched RTL is synthesized once (``make g7500m-synth``), for the
+netlist that ``equiv`` compares against. For a bit whose reset value changes
+from 0 to 1 the new next state is the old one OR ``both_reset``, and for a
+bit that changes from 1 to 0 it is the old one AND NOT ``both_reset``,
+whatever the old function's structure, because the old D input already
+equals the old reset value whenever ``both_reset`` is high. Each of the 45
+bits therefore takes its TIMING extra: the extra's inputs leave the field's
+tie net for the register's old D net and a reset of the needed polarity,
+and its output drives the register's D pin. Each old D net had the
+register as its only load, so it now runs from its driver to the extra.
+
+``eco/metal/plan.py`` finds the reset polarities by function: it evaluates
+every net that depends only on the two synchronized resets
+(``u_core_reset.u_bypass/Y`` and ``u_config_reset.u_bypass/Y``) from the
+cells' Liberty functions. A polarity is taken from an existing net when that
+net runs inside the box of the 45 registers (x 8.4 to 32.9 um, y 35.4 to
+48.6 um); otherwise one lattice gate makes it for the whole group.
+
+==================  ==========================  ===============================
+polarity            source                      loads added
+==================  ==========================  ===============================
+``both_reset``      ``net1229``, the buffered   27 OR2 extras (43 loads in
+                    NOR2 that already feeds     all); tapped on M2 at
+                    the enables of the TIMING   (13.005, 44.199) um
+                    registers' clock gates
+NOT ``both_reset``  ``spare_l16_or2``, from     18 AND2 extras; its inputs
+                    ``net1126`` (configuration  tap ``net1126`` on M4 at
+                    reset tree) and             (17.613, 50.604) um and
+                    ``net2722`` (core reset     ``net2722`` on M2 at
+                    tree)                       (15.273, 48.141) um
+==================  ==========================  ===============================
+
+The nets of NOT ``both_reset`` that exist run at y 58.4 um and above,
+outside the registers' box, so the lattice OR2 of cluster l16, in the
+middle of the clear bits (22.0 um from the farthest), makes it. No other
+OR2 lies within 20 um of the clear extras' centre, so no choice leaves a
+second OR2 in reach; the reach report lists the hole that its use leaves.
+The spares used are the 45 extras and ``spare_l16_or2``, 46 of 689.
+
+Wiring
+~~~~~~
+
+Every net keeps its 2.1 shapes on every layer, the nets that gain or lose
+a pin included. The stage ``eco/metal/layout.tcl`` runs in four sessions
+(``make g7500m-layout``):
+
+* It checks the 2.1 final DEF, netlist and GDS against
+  ``g7500/base_2.1.csv`` and stops on a mismatch, then rewires the spares
+  on the routed 2.1 database and writes its DEF.
+* ``eco/metal/splice.py`` prunes each net that lost a connection to the
+  routing that still joins its pins: the routing is read as a graph of
+  points joined by segments and vias, and an end that serves no pin is
+  taken away until none is left, so a removed connection takes only its
+  own branch. It then picks a tap for each net that keeps its routing and
+  gains pins: the nearest point of the net's own M2, M3 or M4 wire to the
+  new pins' centre where a via to the next layer has a free track's pitch
+  around it.
+* A scratch session reads that DEF, holds every other net as special
+  wiring, and routes only the new nets, the nets left without routing and
+  one branch net for each tap, which ends on a pin drawn over the tap's
+  via, on M2 to M4 (global and detailed routing, 0 violations).
+* The routed branches are spliced into the DEF with the tap vias, and the
+  last session writes the final database, DEF, parasitics and netlist.
+
+The stage repeats byte for byte at the flow's thread count.
+
+============================================  ======================
+change                                        count
+============================================  ======================
+nets whose routing changed                    112
+new nets (45 D inputs, NOT ``both_reset``)    46
+old D nets routed again from their driver     45
+tie nets that lost all routing (17 fields)    17
+tie net that lost two branches (cluster l16)  1
+nets that kept all routing and gained a       3
+branch
+paths added (M2, M3, M4, V1, V2, V3)          207, 280, 147, 183,
+                                              239, 271
+paths removed (M2, M3, M4, V1, V2, V3)        182, 112, 17, 154, 170,
+                                              32
+============================================  ======================
+
+Masks
+~~~~~
+
+The mask report (``make g7500m-mask-report``, ``scripts/mask_report.py``)
+compares the 2.2 GDS with the 2.1 GDS layer by layer after flattening. Six
+layers differ: V1, M2, V2, M3, V3 and M4. M1 is unchanged, because each new
+V1 lands inside a cell pin, and no layer from V4 up differs. These six masks
+are remade; every base layer and every mask from V4 up is release 2.1's.
+
+Timing and loads
+~~~~~~~~~~~~~~~~
+
+The rewired D inputs carry one gate and a few microns of wire more than in
+release 2.1. In the layout tool's timing of the final database their worst
+setup slack is +236.6 ps and their worst hold slack +58.4 ps, against
++65.4 ps and +9.0 ps for the whole block, so no path needed a mend.
+``net1229`` now drives 43 loads with 38.3 fF against the 92.2 fF that its
+BUFx2 allows, and the OR2 drives 18 loads with 19.0 fF against 92.2 fF.
+The sign-off run's ``electrical`` check finds no slew, capacitance or fanout
+over its limit.
+
+Results
+~~~~~~~
+
+The whole sign-off run of ``signoff/macrame_msch_7500_metal.toml`` on the
+layout built from commit 0a9e63f ends in ``SIGNOFF PASS
+macrame_msch_7500_metal: 29 passed`` (``--record``, which wrote the 2.2 rows
+of ``runs/signoff.csv``; ``runs/r22_release_2v2_metal.rst``). Its
+``[frozen]`` check against the 2.1 final DEF reports 0 changes in
+``base_layers``, the clock tree, ports, pins, pin order, outline and each
+layer from V4 to M9, and its goals hold cells added, removed, moved and
+resized at 0, with 112 nets rerouted. ``equiv`` compares the netlist with
+the patched RTL's netlist and ``rtl`` with the patched RTL; both pass.
+Every own check of release 2.1 passes on the 2.2 layout, each with its bad
+case, and so do the wiring check, the mask report, the reach report with
+the rules for used spares, the stage's base check and the proof of the RTL
+against release 2.0.
+
+=============================================  ==========================  ==================
+target                                         value                       as built
+=============================================  ==========================  ==================
+cells added, removed, moved, resized           0                           0
+masks that change                              M1 to M4 and V1 to V3       V1, M2, V2, M3,
+                                                                           V3, M4
+setup                                          SS, 0.63 V, 100 C, 5% OCV   +65.4 ps
+hold                                           SS and FF, 5% OCV           +9.0 ps at FF,
+                                                                           +22.1 ps at SS
+TIMING bits served                             45, within 20 um            45
+static IR drop per rail, 1.25 x peak power,    at most 3%                  2.17% (estimate)
+SRAMs at Liberty plus ``macro_mw``
+static IR drop per rail, 1.25 x peak power,    at most 2.65%               2.00% (estimate)
+each SRAM at 2.34 mW
+static IR drop at peak power (sign-off)        at most 2.4%                1.49% (estimate)
+SLVT cells                                     at most 32%                 9.63%
+=============================================  ==========================  ==================
+
+The peak workload draws 38.28 mW against 39.18 mW in release 2.1, because
+its traffic now runs from reset at the part's timing values, which are
+longer than the LPDDR5X-6400 values that release 2.1's workload ran with.
+The throughput and latency figures of the bench are unchanged (500 columns
+a thousand cycles, 9 cycles to ACT).
+
 Open items
 ----------
 
@@ -1757,7 +1921,10 @@ buffers. What stays open:
 * Release 2.1's spares leave 0.03 points of the floorplan rules' band.
 * The reach report knows a region only by its registers, because the flat
   netlist's gates carry no unit name.
-* The metal-only change itself, with its ``[frozen]`` table and
-  ``base_layers``, belongs to a later release. The digests of the tape-out
-  base were matched by rebuilds on this machine with the same tool
-  versions, one of them from a clean clone.
+* Release 2.2's use of the OR2 of cluster l16 leaves 1,720 cells up to
+  33.8 um from an unused OR2 and 2,006 cells up to 34.8 um from a complete
+  cluster, around the configuration registers. No other OR2 lay within
+  reach of the clear bits, so a next fix there takes a longer wire.
+* The digests of the tape-out base were matched by rebuilds on this machine
+  with the same tool versions, one of them from a clean clone. Release 2.2
+  starts only from such a rebuild.

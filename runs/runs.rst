@@ -460,3 +460,27 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - n/a
      - n/a
      - r21_release_2v1_hold_and_rebuild.rst
+   * - 12-21 16:13 release 2.2 metal stage
+     - routed 2.1 database (digests of ``g7500/base_2.1.csv``), plan of
+       45 extras and one lattice OR2
+     - final layout; 0 cells added, removed, moved or resized, 112 nets
+       rerouted, scratch routing 0 violations
+     - +60.4 (layout tool)
+     - 0
+     - +10.1 (layout tool)
+     - 0
+     - 0
+     - 8,728
+     - r22_release_2v2_metal.rst
+   * - 12-21 16:36 release 2.2 sign-off
+     - layout built from commit 0a9e63f
+     - whole sign-off, SIGNOFF PASS (29 passed, ``--record``), ``[frozen]``
+       with ``base_layers`` and V4 to M9; every own check, mask report and
+       reach report pass
+     - +65.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 8,728
+     - r22_release_2v2_metal.rst
