@@ -47,22 +47,23 @@ g7500m-reach-case: g7500m-reach
 # The rules on copies of the 2.1 DEF wired as the fix wires its spares, with one lattice OR2 and
 # one NOR2 making the reset polarities. Every bit is served, and the cells that relied on the two
 # lattice gates are listed. With one extra left tied, its bit is not served and the report fails.
-# The copies take release 2.1's slack table, since they have no timing of their own.
+# The copies have no timing of their own, so they take the slack table of the 2.2 layout, whose registers
+# are those of 2.1; the table of 2.1 may be written by 2.1's own checks at the same time.
 G7500M_REWIRE := --bits g7500/flow/spare_timing_bits.tcl --resets u_config_reset.u_bypass/Y u_core_reset.u_bypass/Y \
 	--gates spare_l16_or2 spare_l16_nor2
 G7500M_TIED := spare_trcd_or2_4
 
-g7500m-reach-rules: $(G7500S_PNR)/final.def $(G7500S_PNR)/final_slack.tsv
+g7500m-reach-rules: g7500m-reach
 	mkdir -p $(G7500M_CHECK_DIR)
 	python3 tests/cases/spare_rewired.py $(G7500S_PNR)/final.def $(G7500M_CHECK_DIR)/rewired.def $(G7500M_REWIRE)
-	$(call G7500S_REACH,$(G7500M_CHECK_DIR)/rewired,$(G7500S_PNR)/final_slack.tsv,$(G7500M_CHECK_DIR)/rewired_reach.rpt) \
+	$(call G7500S_REACH,$(G7500M_CHECK_DIR)/rewired,$(G7500M_PNR)/final_slack.tsv,$(G7500M_CHECK_DIR)/rewired_reach.rpt) \
 	  > /dev/null
 	sed -n '/^TIMING/,/^Cones/p' $(G7500M_CHECK_DIR)/rewired_reach.rpt
 	grep -q '^TIMING: \([0-9]*\) of \1 bits served' $(G7500M_CHECK_DIR)/rewired_reach.rpt
 	grep -q '^  gate or2 ' $(G7500M_CHECK_DIR)/rewired_reach.rpt
 	python3 tests/cases/spare_rewired.py $(G7500S_PNR)/final.def $(G7500M_CHECK_DIR)/one_tied.def $(G7500M_REWIRE) \
 	  --tied $(G7500M_TIED)
-	! $(call G7500S_REACH,$(G7500M_CHECK_DIR)/one_tied,$(G7500S_PNR)/final_slack.tsv,$(G7500M_CHECK_DIR)/one_tied_reach.rpt) \
+	! $(call G7500S_REACH,$(G7500M_CHECK_DIR)/one_tied,$(G7500M_PNR)/final_slack.tsv,$(G7500M_CHECK_DIR)/one_tied_reach.rpt) \
 	  > /dev/null
 	grep '^FAIL' $(G7500M_CHECK_DIR)/one_tied_reach.rpt
 	grep -q '^FAIL TIMING .* not served: $(G7500M_TIED) is tied$$' $(G7500M_CHECK_DIR)/one_tied_reach.rpt
