@@ -216,3 +216,24 @@ part's tpbR2pbR of 85.
 The write-path case fails ``outside_reset_cfg`` and ``outside_reset_core`` at
 ``g_register[4].g_bit[8]``, and the CTRL case fails ``joint_reset`` at
 ``g_register[0].g_bit[0]``.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit eaf0b45 with an empty
+environment, beside the builds and first sign-off runs of ``make signoff``
+on another clone: ``32 passed, 0 failed in 1708 s``. The release 2.2 steps
+ran in the lane of the other releases' benches:
+
+::
+
+   PASS  g7500m-function (303 s)
+   PASS  g7500m-mutant-reset (4 s)
+   PASS  g7500m-rtl-proof (6 s)
+   PASS  g7500m-rtl-proof-write-case (5 s)
+   PASS  g7500m-rtl-proof-ctrl-case (5 s)
+   PASS  function (1708 s)
+
+The function lane, whose coverage check converts the RTL twice inside the
+sign-off command, set the time as before, so the 20-minute aim stays open.
+The commits after eaf0b45 change no input of a CI step.

@@ -484,3 +484,13 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - 0
      - 8,728
      - r22_release_2v2_metal.rst
+   * - 12-21 17:54 CI
+     - clean clone of eaf0b45, empty environment, beside ``make signoff``
+     - 32 of 32 steps passed in 1,708 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r22_release_2v2_metal.rst
