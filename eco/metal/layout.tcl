@@ -2,7 +2,6 @@ source flow/config.tcl
 set metal_dir [setting_from_env METAL_DIR build/g7500m/pnr]
 set base_dir [setting_from_env METAL_BASE_DIR build/g7500s/pnr]
 set metal_step [setting_from_env METAL_STEP edit]
-set metal_layers {M1 M2 M3 M4}
 file mkdir $metal_dir
 
 proc plan {} {
@@ -60,7 +59,7 @@ switch $metal_step {
     # The change starts only from a rebuild of 2.1 that matches its pinned digests.
     if {[catch {exec python3 scripts/base_digest.py check g7500/base_2.1.csv \
         --file macrame_msch.def=$base_dir/final.def --file macrame_msch.v=$base_dir/final.v \
-        --file macrame_msch.gds=$base_dir/final.gds {*}[setting_from_env METAL_BASE_TOOLS ""]} result]} {
+        --file macrame_msch.gds=$base_dir/final.gds} result]} {
       puts $result
       error "metal: the 2.1 layout does not match g7500/base_2.1.csv"
     }
