@@ -4,8 +4,9 @@ Macrame-MSCH LPDDR5X-7500 interface
 The LPDDR5X-7500 grade (release 2.0) is release 1.1 of Macrame-MSCH with
 its core clock at 937.5 MHz. Ports, pins, registers, reset values and every
 rule of the interface note (doc/interface.rst) hold as written for release
-1.1. This note gives only what differs, and the note's cycle counts are
-cycles of the faster clock.
+1.1. Releases 2.1 and 2.2 keep them, except that release 2.2 resets TIMING0
+to TIMING5 to a LPDDR5X-7500 part's values. This note gives only what
+differs, and the note's cycle counts are cycles of the faster clock.
 
 Clocks
 ------
