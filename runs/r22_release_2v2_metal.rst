@@ -217,6 +217,65 @@ The write-path case fails ``outside_reset_cfg`` and ``outside_reset_core`` at
 ``g_register[4].g_bit[8]``, and the CTRL case fails ``joint_reset`` at
 ``g_register[0].g_bit[0]``.
 
+Releases 1.0 to 2.1 rebuilt
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 3b339fd
+(empty build folder, empty environment) built the five layouts
+one after the other in 20 minutes. Its netlists, DEFs and GDS files of
+releases 1.0 to 2.1 are byte-identical to those of the clean-clone build of
+commit 2e5edfe (tag ``2.1``) from before the 2.2 commits:
+
+=========  ==================  ==================  ==================
+release    netlist             DEF                 GDS
+=========  ==================  ==================  ==================
+1.0        ``7f9ca655``        ``6e024574``        ``60fad84c``
+1.1        ``0fd4c263``        ``8d72244f``        ``c6a89f52``
+2.0        ``8a290947``        ``0f68dae9``        ``dc00f8e7``
+2.1        ``0e2530c5``        ``dfa84e0a``        ``38593389``
+2.2        ``56bf754a``        ``ebf42808``        ``f52ac623``
+=========  ==================  ==================  ==================
+
+The 2.1 files match ``g7500/base_2.1.csv`` with the same tool versions
+(``base_digest: PASS, 3 files against g7500/base_2.1.csv``), and the 2.2
+files and routed branches are byte-identical to those of the working build
+that the sign-off run above judged.
+
+The five whole sign-off runs then ran two at a time at four cores each,
+each with the release bars and followed by its release's own checks. The
+whole command ended with status 0 after 10,145 s (2 hours 49 minutes):
+
+::
+
+   SIGNOFF PASS macrame_msch_7500_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS macrame_msch_7500_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS macrame_msch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS macrame_msch_7500: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS macrame_msch-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   10144.54 s wall
+
+``record`` compared each run's figures with ``runs/signoff.csv`` and
+passed; the 2.2 run gave the figures of the working build (setup +65.4 ps,
+hold +9.0 ps at FF, 38.28 mW, IR 1.49%, 112 nets rerouted, 0 cells added).
+Every own check of the five releases passed, each bad case failing as it
+should (the only error lines of the log are those bad cases). The 2.2
+hand-off folder was then written on the same clone (``make
+g7500m-handoff``): its ``masks.txt`` equals the working build's mask report
+byte for byte, and ``digests.csv`` gives DEF ``ebf42808``, netlist
+``56bf754a`` and GDS ``f52ac623`` with the tool versions. Tag ``2.2`` is
+set on commit 3b339fd, and tags ``1.0``, ``1.1``, ``2.0`` and ``2.1`` were
+set again on their commits (b9fb767, 9ba46b6, a567873, 2e5edfe).
+
+Not run
+-------
+
+* No parent design has read the 2.2 views; the SRAM-based figures are
+  estimates, as in every release.
+* The reach report does not judge whether a used spare's function or reset
+  polarity is right; ``equiv`` and ``rtl`` do.
+* The sign-off run's mutant draw put no mutant on a TIMING reset value;
+  the reset mutant of ``make g7500m-mutant-reset`` stands in.
+
 CI
 --
 

@@ -494,3 +494,17 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - n/a
      - n/a
      - r22_release_2v2_metal.rst
+   * - 12-21 20:19 ``make signoff`` of the five releases
+     - clean clone of 3b339fd, empty build folder and environment,
+       ``SIGNOFF_FLAGS=--release``
+     - all five built, whole sign-off runs two at a time: SIGNOFF PASS for
+       1.0 (29), 1.1, 2.0, 2.1 and 2.2 (30 each, ``record`` compared);
+       every own check passes; 1.0 to 2.1 byte-identical to tag 2.1's
+       build; 10,145 s
+     - +65.4 (2.2)
+     - 0
+     - +9.0 (2.2)
+     - 0
+     - 0
+     - 8,728 (2.2)
+     - r22_release_2v2_metal.rst
