@@ -295,4 +295,6 @@ ran in the lane of the other releases' benches:
 
 The function lane, whose coverage check converts the RTL twice inside the
 sign-off command, set the time as before, so the 20-minute aim stays open.
-The commits after eaf0b45 change no input of a CI step.
+The commits after eaf0b45 change no input of a CI step. On a clean clone of
+commit 8f47187, alone on the machine: ``32 passed, 0 failed in 1438 s``
+(``g7500m-function`` 238 s, ``function`` 1,438 s).

@@ -508,3 +508,13 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - 0
      - 8,728 (2.2)
      - r22_release_2v2_metal.rst
+   * - 12-21 20:51 CI
+     - clean clone of 8f47187, empty environment, alone on the machine
+     - 32 of 32 steps passed in 1,438 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r22_release_2v2_metal.rst
