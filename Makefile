@@ -311,3 +311,4 @@ override G7500_CHECK_TAG = g7500m
 endif
 include g7500/g7500.mk
 include eco/metal/metal.mk
+include g7500lp/g7500lp.mk

@@ -1,0 +1,1 @@
+source g7500/flow/settings.tcl
