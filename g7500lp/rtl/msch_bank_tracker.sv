@@ -546,37 +546,52 @@ module msch_bank_tracker
   assign wck_running = wck_run;
 
   // BANK TIMERS
-  // A bank's three timers change only while one of them runs or a command of the last cycle loads them,
-  // so each bank's set sits behind a clock gate of its own.
+  // Each timer changes only while it runs or when a command of the last cycle loads it, so each bank's
+  // three timers sit behind clock gates of their own.
   for (genvar b = 0; b < 32; b++) begin : g_timer
-    logic       timer_clk;
-    logic       timer_load;
-    logic       timer_running;
+    logic       act_clk;
+    logic       pre_clk;
+    logic       col_clk;
+    logic       act_load;
+    logic       pre_load;
     logic [8:0] held_act_wait;
     logic [7:0] held_pre_wait;
     logic [7:0] held_col_wait;
 
-    assign timer_load    = late_act[b] | late_ref[b] | late_preab[b/16] | late_pre[b] | ap_hit[b] | late_rd[b]
-                         | late_wr[b];
-    assign timer_running = (held_act_wait != 9'd0) | (held_pre_wait != 8'd0) | (held_col_wait != 8'd0);
+    assign act_load = late_act[b] | late_ref[b] | late_preab[b/16] | late_pre[b] | ap_hit[b];
+    assign pre_load = late_act[b] | late_rd[b] | late_wr[b];
 
-    msch_clock_gate u_timer_gate (
+    msch_clock_gate u_act_gate (
       .clk     (clk),
-      .enable  (~rst_n | timer_load | timer_running),
+      .enable  (~rst_n | act_load | (held_act_wait != 9'd0)),
       .test_en (test_en),
-      .gclk    (timer_clk)
+      .gclk    (act_clk)
     );
 
-    always_ff @(posedge timer_clk) begin
-      if (!rst_n) begin
-        held_act_wait <= '0;
-        held_pre_wait <= '0;
-        held_col_wait <= '0;
-      end else begin
-        held_act_wait <= act_wait_next[b];
-        held_pre_wait <= pre_wait_next[b];
-        held_col_wait <= col_wait_next[b];
-      end
+    msch_clock_gate u_pre_gate (
+      .clk     (clk),
+      .enable  (~rst_n | pre_load | (held_pre_wait != 8'd0)),
+      .test_en (test_en),
+      .gclk    (pre_clk)
+    );
+
+    msch_clock_gate u_col_gate (
+      .clk     (clk),
+      .enable  (~rst_n | late_act[b] | (held_col_wait != 8'd0)),
+      .test_en (test_en),
+      .gclk    (col_clk)
+    );
+
+    always_ff @(posedge act_clk) begin
+      held_act_wait <= rst_n ? act_wait_next[b] : 9'd0;
+    end
+
+    always_ff @(posedge pre_clk) begin
+      held_pre_wait <= rst_n ? pre_wait_next[b] : 8'd0;
+    end
+
+    always_ff @(posedge col_clk) begin
+      held_col_wait <= rst_n ? col_wait_next[b] : 8'd0;
     end
 
     assign act_wait[b] = held_act_wait;

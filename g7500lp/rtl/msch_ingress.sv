@@ -310,12 +310,25 @@ module msch_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bucket <= capacity;
       head_eligible <= 1'b0;
     end else begin
-      bucket <= bucket_next;
       head_eligible <= eligible_next;
     end
+  end
+
+  // An unregulated port holds its bucket at capacity, so the bucket is clocked only while the port is
+  // regulated or its bucket still has to reach capacity.
+  logic bucket_clk;
+
+  msch_clock_gate u_bucket_gate (
+    .clk     (clk),
+    .enable  (~rst_n | limited | (bucket != capacity)),
+    .test_en (test_en),
+    .gclk    (bucket_clk)
+  );
+
+  always_ff @(posedge bucket_clk) begin
+    bucket <= rst_n ? bucket_next : capacity;
   end
 
   // OUTPUTS
