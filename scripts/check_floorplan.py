@@ -496,7 +496,7 @@ def check_scan(checks, config, design, masters):
         clock_of[flop] = clock_source(pin_net.get((flop, "CLK")))
         checks.expect(clock_of[flop] is not None, f"flop {flop} has no clock port")
 
-    # Repair may put buffers and inverter pairs into a chain or the enable
+    # Repair may put buffers and inverter pairs, clock inverters among them, into a chain or the enable
     # tree, so both are traced through them, counting inversions.
     def through_buffers(net, inverted=False, depth=0):
         reached = []
@@ -506,8 +506,9 @@ def check_scan(checks, config, design, masters):
             reached.append(("PIN", port, inverted))
         for instance, pin in loads.get(net, []):
             master = components[instance]["master"]
-            if pin == "A" and master.startswith(("BUF", "INV")):
-                reached += through_buffers(pin_net.get((instance, "Y")), inverted ^ master.startswith("INV"), depth + 1)
+            if pin == "A" and master.startswith(("BUF", "INV", "CKINV")):
+                reached += through_buffers(pin_net.get((instance, "Y")), inverted ^ master.startswith(("INV", "CKINV")),
+                                           depth + 1)
             else:
                 reached.append((instance, pin, inverted))
         return reached
@@ -586,8 +587,8 @@ def check_scan(checks, config, design, masters):
             if pin == "SE":
                 reached += master.startswith("SDFH")
                 checks.expect(not inverted, f"scan_en reaches {instance}/SE inverted")
-            elif master.startswith(("BUF", "INV")) and pin == "A":
-                stack.append((pin_net.get((instance, "Y")), inverted ^ master.startswith("INV")))
+            elif master.startswith(("BUF", "INV", "CKINV")) and pin == "A":
+                stack.append((pin_net.get((instance, "Y")), inverted ^ master.startswith(("INV", "CKINV"))))
             else:
                 checks.expect(False, f"scan_en reaches {instance}/{pin} ({master})")
     checks.expect(reached == len(flops), f"scan_en reaches {reached} of {len(flops)} SE pins")
