@@ -751,6 +751,7 @@ def main():
     parser.add_argument("--plan", required=True, help="spare plan")
     parser.add_argument("--config", default="flow/config.tcl")
     parser.add_argument("--report")
+    parser.add_argument("--max-cones", type=int, help="fail when more endpoints than this lie beyond one insertion")
     args = parser.parse_args()
 
     structure = Checks()
@@ -866,7 +867,12 @@ def main():
         lines.append("")
 
     # CONES
-    lines.append(f"Cones that a one-gate insertion would not fit: {named} of {judged_endpoints} endpoints")
+    cones_failed = args.max_cones is not None and named > args.max_cones
+    if args.max_cones is None:
+        lines.append(f"Cones that a one-gate insertion would not fit: {named} of {judged_endpoints} endpoints")
+    else:
+        lines.append(f"Cones that a one-gate insertion would not fit: {named} of {judged_endpoints} endpoints "
+                     f"(at most {args.max_cones}), {'FAIL' if cones_failed else 'pass'}")
     if stems:
         ordered = sorted(stems.items(), key=lambda item: (item[1][1], item[0]))
         width = max(len(stem) for stem, _ in ordered[:STEM_LIMIT])
@@ -895,8 +901,10 @@ def main():
 
     judged = table + [timing]
     failures = [message for figure in judged for message in figure.checks.failures]
-    failed = sum(not figure.passed() for figure in judged) + bool(structure.failures)
-    total = len(judged) + 1
+    failed = sum(not figure.passed() for figure in judged) + bool(structure.failures) + cones_failed
+    total = len(judged) + 1 + (args.max_cones is not None)
+    if cones_failed:
+        failures.append(f"cones: {named} endpoints beyond one insertion, more than {args.max_cones}")
     failures += structure.failures[:FAIL_LINES]
     if len(structure.failures) > FAIL_LINES:
         failures.append(f"structure: {len(structure.failures) - FAIL_LINES} more misses")
