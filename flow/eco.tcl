@@ -17,7 +17,7 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and %d capacitan
 # Cells that repair left alone are locked during legalization, so that only
 # new and resized cells move and only their nets are routed again.
 set eco_needed [expr {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin
-  || $slew_before > 0 || $cap_before > 0}]
+  || $slew_before > 0 || $cap_before > 0 || [info exists eco_recover_power]}]
 if {$eco_needed} {
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -33,6 +33,19 @@ if {$eco_needed} {
   repair_timing -setup -setup_margin $eco_setup_margin {*}[expr {[llength $eco_setup_moves]
     ? [list -sequence [join $eco_setup_moves ,]] : {}}]
   repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
+
+  # POWER RECOVERY
+  # Cells with more setup slack than the recovery margin are sized down or moved to a slower threshold,
+  # timed at every corner. Spares keep their masters, since the reach report counts them by master, and
+  # a hold repair after it mends any end that the slower cells moved.
+  if {[info exists eco_recover_power]} {
+    set spares [get_cells -quiet spare_*]
+    set_dont_touch $spares
+    repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
+    unset_dont_touch $spares
+    puts "eco: power recovery down to $eco_recover_margin ps of setup slack, [llength $spares] spares kept"
+  }
 
   set locked {}
   foreach inst [$block getInsts] {

@@ -828,7 +828,9 @@ def main():
                      "the nearest, and those areas are listed below.")
     lines.append("")
 
-    if extras_used:
+    if not plan["timing_bits"]:
+        lines.append("TIMING: the plan has no TIMING extras")
+    elif extras_used:
         lines.append(f"TIMING: {timing.matched} of {timing.cells} bits served ({timing.spares} extras used, "
                      f"connected within {plan['reach']:.1f} um), {'pass' if timing.passed() else 'FAIL'}")
     else:
