@@ -66,6 +66,17 @@ for reset in $(grep -oE '\b[a-z_]*rst_n[a-z_]*\b' <<< "$header" | sort -u); do
 done
 resets=${resets#, }
 
+# Inputs of PROOF_HELD_LOW that the unit has are held at 0 in the proof against the older release.
+held=""
+held_names=""
+for input in ${PROOF_HELD_LOW:-}; do
+  grep -qw "$input" <<< "$header" || continue
+  held="$held, $input: 0"
+  held_names="$held_names $input"
+done
+release_job=()
+[ -n "$held" ] && release_job=("constants: {${held#, }}")
+
 # $1 job name, $2 golden; later words are added to the job.
 check() {
   local name=$1 golden=$2
@@ -95,16 +106,18 @@ check() {
 # Registers are free, and the checker pairs those that keep their name or behaviour. A register that a
 # change adds or recodes can hold a power-up value that no state of the golden matches, so a failed
 # proof from power-up is tried again from the unit's reset, held for each count of PROOF_RESET_CYCLES.
-# $1 job name, $2 golden. Sets status, claim and job.
+# $1 job name, $2 golden; later words are added to every job. Sets status, claim and job.
 prove() {
-  job=$1
-  check "$job" "$2"
+  local base=$1 golden=$2
+  shift 2
+  job=$base
+  check "$job" "$golden" "$@"
   status=$?
   claim="from any power-up state"
   for cycles in $PROOF_RESET_CYCLES; do
     [ $status -ge 1 ] && [ $status -le 2 ] && [ -n "$resets" ] || break
-    job=$1_reset$cycles
-    check "$job" "$2" "reset: {$resets}" "reset_cycles: $cycles"
+    job=${base}_reset$cycles
+    check "$job" "$golden" "$@" "reset: {$resets}" "reset_cycles: $cycles"
     status=$?
     claim="from reset ($resets for $cycles clock cycles)"
   done
@@ -119,14 +132,16 @@ prove own grade
 own_status=$status
 own_job=$job
 
-# GRADE NETLIST AGAINST RELEASE 1.1
-prove release release
+# GRADE NETLIST AGAINST THE OLDER RELEASE
+release_name=${PROOF_RELEASE_NAME:-release 1.1}
+prove release release "${release_job[@]}"
+[ -n "$held" ] && claim="${held_names# } held at 0, $claim"
 
 if [ $status -eq 1 ]; then
   point=$(grep -h -m1 -o 'Found difference for .*' "$job.out" | sed 's/Found difference for \(PO: \)*//; s/ (index [0-9]*)//')
   finish "NOT EQUIVALENT" "differs at ${point:-an output}, $claim, see $job.log"
 elif [ $status -ne 0 ]; then
-  finish UNPROVEN "against release 1.1: $(verdict $job), exit $status, see $job.log"
+  finish UNPROVEN "against $release_name: $(verdict $job), exit $status, see $job.log"
 elif [ $own_status -ne 0 ]; then
   finish UNPROVEN "netlist against the grade's RTL: $(verdict $own_job), exit $own_status, see $own_job.log"
 fi
