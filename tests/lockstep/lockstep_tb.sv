@@ -1,4 +1,4 @@
-// Lockstep simulation of the grade's RTL against the release 1.1 RTL, both driven by one random stimulus.
+// Lockstep simulation of a release's RTL against an earlier release's RTL, both driven by one random stimulus.
 `timescale 1ns/1ps
 
 module lockstep_tb;
@@ -9,6 +9,7 @@ module lockstep_tb;
   real period_ns = 1.0666;
   int  seed = 1;
   int  run_cycles = 12000;
+  bit  scan_en_low;                       // +scan_en_low holds scan_en at 0 for the whole run
 
   // CLOCKS, RESETS AND TEST
   logic        clk = 1'b0;
@@ -212,6 +213,7 @@ module lockstep_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", run_cycles));
+    scan_en_low = $test$plusargs("scan_en_low");
     rng = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
     forever begin
       #(period_ns / 2.0);
@@ -236,6 +238,7 @@ module lockstep_tb;
   int both_resets;
   int phy_updates;
   int test_cycles;
+  int test_mode_changes;
 
   // STIMULUS KNOBS
   // The sequence below sets these; the driver acts on them at every falling edge of clk.
@@ -343,9 +346,14 @@ module lockstep_tb;
     if (config_hold > 0) config_hold--;
 
     // TEST INPUTS
+    // With +scan_en_low only scan_en stays at 0. test_mode and scan_in still change here, and both resets
+    // still come from the storm above and from full_reset.
     if (test_inputs) begin
-      if (rnd(4) == 0) scan_en = ~scan_en;
-      if (rnd(40) == 0) test_mode = ~test_mode;
+      if (rnd(4) == 0 && !scan_en_low) scan_en = ~scan_en;
+      if (rnd(40) == 0) begin
+        test_mode = ~test_mode;
+        test_mode_changes++;
+      end
       scan_in = 16'(rand32());
       test_cycles++;
     end
@@ -667,6 +675,8 @@ module lockstep_tb;
              writes, reads, core_resets, config_resets, both_resets, phy_updates, test_cycles);
     $display("LOCKSTEP counts: requests by port %0d %0d %0d %0d %0d %0d %0d %0d", port_accepted[0], port_accepted[1],
              port_accepted[2], port_accepted[3], port_accepted[4], port_accepted[5], port_accepted[6], port_accepted[7]);
+    if (scan_en_low)
+      $display("LOCKSTEP counts: scan_en held at 0, test_mode changed %0d times", test_mode_changes);
   endtask
 
   // SEQUENCE
