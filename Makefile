@@ -32,18 +32,20 @@ function:
 early: $(BUILD)/pnr/2_place.def
 	signoff run $(SIGNOFF) --early $(BUILD)/pnr/2_place.def $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
-# Releases 1.0, 1.1, 2.0, 2.1 and 2.2, each with its own checks, and the proof that the 2.0 RTL is the 1.1 function.
-# The five layouts are built one after the other, since releases 1.1, 2.1 and 2.2 start from the builds of 1.0, 2.0
-# and 2.1. The five sign-off runs, each followed by its release's own checks, then run SIGNOFF_SIDE at a time, each
-# pinned to SIGNOFF_RELEASE_CORES cores. SIGNOFF_FLAGS=--release applies the release bars to all five runs.
-SIGNOFF_SIDE ?= 2
+# Releases 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0, each with its own checks, and the proofs that the 2.0 RTL is the 1.1
+# function and the 3.0 RTL the 2.2 function. The six layouts are built one after the other, since releases 1.1, 2.1
+# and 2.2 start from the builds of 1.0, 2.0 and 2.1. The six sign-off runs, each followed by its release's own checks,
+# then run SIGNOFF_SIDE at a time, each pinned to SIGNOFF_RELEASE_CORES cores, and the power breakdown of 2.2 and 3.0
+# follows them. SIGNOFF_FLAGS=--release applies the release bars to all six runs.
+SIGNOFF_SIDE ?= 3
 SIGNOFF_RELEASE_CORES ?= 4
 SIGNOFF_FLAGS ?=
 RELEASE_SIGNOFF = signoff run $(SIGNOFF_FLAGS) -j $(SIGNOFF_RELEASE_CORES)
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-3.0
 signoff:
-	$(MAKE) --no-print-directory all eco-all g7500-all g7500s-all g7500m-all
-	$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE) -O signoff-2.2 signoff-2.1 signoff-2.0 signoff-1.0 signoff-1.1
+	$(MAKE) --no-print-directory all eco-all g7500-all g7500s-all g7500m-all g7500lp-all
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE) -O signoff-3.0 signoff-2.2 signoff-2.1 signoff-2.0 signoff-1.0 signoff-1.1
+	$(MAKE) --no-print-directory g7500lp-power-checks
 
 # Each of these expects its release built, as make signoff leaves it.
 signoff-1.0:
@@ -66,6 +68,12 @@ signoff-2.1:
 signoff-2.2:
 	$(RELEASE_SIGNOFF) $(G7500M_SIGNOFF) --out $(BUILD)/signoff/g7500m
 	$(MAKE) --no-print-directory g7500m-own-checks
+
+signoff-3.0:
+	$(RELEASE_SIGNOFF) $(G7500LP_SIGNOFF) --out $(BUILD)/signoff/g7500lp
+	$(MAKE) --no-print-directory g7500lp-own-checks
+	$(MAKE) --no-print-directory -k g7500lp-rtl-equivalence g7500lp-rtl-equivalence-case g7500lp-lockstep \
+	  g7500lp-lockstep-case
 
 signoff-record: all
 	signoff run $(SIGNOFF) --record --out $(BUILD)/signoff/full
@@ -152,9 +160,9 @@ handoff_items = \
 	bump_grid.csv=$(1)/bump_grid.csv,bump-grid,$(1)/bump_grid.log \
 	views_check.txt=$(2)/report.txt,check-views,-
 
-# Releases 1.0, 1.1, 2.0, 2.1 and 2.2, each in a folder of its own.
+# Releases 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0, each in a folder of its own.
 handoff: all check-views ir-map bump-grid eco-all eco-check-views eco-ir-map eco-bump-grid g7500-handoff g7500s-handoff \
-	g7500m-handoff
+	g7500m-handoff g7500lp-handoff
 	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.0 $(call handoff_items,$(PNR_DIR),$(BUILD)/views_check)
 	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.1 $(call handoff_items,$(ECO_PNR),$(BUILD)/views_check_eco)
 	cat $(HANDOFF_DIR)/1.1/manifest.csv
@@ -163,7 +171,7 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/ci $(BUILD)/views_check $(BUILD)/handoff $(BUILD)/eco \
 	  $(BUILD)/views_check_eco $(BUILD)/g7500 $(BUILD)/views_check_g7500 $(BUILD)/clock_report_g7500 \
 	  $(BUILD)/g7500s $(BUILD)/views_check_g7500s $(BUILD)/clock_report_g7500s $(BUILD)/g7500m $(BUILD)/views_check_g7500m \
-	  $(BUILD)/clock_report_g7500m
+	  $(BUILD)/clock_report_g7500m $(BUILD)/g7500lp $(BUILD)/views_check_g7500lp $(BUILD)/clock_report_g7500lp $(BUILD)/power
 
 # RELEASE 1.1
 # The 1.0 sources stay as they are. The ECO's RTL and testbench are patched
@@ -300,7 +308,7 @@ eco-picture: $(ECO_PNR)/eco.png
 $(ECO_PNR)/eco.png: $(ECO_PNR)/final.def $(PNR_DIR)/final.def scripts/eco_picture.py
 	/usr/bin/python3 scripts/eco_picture.py --start $(PNR_DIR)/final.def --final $(ECO_PNR)/final.def --output $@
 
-# The grade's own checks judge release 2.2's layout when G7500_RELEASE is 2.2. The folders are set ahead of
+# The grade's own checks judge release 2.2's or 3.0's layout when G7500_RELEASE names it. The folders are set ahead of
 # the grade's rules, whose prerequisites name them, and the sub-makes that they start keep the layout's
 # files, which the flow's stage rules would otherwise make again from a floorplan.
 ifeq ($(G7500_RELEASE),2.2)
@@ -309,6 +317,13 @@ override G7500_CHECK_VARS = $(G7500M_VARS) $(G7500M_KEEP)
 override G7500_CHECK_SIGNOFF = signoff/$(DESIGN)_7500_metal.toml
 override G7500_CHECK_TAG = g7500m
 endif
+ifeq ($(G7500_RELEASE),3.0)
+override G7500_CHECK_BUILD = $(BUILD)/g7500lp
+override G7500_CHECK_VARS = $(G7500LP_VARS)
+override G7500_CHECK_SIGNOFF = signoff/$(DESIGN)_7500_lp.toml
+override G7500_CHECK_TAG = g7500lp
+endif
 include g7500/g7500.mk
 include eco/metal/metal.mk
 include g7500lp/g7500lp.mk
+include g7500lp/power.mk

@@ -44,3 +44,107 @@ g7500lp-signoff: g7500lp-all
 
 g7500lp-signoff-record: g7500lp-all
 	signoff run $(G7500LP_SIGNOFF) --record $(SIGNOFF_JOBS) --out $(BUILD)/signoff/g7500lp
+
+include tools/g7500lp_proof.mk
+
+# OWN CHECKS OF RELEASE 3.0
+# Every own check of release 2.1 runs on the 3.0 layout through the grade's rules, given its folders by
+# G7500_RELEASE=3.0 (see the Makefile), then the checks of the release itself.
+G7500LP_GRADE_CHECKS := g7500-slvt-final g7500-check-floorplan g7500-check-dropin g7500-check-dropin-case g7500-check-grid \
+	g7500-check-grid-case g7500-ir-peak g7500-ir-peak-case g7500-scan-shift g7500-check-views g7500-clock-report
+G7500LP_CHECKS := g7500lp-slvt g7500lp-xcheck g7500lp-reach g7500lp-reach-case g7500lp-base-check g7500lp-base-check-case \
+	g7500lp-slack-histogram
+.PHONY: g7500lp-own-checks g7500lp-slvt g7500lp-xcheck
+
+g7500lp-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k $(G7500LP_GRADE_CHECKS) G7500_RELEASE=3.0 || status=1; \
+	$(MAKE) --no-print-directory -k $(G7500LP_CHECKS) || status=1; \
+	exit $$status
+
+g7500lp-slvt: g7500lp-synth
+	scripts/slvt_share.tcl $(G7500LP_BUILD)/synth/$(DESIGN).v
+
+g7500lp-xcheck:
+	$(MAKE) --no-print-directory -f tools/checks.mk xcheck DESIGN_JSON=$(G7500LP_JSON) XCHECK_DIR=$(BUILD)/checks/g7500lp_xcheck
+
+# SPARE REACH
+# As for release 2.1, and the cones beyond a one-gate insertion may be no more than 2.1's 13. The bad cases
+# remove the spares over the configuration registers, and take 100 ps off every endpoint's slack.
+G7500LP_REACH = python3 scripts/spare_reach.py $(1).def --chains $(G7500LP_PNR)/scan_chains.txt --slack $(2) \
+	--plan $(G7500LP_PLAN) --report $(3) --max-cones 13
+.PHONY: g7500lp-reach g7500lp-reach-case g7500lp-slack-histogram g7500lp-spare-picture
+g7500lp-reach: g7500lp-finish
+	$(MAKE) --no-print-directory endpoint-slack $(G7500LP_VARS) SLACK_DB=$(G7500LP_PNR)/final.odb
+	$(call G7500LP_REACH,$(G7500LP_PNR)/final,$(G7500LP_PNR)/final_slack.tsv,$(G7500LP_PNR)/final_reach.rpt)
+
+g7500lp-reach-case: g7500lp-reach
+	python3 tests/cases/spare_region_removed.py $(G7500LP_PNR)/final.def $(G7500LP_PNR)/final_region_removed.def \
+	  --box $(G7500S_CASE_BOX)
+	! $(call G7500LP_REACH,$(G7500LP_PNR)/final_region_removed,$(G7500LP_PNR)/final_slack.tsv,$(G7500LP_PNR)/final_reach_case.rpt) \
+	  > /dev/null
+	grep '^FAIL' $(G7500LP_PNR)/final_reach_case.rpt
+	grep -q '^FAIL complete cluster' $(G7500LP_PNR)/final_reach_case.rpt
+	grep -q '^FAIL flip-flop clk' $(G7500LP_PNR)/final_reach_case.rpt
+	grep -q '^FAIL flip-flop cfg_clk' $(G7500LP_PNR)/final_reach_case.rpt
+	awk -F'\t' 'NR == 1 { print; next } { printf "%s\t%.1f\n", $$1, $$2 - 100 }' $(G7500LP_PNR)/final_slack.tsv \
+	  > $(G7500LP_PNR)/final_slack_lowered.tsv
+	! $(call G7500LP_REACH,$(G7500LP_PNR)/final,$(G7500LP_PNR)/final_slack_lowered.tsv,$(G7500LP_PNR)/final_reach_cones.rpt) \
+	  > /dev/null
+	grep '^FAIL cones: ' $(G7500LP_PNR)/final_reach_cones.rpt
+
+# Endpoint setup slack at SS of the 2.2 and 3.0 layouts, side by side.
+g7500lp-slack-histogram: g7500lp-reach
+	$(MAKE) --no-print-directory endpoint-slack $(G7500M_VARS) $(G7500M_KEEP) SLACK_DB=$(G7500M_PNR)/final.odb
+	python3 scripts/slack_histogram.py 2.2=$(G7500M_PNR)/final_slack.tsv 3.0=$(G7500LP_PNR)/final_slack.tsv \
+	  --output $(G7500LP_PNR)/slack_histogram.txt
+
+g7500lp-spare-picture: $(G7500LP_PNR)/spares.png
+
+$(G7500LP_PNR)/spares.png: $(G7500LP_PNR)/final.def scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(G7500LP_PNR)/final.def -o $@ --sram-lef $(SRAM_LEF) --spares --width 1000
+
+# TAPE-OUT BASE
+# The digests of the signed-off layout, committed by make g7500lp-base-pin on that build. The bad case is a
+# copy of the DEF with one cell moved.
+G7500LP_BASE_PIN := g7500lp/base_3.0.csv
+G7500LP_BASE_FILES = --file $(DESIGN).def=$(1) --file $(DESIGN).v=$(G7500LP_PNR)/final.v \
+	--file $(DESIGN).gds=$(G7500LP_PNR)/final.gds
+.PHONY: g7500lp-base-pin g7500lp-base-check g7500lp-base-check-case
+g7500lp-base-pin: g7500lp-pnr
+	python3 scripts/base_digest.py write $(G7500LP_BASE_PIN) $(call G7500LP_BASE_FILES,$(G7500LP_PNR)/final.def) $(BASE_TOOLS)
+
+g7500lp-base-check: g7500lp-pnr
+	python3 scripts/base_digest.py check $(G7500LP_BASE_PIN) $(call G7500LP_BASE_FILES,$(G7500LP_PNR)/final.def) $(BASE_TOOLS)
+
+g7500lp-base-check-case: g7500lp-pnr
+	python3 tests/cases/def_cell_moved.py $(G7500LP_PNR)/final.def $(G7500LP_BUILD)/final_cell_moved.def
+	! python3 scripts/base_digest.py check $(G7500LP_BASE_PIN) $(call G7500LP_BASE_FILES,$(G7500LP_BUILD)/final_cell_moved.def) \
+	  $(BASE_TOOLS) > $(G7500LP_BUILD)/base_case.log
+	cat $(G7500LP_BUILD)/base_case.log
+	grep -q '^FAIL $(DESIGN).def differs' $(G7500LP_BUILD)/base_case.log
+	test $$(grep -c '^FAIL' $(G7500LP_BUILD)/base_case.log) -eq 1
+
+# HAND-OFF
+# The views, the IR map and bump table of case b, and the digests of the DEF, netlist and GDS.
+G7500LP_HANDOFF = $(HANDOFF_DIR)/3.0
+.PHONY: g7500lp-handoff
+g7500lp-handoff: g7500lp-all
+	$(MAKE) --no-print-directory g7500-check-views g7500-ir-map g7500-bump-grid G7500_RELEASE=3.0
+	python3 scripts/handoff.py --out $(G7500LP_HANDOFF) \
+	  $(call handoff_items,$(G7500LP_PNR),$(BUILD)/views_check_g7500lp,$(G7500_SDC)) \
+	  $(DESIGN).def=$(G7500LP_PNR)/final.def,finish,$(G7500LP_PNR)/6_final.log
+	python3 scripts/base_digest.py write $(G7500LP_HANDOFF)/digests.csv \
+	  $(call G7500LP_BASE_FILES,$(G7500LP_PNR)/final.def) $(BASE_TOOLS)
+	python3 scripts/base_digest.py check $(G7500LP_BASE_PIN) $(call G7500LP_BASE_FILES,$(G7500LP_PNR)/final.def) $(BASE_TOOLS)
+	cat $(G7500LP_HANDOFF)/manifest.csv $(G7500LP_HANDOFF)/digests.csv
+
+# POWER OF RELEASES 2.2 AND 3.0
+# Idle power of both layouts, the breakdown of both at the peak workload and at idle side by side, and the
+# breakdown's bad case. Each needs the whole sign-off runs of 2.2 and 3.0.
+.PHONY: g7500lp-power-checks
+g7500lp-power-checks:
+	$(MAKE) --no-print-directory idle-power-2.2 idle-power-3.0
+	$(MAKE) --no-print-directory power-breakdown \
+	  POWER_RUNS="2.2=$(BUILD)/signoff/g7500m 3.0=$(BUILD)/signoff/g7500lp 2.2-idle=$(POWER_DIR)/idle_2.2 3.0-idle=$(POWER_DIR)/idle_3.0"
+	$(MAKE) --no-print-directory power-breakdown-case

@@ -50,6 +50,24 @@ macrame_msch_7500,setup_slack_ns,0.068672
 macrame_msch_7500,synth_cells,51988
 macrame_msch_7500,timed_endpoints,49382
 macrame_msch_7500,wire_length_um,422607
+macrame_msch_7500_lp,bench_act_latency_cycles,9
+macrame_msch_7500_lp,bench_hit_columns_per_kcycle,500
+macrame_msch_7500_lp,bench_peak_from_ns,1128
+macrame_msch_7500_lp,bench_peak_to_ns,17247
+macrame_msch_7500_lp,cell_area_um2,8632.66
+macrame_msch_7500_lp,core_area_um2,17962.1
+macrame_msch_7500_lp,die_area_um2,18582.1
+macrame_msch_7500_lp,excepted_endpoints,20
+macrame_msch_7500_lp,exceptions,4
+macrame_msch_7500_lp,hold_slack_ns,0.009276
+macrame_msch_7500_lp,logic_clock_power_mw,9.49407
+macrame_msch_7500_lp,max_delays_ns,1.0666
+macrame_msch_7500_lp,period_ns,1.0666
+macrame_msch_7500_lp,power_mw,36.021
+macrame_msch_7500_lp,setup_slack_ns,0.071586
+macrame_msch_7500_lp,synth_cells,50753
+macrame_msch_7500_lp,timed_endpoints,50354
+macrame_msch_7500_lp,wire_length_um,424550
 macrame_msch_7500_metal,bench_act_latency_cycles,9
 macrame_msch_7500_metal,bench_hit_columns_per_kcycle,500
 macrame_msch_7500_metal,bench_peak_from_ns,1128

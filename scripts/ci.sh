@@ -11,11 +11,12 @@ results=$log_dir/results.txt
 
 # THREADS
 # The bench group spends most of its time in single-threaded builds of the bench,
-# so it runs beside the flow on 9 of the 15 cores, the benches of releases 1.1
-# and 2.0 take 2 and the flows keep 4.
-function_cores=${CI_FUNCTION_CORES:-9}
+# so it runs beside the flows on 8 of the 15 cores, the benches of releases 1.1
+# to 3.0 take 2, the trial flows 3 and the 3.0 layout for the power breakdown 3.
+function_cores=${CI_FUNCTION_CORES:-8}
 eco_cores=${CI_ECO_CORES:-2}
-flow_threads=${CI_FLOW_THREADS:-4}
+flow_threads=${CI_FLOW_THREADS:-3}
+power_threads=${CI_POWER_THREADS:-3}
 echo "set thread_count $flow_threads" > "$log_dir/threads.tcl"
 flow_settings=(PNR_TRIAL="$log_dir/threads.tcl" SYNTH_THREADS="$flow_threads" EQ_THREADS="$flow_threads"
   SIGNOFF_CORES="$flow_threads")
@@ -45,11 +46,12 @@ function_lane() {
   step function make function SIGNOFF_CORES="$function_cores"
 }
 
-# RELEASE 1.1, 2.0 AND 2.2 LANE
+# RELEASE 1.1 TO 3.0 LANE
 # The ECO's bench on the patched RTL and the mutant cases that its runs must catch, then the 7500 grade's bench
 # at its own period and the lockstep run of the grade's RTL against the patched 1.1 RTL, with its bad case.
 # Release 2.2's bench with its reset mutant, and the proof that its RTL differs from 2.0 only in the 45 reset
-# bits, with both bad cases.
+# bits, with both bad cases. Release 3.0's bench, and its proof and lockstep run against 2.2, each with its
+# bad case.
 eco_lane() {
   step eco-function make eco-function SIGNOFF_CORES="$eco_cores"
   step mutant-cases make mutant-cases
@@ -61,6 +63,22 @@ eco_lane() {
   step g7500m-rtl-proof make g7500m-rtl-proof
   step g7500m-rtl-proof-write-case make g7500m-rtl-proof-write-case
   step g7500m-rtl-proof-ctrl-case make g7500m-rtl-proof-ctrl-case
+  step g7500lp-function make g7500lp-function SIGNOFF_CORES="$eco_cores"
+  step g7500lp-rtl-equivalence make g7500lp-rtl-equivalence G7500LP_PROOF_THREADS="$eco_cores"
+  step g7500lp-rtl-equivalence-case make g7500lp-rtl-equivalence-case G7500LP_PROOF_THREADS="$eco_cores"
+  step g7500lp-lockstep make g7500lp-lockstep
+  step g7500lp-lockstep-case make g7500lp-lockstep-case
+}
+
+# RELEASE 3.0 POWER LANE
+# The 3.0 layout with the trial thread count, its power alone from the sign-off command, and the breakdown's
+# bad case on that run.
+power_lane() {
+  printf 'source g7500lp/flow/settings.tcl\nset thread_count %d\n' "$power_threads" > "$log_dir/power_threads.tcl"
+  step g7500lp-layout make g7500lp-all G7500LP_SETTINGS="$log_dir/power_threads.tcl" SYNTH_THREADS="$power_threads"
+  step g7500lp-power signoff run signoff/macrame_msch_7500_lp.toml --only power -j "$power_threads" \
+    --out build/signoff/g7500lp_ci
+  step power-breakdown-case make power-breakdown-case POWER_CASE_RUN=build/signoff/g7500lp_ci POWER_CASE_LABEL=ci
 }
 
 # FLOW LANE
@@ -97,12 +115,14 @@ eco_lane &
 eco_pid=$!
 flow_lane &
 flow_pid=$!
-wait $function_pid $eco_pid $flow_pid
+power_lane &
+power_pid=$!
+wait $function_pid $eco_pid $flow_pid $power_pid
 
 # COUNT
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
-expected=32
+expected=40
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  only $((passed + failed)) of $expected steps reported"
   failed=$((failed + 1))

@@ -55,8 +55,9 @@ sdc = ["constraints/shift.sdc"]
 
 # POWER
 # Sources are the bump landings of flow/bumps.csv, as for release 1.0. At 937.5 MHz the least-used SRAM
-# (ingress FIFO of port 2) draws 0.18 mW by its Liberty in the saturated window of release 2.2, so 2.17 mW
-# brings it to 2.35 mW, above the 2.34 mW that the grade's peak workload counts for each SRAM.
+# (ingress FIFO of port 2) draws 0.172 mW by its Liberty in the saturated window, in release 2.2 and in 3.0
+# alike, which is not below 0.17 mW, so macro_mw stays 2.17 mW and brings it to 2.342 mW, above the 2.34 mW
+# that the grade's peak workload counts for each SRAM.
 [power]
 workload = "test=workload"
 from_ns = "peak_from_ns"
