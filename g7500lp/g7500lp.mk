@@ -148,3 +148,16 @@ g7500lp-power-checks:
 	$(MAKE) --no-print-directory power-breakdown \
 	  POWER_RUNS="2.2=$(BUILD)/signoff/g7500m 3.0=$(BUILD)/signoff/g7500lp 2.2-idle=$(POWER_DIR)/idle_2.2 3.0-idle=$(POWER_DIR)/idle_3.0"
 	$(MAKE) --no-print-directory power-breakdown-case
+
+# SURVIVOR OF THE MUTANT RUN
+# Mutant 29 of the sign-off run (level 57 of the select's key left out of the levels above) survives the locked
+# bench. The lockstep run against release 2.2 must fail on it.
+G7500LP_MUTANT := $(G7500LP_BUILD)/mutant_select
+.PHONY: g7500lp-mutant-select
+g7500lp-mutant-select: g7500m-source
+	rm -rf $(G7500LP_MUTANT) && mkdir -p $(G7500LP_MUTANT)
+	cp -r g7500lp/rtl $(G7500LP_MUTANT)/rtl
+	patch -s -p1 -d $(G7500LP_MUTANT) < tests/mutants/g7500lp_select_level_dropped.diff
+	! $(MAKE) --no-print-directory g7500lp-lockstep G7500LP_LOCKSTEP_RTL=$(G7500LP_MUTANT)/rtl \
+	  G7500LP_LOCKSTEP_OUT=$(G7500LP_MUTANT)/run G7500LP_LOCKSTEP_SEEDS=1
+	grep '^LOCKSTEP FAIL cycle [0-9]*: ' $(G7500LP_MUTANT)/run/seed1.log

@@ -50,8 +50,8 @@ function_lane() {
 # The ECO's bench on the patched RTL and the mutant cases that its runs must catch, then the 7500 grade's bench
 # at its own period and the lockstep run of the grade's RTL against the patched 1.1 RTL, with its bad case.
 # Release 2.2's bench with its reset mutant, and the proof that its RTL differs from 2.0 only in the 45 reset
-# bits, with both bad cases. Release 3.0's bench, and its proof and lockstep run against 2.2, each with its
-# bad case.
+# bits, with both bad cases. Release 3.0's bench, its proof and lockstep run against 2.2, each with its bad
+# case, and the lockstep run on the mutant that the bench leaves.
 eco_lane() {
   step eco-function make eco-function SIGNOFF_CORES="$eco_cores"
   step mutant-cases make mutant-cases
@@ -68,6 +68,7 @@ eco_lane() {
   step g7500lp-rtl-equivalence-case make g7500lp-rtl-equivalence-case G7500LP_PROOF_THREADS="$eco_cores"
   step g7500lp-lockstep make g7500lp-lockstep
   step g7500lp-lockstep-case make g7500lp-lockstep-case
+  step g7500lp-mutant-select make g7500lp-mutant-select
 }
 
 # RELEASE 3.0 POWER LANE
@@ -122,7 +123,7 @@ wait $function_pid $eco_pid $flow_pid $power_pid
 # COUNT
 passed=$(grep -c '^PASS ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
-expected=40
+expected=41
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  only $((passed + failed)) of $expected steps reported"
   failed=$((failed + 1))
