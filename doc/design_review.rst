@@ -722,3 +722,84 @@ Each case below held for that plan. The runs are recorded in
        from reset in the sign-off run and in CI, and ``make
        g7500m-mutant-reset`` (tRFCpb reset 262 is caught) (r22)
      - fixed, passes
+
+Release 3.0 review
+------------------
+
+The plan of release 3.0 (the grade's second tape-out base, release 2.2's
+function with its logic and clock power cut by 15%) was reviewed before the
+first change. Each case below held for that plan. The runs are recorded in
+``runs/r23_release_3v0_power.rst`` (r23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 24 8
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - PR1
+     - The sign-off adds ``macro_mw`` to each SRAM inside
+       ``macro_power_mw``, and ``power_mw`` includes it. A goal on total
+       ``power_mw`` is met by cutting SRAM reads with no logic saved, and
+       the least-used FIFO then counts below the mission's 2.34 mW.
+     - serious
+     - The goal is on ``power_mw - macro_power_mw`` at 85% of 2.2's value
+       of the same figure (9.990 mW); ``macro_mw`` stays 2.17 mW unless the
+       least-used SRAM falls below 0.17 mW by its Liberty.
+     - the goal in the 3.0 sign-off (9.494 mW), and the breakdown of 2.2
+       and 3.0 side by side; the least-used SRAM draws 0.1718 mW in both
+       (r23)
+     - fixed, passes
+   * - PR2
+     - A bank that loads only under ``if (load)`` becomes a gated bank
+       without its hold mux, and its gate opens on ``scan_en``. A lockstep
+       bench that toggles ``scan_en`` or a proof with it free finds 3.0
+       loading where 2.2 holds.
+     - serious
+     - The proof and the lockstep run hold ``scan_en`` at 0 and still drive
+       ``test_mode`` and both resets; shift is covered by the scan shift
+       simulation through every chain.
+     - ``make g7500lp-rtl-equivalence`` (every module equivalent, ``test_en``
+       held at 0), ``make g7500lp-lockstep`` (three seeds, ``test_mode`` and
+       both resets driven), each with the bad case of bank 5's column-timer
+       gate, and scan shift through all 16 chains of the 3.0 layout (r23);
+       the flat top proof gave no answer
+     - fixed, passes; flat top open
+   * - PR3
+     - A setup floor of 20 ps lets recovery take any endpoint below every
+       one-gate insertion from the spares, and a recorded count or
+       histogram cannot fail.
+     - serious
+     - Recovery stops at 90 ps of setup slack, above 2.1's dearest cheapest
+       insertion; the reach report fails above 2.1's 13 cones; the sign-off
+       carries a goal of at least 20 ps on ``setup_slack_ns``.
+     - the reach report on the 3.0 layout (0 cones) with its bad cases
+       (spares removed, and slack lowered by 100 ps: 809 cones, fails), the
+       slack histogram of 2.2 and 3.0, and the goal (+71.6 ps) (r23)
+     - fixed, passes
+   * - PR4
+     - The utilization band leaves about 10 um2 for the power changes once
+       the spares are in, and about 38 new gates would fill it before any
+       enable logic.
+     - serious
+     - The power changes together keep starting utilization without spares
+       at or below 2.0's 52.51%, paid for by the hold muxes that the gates
+       remove.
+     - the floorplan check on the 3.0 layout: 52.21% without spares and
+       52.64% with them, for 265 new gates (r23)
+     - fixed, passes
+   * - PR5
+     - Hold at the ECO stage's 10 ps aim in the layout tool is met by
+       construction, while sign-off reads about 9 ps, so 3.0 would pad
+       again and spend the power it recovers.
+     - minor
+     - Hold is the locked limit from the sign-off's own timing; the ECO
+       stage mends only the ends that miss its aim; the setup floor is a
+       goal.
+     - the 3.0 sign-off's hold (+9.3 ps at FF, +11.6 ps at SS) and the ECO
+       stage's 72 hold buffers (r23)
+     - fixed, passes

@@ -1864,6 +1864,117 @@ longer than the LPDDR5X-6400 values that release 2.1's workload ran with.
 The throughput and latency figures of the bench are unchanged (500 columns
 a thousand cycles, 9 cycles to ACT).
 
+Release 3.0: power recovered
+----------------------------
+
+Release 3.0 is the grade's second tape-out base. It has release 2.2's
+function, cycle by cycle at every output, with the TIMING reset values in
+the RTL, and it is laid out afresh in the 1.0 slot with the 2.1 spare plan.
+The RTL is whole files in ``g7500lp/rtl`` (``make g7500lp-rtl-diff``
+prints their difference from the 2.2 RTL), the settings are in
+``g7500lp/flow``, and the build is ``build/g7500lp``. It signs off with
+``signoff/macrame_msch_7500_lp.toml``, which includes release 2.0's locked
+limits and [frozen] table against the 1.0 layout, and the bench is the
+locked bench of release 2.2.
+
+Power bound
+~~~~~~~~~~~
+
+Logic and clock power is the sign-off's ``power_mw`` less its
+``macro_power_mw``, because the grade's accounting counts each SRAM at a
+fixed 2.34 mW whatever its reads. Release 2.2's whole sign-off run read
+38.283 mW and 26.529 mW, so 11.754 mW, and the bound is 85% of it,
+9.991 mW, which the configuration carries rounded down as a goal of at most
+9.990 mW on ``power_mw - macro_power_mw``. A second goal asks for at least
+20 ps of setup slack. The least-used SRAM draws 0.172 mW by its Liberty in
+the window, in 2.2 and 3.0 alike, so ``macro_mw`` stays 2.17 mW.
+
+Breakdown
+~~~~~~~~~
+
+``scripts/power_breakdown.py`` (``make power-breakdown``) reads the
+sign-off's power of a layout and splits it into groups, units, gating
+coverage and the nets and instances that draw the most. A register's
+clock-pin power is its power in a second timing session in which every
+flop pin but the clock is held still. At the peak workload of release 2.2
+the register clock pins drew 5.18 mW, 5.13 mW of it at the 4,588 flops that
+no gate stopped, and the clock tree 3.25 mW, mostly in leaf buffers that
+drive those flops. So the work went first to flop banks that are clocked
+every cycle and load seldom:
+
+==========================  ========  =====================================  ========
+bank                        flops     loads                                  2.2 mW
+==========================  ========  =====================================  ========
+bank timers (act, pre,      800       while running or at a command of the   0.99
+col wait)                             last cycle
+queue candidates (hit and   704       at a scan or an offer of their bank    0.85
+miss fields of 32 banks)
+queue predecessors and      528       at the link and at column grants of    0.58
+burst counts                          their entry
+ingress buckets             160       only while the port is regulated       0.18
+link register               35        at each accepted request               0.04
+==========================  ========  =====================================  ========
+
+Changes and savings
+~~~~~~~~~~~~~~~~~~~
+
+Each step was judged on a routed layout with the sign-off's power alone on
+the same workload and window (``runs/r23_release_3v0_power.rst``).
+
+* RTL, first round (1.624 mW): 193 new gates. Each bank's hit and miss
+  candidate fields sit behind two gates that open at a scan or an offer of
+  that bank, each queue entry's predecessor and burst count behind two, the
+  link register behind one, and each bank's timers behind one. The
+  registers behind a gate lose their hold muxes, which pays for the gates.
+* RTL, second round (0.395 mW): the single timer gate of a bank was open in
+  60% of the window, because one of its three timers ran most of the time,
+  so each timer got its own gate (duty 0.521, 0.192 and 0.044). Each port's
+  bucket got a gate that opens only while the port is regulated or its
+  bucket is below capacity.
+* Clock tree (0.204 mW): the leaves aim at 60 ps of slew at SS instead of
+  45 ps, which is 46 ps at TT against the kit's 60 ps, so the tree uses
+  smaller leaf buffers.
+* Power recovery (0.037 mW): the ECO stage gives setup slack beyond 90 ps
+  to power, by size and threshold, timed at every corner, with the spares
+  held by ``set_dont_touch`` and a hold repair after it. Most cells were
+  already RVT at the smallest drive, so little was left.
+
+Every new gate is an ``msch_clock_gate`` whose SE pin takes ``scan_en``, as
+the existing gates do, and its flops stay in the scan chains of ``clk``.
+With ``scan_en`` high a gate is open and loads its bank where 2.2 held it,
+so the proof and the lockstep run hold ``scan_en`` at 0 and still drive
+``test_mode`` and both resets, and shift is covered by the scan shift
+simulation. The 3.0 RTL is proven equal to the 2.2 RTL module by module
+(``make g7500lp-rtl-equivalence``) and runs in lockstep with it.
+
+Timing and area
+~~~~~~~~~~~~~~~
+
+The recovery margin of 90 ps lies above 2.1's dearest cheapest insertion
+(85.1 ps), so recovery takes no endpoint below what one spare gate costs.
+The reach report finds no endpoint beyond a one-gate insertion, against 13
+in release 2.1, and fails above 13. The ECO stage mends only the hold ends
+that miss its 10 ps aim (72 buffers). Starting utilization is 52.21%
+without spares, below release 2.0's 52.51%, and 52.64% with them, within
+the band of 51% to 53%.
+
+Results
+~~~~~~~
+
+============================================  ==================  ==================
+target                                        2.2                 3.0
+============================================  ==================  ==================
+logic and clock power, peak (at most 9.990    11.754 mW           9.494 mW (80.8%)
+mW)
+``power_mw``, peak                            38.283 mW           36.021 mW
+idle power (logic and clock)                  10.592 (9.303) mW   7.848 (6.559) mW
+setup at SS (at least 20 ps)                  +65.4 ps            +71.6 ps
+hold at FF / SS                               +9.0 / +22.1 ps     +9.3 / +11.6 ps
+SLVT cells                                    9.63%               9.52%
+static IR drop at peak (sign-off)             1.49% (estimate)    1.47% (estimate)
+cones beyond one insertion                    13 (2.1)            0
+============================================  ==================  ==================
+
 Open items
 ----------
 
@@ -1928,3 +2039,19 @@ buffers. What stays open:
 * The digests of the tape-out base were matched by rebuilds on this machine
   with the same tool versions, one of them from a clean clone. Release 2.2
   starts only from such a rebuild.
+* Release 3.0's whole top, flat with ``scan_en`` held at 0, gave no answer
+  in the equivalence checker's wall budget. Every module is proven, and the
+  lockstep run compares every output.
+* Release 3.0's survivor 110 (``b_preab`` taken out of the write's
+  closed-bank test) is equivalent only on the states that a reset reaches:
+  a PREab is granted only in the recovery after a core reset, when every
+  bank of the open table is closed. No proof was run, and the lockstep run
+  did not catch it in 40 seeds.
+* Release 3.0's steps were judged on routed layouts, not at placement or
+  after the tree, because the sign-off's power needs the final netlist and
+  the layout reaches routing in 4 minutes.
+* The repairs sized 89 of release 3.0's 424 clock gates up to ICGx8DC, and
+  the gates draw 0.376 mW against 0.169 mW in 2.2. The power recovery
+  gained only 0.037 mW.
+* The idle window of both releases has a REFpb every 85 cycles, above the
+  steady rate of one every 97, so the idle figures are on the high side.
