@@ -518,3 +518,58 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - n/a
      - n/a
      - r22_release_2v2_metal.rst
+   * - 12-21 21:58 release 3.0, first RTL round
+     - 2.2 RTL with 193 clock gates, 2.1 spare plan without TIMING extras
+     - whole sign-off: every check passes but the power goal (logic and
+       clock 10.130 mW against 9.990) and the record
+     - +66.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 8,618
+     - r23_release_3v0_power.rst
+   * - 12-21 22:10 release 3.0, second RTL round
+     - a gate per bank timer (96 for 32), a gate per port bucket
+     - routed; sign-off power alone: 9.735 mW; a clock inverter in scan
+       chain 3 failed the floorplan check until the check traced it
+     - +46.7 (layout tool)
+     - 0
+     - +10.1 (layout tool)
+     - 0
+     - 0
+     - n/a
+     - r23_release_3v0_power.rst
+   * - 12-21 22:15 release 3.0, clock tree
+     - leaves aim at 60 ps of slew at SS
+     - routed; sign-off power alone: 9.531 mW
+     - +59.2 (layout tool)
+     - 0
+     - +10.0 (layout tool)
+     - 0
+     - 0
+     - n/a
+     - r23_release_3v0_power.rst
+   * - 12-21 22:21 release 3.0, power recovery
+     - ECO stage gives setup slack beyond 90 ps to power, spares held
+     - routed; sign-off power alone: 9.494 mW; 3,866 cells resized, 72
+       hold buffers
+     - +61.1 (layout tool)
+     - 0
+     - +10.0 (layout tool)
+     - 0
+     - 0
+     - n/a
+     - r23_release_3v0_power.rst
+   * - 12-21 22:52 release 3.0 sign-off
+     - layout of commit afd09b0's inputs
+     - whole sign-off, SIGNOFF PASS (29 passed, ``--record``), goals met
+       (9.494 mW, +71.6 ps); every own check, reach report with the cone
+       bound, proof by module and lockstep run pass
+     - +71.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 8,633
+     - r23_release_3v0_power.rst
