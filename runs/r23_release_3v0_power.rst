@@ -225,14 +225,30 @@ the same module of the 2.2 RTL, with ``test_en`` held at 0 and registers
 free (``msch_cmd_queue`` 63 s, ``msch_bank_tracker`` 39 s,
 ``msch_ingress`` 2 s, the ten unchanged modules in seconds), from any
 power-up state. The flat top with ``scan_en`` held at 0 gave no answer in
-its wall budget (1,191 s, ``macrame_msch (flat) UNPROVEN``), so the
-whole-top proof stays open. ``make g7500lp-lockstep`` ran both RTLs for
+its wall budget (1,191 s, ``macrame_msch (flat) UNPROVEN``): from power-up
+the checker found no relation between the registers, and from reset it
+used its 900 s. Trials with the checker's clock gates taken as enables,
+best-effort crossings, a moved search, and registers chosen after reset at
+walls of 1,800 and 3,600 s gave no answer either; the best left 3,071 of
+4,203 registers unpaired, and paired some gated registers of the queue
+wrongly. With one module at a time taken from 2.2, only the old
+``msch_ingress`` proved flat (79 s); the old queue or bank tracker stayed
+unproven. The whole-top proof stays open, and no trial showed a difference
+at any port. ``make g7500lp-lockstep`` ran both RTLs for
 about 15,000 cycles on each of three seeds with ``scan_en`` held at 0 and
 ``test_mode`` and both resets driven (seed 1: 7,331 requests, 7 core, 6
 configuration and 12 joint resets, ``test_mode`` changed 72 times); every
 output was equal in every cycle. The bad case leaves the ACT out of bank
 5's column-timer gate: the proof reports only ``msch_bank_tracker`` not
-equivalent, and the lockstep run fails on an output.
+equivalent (at ``rd_ready[5]``), and the lockstep run fails at cycle 2,874
+of seed 1 on ``dp_issue_valid``.
+
+Holding ``scan_en`` low matters. With ``test_en`` free, ``msch_cmd_queue``
+is not equivalent at ``col_offset[0]``, because a burst count steps when
+``test_en`` opens its gate, and without ``+scan_en_low`` the lockstep run
+fails at cycle 107 on ``dfi_address``. With the changes to the prover and
+the bench, release 2.0's proof jobs and lockstep lines against 1.1 are
+unchanged for the modules and seeds compared.
 
 Idle power
 ----------
@@ -242,3 +258,50 @@ idle-power-2.2`` and ``idle-power-3.0``) reads 10.592 mW for 2.2 and
 7.848 mW for 3.0, of which logic and clock power is 9.303 and 6.559 mW.
 In that window each rank gets a REFpb every 85 cycles, above the steady
 rate of one every 97, so both figures are on the high side.
+
+Release run of all six releases
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit c9c70e6
+with an empty build folder and an empty environment (``env -i`` with
+``PATH``, ``HOME``, ``TMPDIR``, ``PDK_ROOT`` and ``FLOW_HOME``) ended with
+exit 0 after 9,190 s. The six layouts took 23 minutes, one after the other.
+The six whole sign-off runs then ran two at a time at four cores each, 3.0
+and 2.2 first, and each was followed by its release's own checks:
+
+::
+
+   SIGNOFF PASS macrame_msch_7500_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS macrame_msch_7500_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS macrame_msch_7500_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS macrame_msch_7500: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS macrame_msch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS macrame_msch-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   idle power 10.592 mW, SRAMs by Liberty 1.289 mW, logic and clock 9.303 mW, clock 3.372 mW, leakage 1.403 mW
+   idle power 7.848 mW, SRAMs by Liberty 1.289 mW, logic and clock 6.559 mW, clock 3.085 mW, leakage 1.401 mW
+   POWER BREAKDOWN PASS
+   MAKE SIGNOFF EXIT 0 after 9190 s
+
+The release bars held for all six, ``record`` comparing each run's figures
+with ``runs/signoff.csv``. The breakdown on that clone gave the same groups
+as on the working build, to the last digit shown. Three runs side by side
+were not tried: two peaked at 29.4 GB of the machine's 47 GB.
+
+The netlists, DEFs and GDS files of releases 1.0, 1.1, 2.0, 2.1 and 2.2 on
+that clone are byte-identical to those of the clean-clone build of tag
+``2.2`` (commit 3b339fd, whose build inputs are those of main before this
+release), for example 2.1's DEF ``dfa84e0a``, which
+``g7500/base_2.1.csv`` pins, and 2.2's DEF ``ebf42808``. The 3.0 files match
+``g7500lp/base_3.0.csv`` (DEF ``f4333f56``, netlist ``88289bd7``, GDS
+``9abe30a6``), so the 3.0 layout repeats exactly from the committed files.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit fa2cff1 with an empty
+environment, beside the sign-off runs of the release run above: 41 of 41
+steps passed in 1,455 s. The bench group with coverage and mutants set the
+time (1,329 s). The release 3.0 steps took 229 s (bench), 137 s (proof), 348
+s (proof's bad case), 9, 2 and 4 s (lockstep run, its bad case, the
+survivor's mutant), and in the power lane 349 s (layout at three threads),
+296 s (power alone) and 150 s (the breakdown's bad case on that run).

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Times are of 2026-12-20, and of 2026-12-21 where a row says so. Slack is
+One row per run that decided something. Times are of 2026-12-20, and of 2026-12-21 or 2026-12-22 where a row says so. Slack is
 the worst setup slack at SS and the worst hold slack at FF, in ps. Area is the
 standard-cell area without the 2,341 um2 of the ten SRAMs.
 
@@ -572,4 +572,28 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - 0
      - 0
      - 8,633
+     - r23_release_3v0_power.rst
+   * - 12-22 00:12 CI
+     - clean clone of fa2cff1, empty environment, beside ``make signoff``
+     - 41 of 41 steps passed in 1,455 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r23_release_3v0_power.rst
+   * - 12-22 01:35 ``make signoff`` of the six releases
+     - clean clone of c9c70e6, empty build folder and environment,
+       ``SIGNOFF_FLAGS=--release``
+     - all six built, whole sign-off runs two at a time: SIGNOFF PASS for
+       1.0 (29), 1.1, 2.0, 2.1, 2.2 and 3.0 (30 each, ``record``
+       compared); every own check and the power checks pass; 1.0 to 2.2
+       byte-identical to tag 2.2's build, 3.0 to its base digests; 9,190 s
+     - +71.6 (3.0)
+     - 0
+     - +9.3 (3.0)
+     - 0
+     - 0
+     - 8,633 (3.0)
      - r23_release_3v0_power.rst
