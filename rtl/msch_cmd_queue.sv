@@ -144,7 +144,7 @@ module msch_cmd_queue
   logic [N-1:0][3:0]   e_length;
   logic [N-1:0]        e_precharge;
   logic [N-1:0][13:0]  e_stamp;
-  logic [N-1:0]        e_deadline;    // display or camera entry
+  logic [N-1:0]        e_deadline;    // entry of an urgent port
   logic [N-1:0][7:0]   e_age_due;     // age epoch at which the entry is aged
 
   // ALLOCATION
@@ -254,7 +254,7 @@ module msch_cmd_queue
   assign w_req      = request_t'(win_data);
   assign w_bank_id  = {w_req.rank, w_req.bank};
   assign w_slack    = w_req.budget - now4;
-  assign w_deadline = (win_port == 3'(PORT_DISP)) | (win_port == 3'(PORT_CAM));
+  assign w_deadline = cfg.urgent_ports[win_port];
   assign w_urgent   = w_deadline & ((w_slack == 16'd0) | (w_slack > 16'd16383));
   assign w_age      = cfg.aging[8*w_req.cls +: 8];
   assign w_age_due  = age_epoch + w_age;

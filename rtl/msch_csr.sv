@@ -43,7 +43,7 @@ module msch_csr
 
   // REGISTER MAP
   // Read-write registers by word index (byte address / 4), with their implemented bits and reset values.
-  localparam int RW_COUNT = 20;
+  localparam int RW_COUNT = 21;
 
   function automatic logic [9:0] rw_index(int r);
     case (r)
@@ -59,6 +59,7 @@ module msch_csr
       9:       rw_index = 10'd13;       // GROUP_WEIGHT
       10:      rw_index = 10'd14;       // GROUP_HOLD
       19:      rw_index = 10'd24;       // AGING
+      20:      rw_index = 10'd25;       // URGENT_PORTS
       default: rw_index = 10'(r + 5);   // REGULATOR0 to REGULATOR7
     endcase
   endfunction
@@ -70,7 +71,7 @@ module msch_csr
       6:       rw_mask = 32'h0000_00FF;
       7:       rw_mask = 32'h00FF_FFFF;
       8:       rw_mask = 32'h0000_FFFF;
-      10:      rw_mask = 32'h0000_00FF;
+      10, 20:  rw_mask = 32'h0000_00FF;
       11, 12, 13, 14, 15, 16, 17, 18:
                rw_mask = 32'h8FFF_0FFF;
       default: rw_mask = 32'hFFFF_FFFF;
@@ -91,6 +92,7 @@ module msch_csr
       9:       rw_reset = 32'h0808_0800;
       10:      rw_reset = 32'h0000_0004;
       19:      rw_reset = 32'h1020_4080;
+      20:      rw_reset = 32'h0000_0003;
       default: rw_reset = 32'h0000_0000;
     endcase
   endfunction
@@ -254,6 +256,7 @@ module msch_csr
   end
 
   assign cfg.aging = image[19];
+  assign cfg.urgent_ports = image[20][NUM_PORTS-1:0];
 
   // EVENT COUNTERS
   // The counters run on clk, because two events can fall in one cfg_clk period. The clocks are

@@ -67,6 +67,7 @@ package msch_pkg;
     logic [NUM_PORTS-1:0][11:0] reg_depth;
     logic [NUM_PORTS-1:0]       reg_enable;
     logic [31:0] aging;         // [8c+7:8c]
+    logic [NUM_PORTS-1:0] urgent_ports;
   } config_t;
 
   // DFI COMMAND WORD OPCODES, dfi_address[2:0]

@@ -89,6 +89,7 @@ module msch_ref_model (
   int          pend_idx [$];
   logic [31:0] pend_val [$];
   longint      pend_done [$];     // -1 until the write response
+  longint      pend_resp [$];     // cycle of the write response, -1 until then
   int          lo [NP];
   int          hi [NP];
   bit          en_any;
@@ -142,7 +143,7 @@ module msch_ref_model (
       0:                   return 32'h0000_0007;
       4, 5, 6, 7, 13, 24:  return 32'hFFFF_FFFF;
       8:                   return 32'hFFFF_01FF;
-      9, 14:               return 32'h0000_00FF;
+      9, 14, 25:           return 32'h0000_00FF;
       10:                  return 32'h00FF_FFFF;
       12:                  return 32'h0000_FFFF;
       16, 17, 18, 19,
@@ -165,6 +166,7 @@ module msch_ref_model (
       13:      return 32'h0808_0800;
       14:      return 32'h0000_0004;
       24:      return 32'h1020_4080;
+      25:      return 32'h0000_0003;
       default: return 32'h0000_0000;
     endcase
   endfunction
@@ -209,6 +211,7 @@ module msch_ref_model (
     pend_idx.delete();
     pend_val.delete();
     pend_done.delete();
+    pend_resp.delete();
     recompute_config();
   endfunction
 
@@ -281,9 +284,11 @@ module msch_ref_model (
           v = reg_value(idx);
           for (int b = 0; b < 4; b++) if (w_strb[b]) v[8*b +: 8] = w_data[8*b +: 8];
           v = v & reg_mask(idx);
+          if (idx == 25) urgent_ports_written(reg_value(25), v);
           pend_idx.push_back(idx);
           pend_val.push_back(v);
           pend_done.push_back(-1);
+          pend_resp.push_back(-1);
           wr_slot = pend_idx.size() - 1;
           if (trace) $display("%0d AXI write 0x%h = 0x%h", cyc, aw_addr, v);
           recompute_config();
@@ -294,7 +299,10 @@ module msch_ref_model (
       if (trace && (axil_awvalid || axil_wvalid || axil_bvalid))
         $display("%0d AXI aw %b%b w %b%b b %b%b slot %0d", cyc, axil_awvalid, axil_awready, axil_wvalid, axil_wready, axil_bvalid, axil_bready, wr_slot);
       if (axil_bvalid && axil_bready) begin
-        if (wr_slot >= 0 && wr_slot < 999) pend_done[wr_slot] = cyc + SETTLE;
+        if (wr_slot >= 0 && wr_slot < 999) begin
+          pend_done[wr_slot] = cyc + SETTLE;
+          pend_resp[wr_slot] = cyc;
+        end
         wr_slot = -1;
         aw_seen = 0;
         w_seen = 0;
@@ -324,6 +332,7 @@ module msch_ref_model (
           pend_idx.delete(i);
           pend_val.delete(i);
           pend_done.delete(i);
+          pend_resp.delete(i);
           if (wr_slot > i && wr_slot < 999) wr_slot--;
           i--;
           changed = 1;
@@ -849,6 +858,8 @@ module msch_ref_model (
     bit          live;        // accepted and not yet completed or flushed
     bit          idle_ok;     // met the idle definition at acceptance
     longint      act_t;       // ACT-1 that opened the row for it, when measured
+    bit          urgent_port;  // its URGENT_PORTS bit may be set
+    bit          port_settled; // its URGENT_PORTS bit is known
   } request_t;
 
   request_t req [$];
@@ -859,6 +870,7 @@ module msch_ref_model (
   longint   worst_idle_latency;
   int       idle_measured;
   longint   cpl_latency_max;
+  longint   n_port_unsettled;       // requests accepted while their URGENT_PORTS bit was not settled
 
   function automatic int burst_count(logic [5:0] col, logic [3:0] len);
     int n;
@@ -904,6 +916,41 @@ module msch_ref_model (
     end
   endfunction
 
+  // A write to URGENT_PORTS answered before the acceptance applies to the request, and one not yet answered may
+  // or may not. The margin of a cycle covers the order in which the two sampling blocks see the same edge.
+  function automatic void urgent_port_bit(int p, output bit may_set, output bit settled);
+    bit can_be [2];
+    can_be[0] = !reg_now[25][p];
+    can_be[1] = reg_now[25][p];
+    foreach (pend_idx[i]) begin
+      if (pend_idx[i] != 25) continue;
+      if (pend_resp[i] >= 0 && cyc > pend_resp[i] + 1) begin
+        can_be[0] = !pend_val[i][p];
+        can_be[1] = pend_val[i][p];
+      end else begin
+        can_be[pend_val[i][p]] = 1;
+      end
+    end
+    may_set = can_be[1];
+    settled = !(can_be[0] && can_be[1]);
+  endfunction
+
+  // A request accepted before the response of a write to URGENT_PORTS may take the old or the new bit, since its
+  // queue entry is not seen. Requests that have issued nothing yet are unsettled wherever their bit changes.
+  function automatic void urgent_ports_written(logic [31:0] old_value, logic [31:0] new_value);
+    for (int p = 0; p < 8; p++) begin
+      if (old_value[p] == new_value[p]) continue;
+      foreach (live_of_port[p][i]) begin
+        int k;
+        k = live_of_port[p][i];
+        if (req[k].done != 0) continue;
+        if (req[k].port_settled) n_port_unsettled++;
+        req[k].port_settled = 0;
+        req[k].urgent_port = 1;
+      end
+    end
+  endfunction
+
   function automatic void accept(int p, logic [63:0] w, bit alone);
     request_t q;
     q.port = p;
@@ -926,6 +973,8 @@ module msch_ref_model (
     q.act_t = -1;
     q.live = 1;
     q.idle_ok = alone && channel_idle_for(int'(w[10]), int'(w[9:6]));
+    urgent_port_bit(p, q.urgent_port, q.port_settled);
+    if (!q.port_settled) n_port_unsettled++;
     foreach (live_of_port[p][i]) begin
       if (req[live_of_port[p][i]].id == q.id)
         $display("NOTE cycle %0d: port %0d reuses ID 0x%h while a request with it is outstanding", cyc, p, q.id);
@@ -1258,9 +1307,10 @@ module msch_ref_model (
     return cyc - rk_faw_t[r][rk_faw_at[r]] > rk_faw[r][rk_faw_at[r]];
   endfunction
 
-  // Display and camera requests turn urgent when their budget has passed.
+  // Requests of the ports set in URGENT_PORTS turn urgent when their budget has passed. A request whose bit is not
+  // settled counts as one that may turn urgent.
   function automatic longint deadline_of(int k);
-    if (req[k].port != 0 && req[k].port != 1) return -NEVER;
+    if (!req[k].urgent_port) return -NEVER;
     return req[k].accept_t + longint'(req[k].budget) + 8;
   endfunction
 
@@ -1319,7 +1369,7 @@ module msch_ref_model (
     int rb;
     bit quiet;
     longint due;
-    if (req[k].done != 0 || req[k].rank != act_rank[0] || req[k].bank == act_bank) return;
+    if (req[k].done != 0 || req[k].rank != act_rank[0] || req[k].bank == act_bank || !req[k].port_settled) return;
     due = deadline_of(k);
     if (due == -NEVER || cyc <= due) return;
     rb = 16 * act_rank + req[k].bank;
@@ -1354,8 +1404,7 @@ module msch_ref_model (
 
     // An urgent request whose bank could take its ACT is passed over by the ACT of a request that is not urgent.
     if (act_now && owner >= 0 && !(deadline_of(owner) != -NEVER && deadline_of(owner) - 16 <= cyc)) begin
-      foreach (live_of_port[0][n]) urgent_in_port(live_of_port[0][n], act_rank, act_bank, owner, waiting);
-      foreach (live_of_port[1][n]) urgent_in_port(live_of_port[1][n], act_rank, act_bank, owner, waiting);
+      for (int p = 0; p < 8; p++) foreach (live_of_port[p][n]) urgent_in_port(live_of_port[p][n], act_rank, act_bank, owner, waiting);
     end
 
     // A closed bank with a queued request leaves a free command slot unused although its ACT is legal.
@@ -1515,6 +1564,7 @@ module msch_ref_model (
     stale_longest = 0;
     urgent_watched = 0;
     stale_watched = 0;
+    n_port_unsettled = 0;
     load_defaults();
   end
 

@@ -201,6 +201,7 @@ module msch_tb;
   localparam logic [11:0] A_GROUP_HOLD = 12'h038;
   localparam logic [11:0] A_REGULATOR  = 12'h040;
   localparam logic [11:0] A_AGING      = 12'h060;
+  localparam logic [11:0] A_URGENT_PORTS = 12'h064;
   localparam logic [11:0] A_RD_COUNT   = 12'h100;
 
   localparam int P_DISP = 0;
@@ -712,7 +713,7 @@ module msch_tb;
 
   // Checks every read-write register against the values last written.
   task automatic check_registers();
-    int idx [20] = '{0, 4, 5, 6, 7, 8, 9, 10, 12, 13, 14, 16, 17, 18, 19, 20, 21, 22, 23, 24};
+    int idx [21] = '{0, 4, 5, 6, 7, 8, 9, 10, 12, 13, 14, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25};
     foreach (idx[i]) reg_expect(12'(4 * idx[i]), u_model.reg_value(idx[i]));
   endtask
 
@@ -828,6 +829,7 @@ module msch_tb;
       "protocol":    test_protocol();
       "refresh":     test_refresh();
       "config":      test_config();
+      "urgent_ports": test_urgent_ports();
       default:       bench_fail($sformatf("unknown test %s", test_name));
     endcase
 

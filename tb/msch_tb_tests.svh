@@ -324,6 +324,7 @@
     power_on(1, 1);
     reg_write(A_REFRESH, {8'h00, 4'd8, 4'd8, 16'd80});
     reg_write(A_AGING, 32'h0810_2040);
+    reg_write(A_URGENT_PORTS, 32'h0000_0013);
     reg_write(A_GROUP_HOLD, 32'd6);
     reg_write(A_TIMING1, {8'd4, 8'd2, 8'd20, 8'd4});
     for (int p = 0; p < 8; p++) random_traffic(p, 100);
@@ -351,6 +352,9 @@
     cycles(50);
     check_counters();
     check_registers();
+
+    // Video urgency survives the configuration resets.
+    urgent_port_case(P_VID, 40, 0);
   endtask
 
   // INIT AND PHY UPDATE
@@ -998,7 +1002,7 @@
   task automatic test_config();
     int regulator_window;
     int rates [8] = '{8, 12, 16, 20, 6, 10, 14, 4};
-    int sweep [18] = '{4, 5, 6, 7, 8, 9, 10, 12, 13, 14, 16, 17, 18, 19, 20, 21, 22, 23};
+    int sweep [19] = '{4, 5, 6, 7, 8, 9, 10, 12, 13, 14, 16, 17, 18, 19, 20, 21, 22, 23, 25};
     longint port_base [8];
     logic [31:0] data;
     logic [1:0] resp;
@@ -1128,5 +1132,124 @@
     drain(12000);
     reg_write(A_GROUP_WT, 32'h0808_0800);
     reg_write(A_GROUP_HOLD, 32'd4);
+    check_counters();
+  endtask
+
+  // URGENT PORTS
+  // A GPU stream of row hits holds bank 5 of rank 0 open, and port p sends a miss to that bank with a short budget.
+  // The miss may close the row ahead of the queued hits only once it is urgent. Early ACTs are judged only with
+  // refresh off, because a refresh at its limit may also close the row.
+  task automatic urgent_port_case(int p, int budget, bit judge_early);
+    int idx;
+    int waiting;
+    longint t0;
+    longint act;
+    hit_stream(P_GPU, 0, 5, 'h100, 0);
+    cycles(200);
+    send_wait(p, next_req(p, 0, 5, 0, 'h4200 + budget % 256, 0, 0, g_cls[p], budget, 0), idx);
+    t0 = u_model.req[idx].accept_t;
+    while (u_model.req[idx].cpl_t < 0 && u_model.cyc - t0 < budget + 250) @(negedge clk);
+    waiting = live_to_row(P_GPU, 0, 5, 'h100);
+    act = u_model.req[idx].act_t - t0;
+    if (u_model.req[idx].cpl_t < 0) begin
+      bench_fail($sformatf("urgent port %0d ID 0x%h not done %0d cycles after acceptance, %0d GPU hits waiting",
+                           p, u_model.req[idx].id, budget + 250, waiting));
+    end else begin
+      $display("port %0d request with budget %0d: ACT after %0d cycles, done after %0d, %0d GPU hits still waiting",
+               p, budget, act, u_model.req[idx].cpl_t - t0, waiting);
+      if (judge_early && act < budget - 8)
+        bench_fail($sformatf("port %0d miss passed queued row hits %0d cycles after acceptance, before its deadline", p, act));
+      if (waiting == 0) bench_fail($sformatf("urgent port %0d case not exercised: no GPU hit was waiting", p));
+    end
+    all_ports_off();
+    drain(6000);
+  endtask
+
+  // As above, for a port whose URGENT_PORTS bit is clear. The stream stops well after the miss's deadline, and the
+  // miss must wait until the hits that were queued ahead of it are served.
+  task automatic not_urgent_port_case(int p, int budget);
+    int idx;
+    int waiting;
+    hit_stream(P_GPU, 0, 5, 'h100, 0);
+    cycles(200);
+    send_wait(p, next_req(p, 0, 5, 0, 'h4300 + budget % 256, 0, 0, g_cls[p], budget, 0), idx);
+    waiting = -1;
+    fork
+      begin
+        cycles(budget + 150);
+        g_on[P_GPU] = 0;
+      end
+      begin
+        longint t0;
+        t0 = u_model.cyc;
+        while (u_model.req[idx].act_t < 0 && u_model.cyc - t0 < 3000) @(negedge clk);
+        waiting = live_to_row(P_GPU, 0, 5, 'h100);
+      end
+    join
+    $display("port %0d miss with its URGENT_PORTS bit clear: ACT after %0d cycles with %0d GPU hits outstanding",
+             p, u_model.req[idx].act_t - u_model.req[idx].accept_t, waiting);
+    if (u_model.req[idx].act_t < 0)
+      bench_fail($sformatf("port %0d miss got no ACT", p));
+    else if (waiting > 8)
+      bench_fail($sformatf("port %0d miss with its URGENT_PORTS bit clear passed %0d queued row hits", p, waiting));
+    all_ports_off();
+    drain(6000);
+  endtask
+
+  task automatic test_urgent_ports();
+    logic [31:0] settings [4] = '{32'h13, 32'h03, 32'h12, 32'h11};
+    logic [1:0] resp;
+    longint judged;
+    longint unsettled;
+    watchdog_cycles = 40000;
+    power_on(1, 1);
+    reg_write(A_CTRL, 32'h0000_0005);
+    reg_write(A_AGING, 32'hFFFF_FFFF);
+
+    // Reset value, read-back, unused bits and byte strobes.
+    reg_expect(A_URGENT_PORTS, 32'h0000_0003);
+    reg_write(A_URGENT_PORTS, 32'hFFFF_FF5A);
+    reg_expect(A_URGENT_PORTS, 32'h0000_005A);
+    axi_write(A_URGENT_PORTS, 32'h0000_00A5, 4'b1110, resp);
+    if (resp !== 2'b00) bench_fail($sformatf("write to URGENT_PORTS answered %b", resp));
+    reg_expect(A_URGENT_PORTS, 32'h0000_005A);
+    axi_write(A_URGENT_PORTS, 32'hFFFF_FFC3, 4'b0001, resp);
+    reg_expect(A_URGENT_PORTS, 32'h0000_00C3);
+    reg_write(A_URGENT_PORTS, 32'h0000_0003);
+    check_registers();
+
+    // Video at the reset value, then set, then display cleared.
+    not_urgent_port_case(P_VID, 40);
+    reg_write(A_URGENT_PORTS, 32'h0000_0013);
+    urgent_port_case(P_VID, 40, 1);
+    reg_write(A_URGENT_PORTS, 32'h0000_0012);
+    not_urgent_port_case(P_DISP, 40);
+    urgent_port_case(P_CAM, 40, 1);
+
+    // URGENT_PORTS is rewritten while every port is saturated, video and display with short budgets, and then in
+    // lighter traffic, in which the model judges ACT slots. It judges only requests whose bit is settled.
+    reg_write(A_CTRL, 32'h0000_0007);
+    judged = u_model.urgent_watched;
+    unsettled = u_model.n_port_unsettled;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int p = 0; p < 8; p++) begin
+        gen_defaults(p);
+        g_lenmax[p] = 1;
+        g_gap[p] = (phase == 0) ? 0 : 60;
+        g_count[p] = (phase == 0) ? 30 : -1;
+        g_on[p] = 1;
+      end
+      g_budget[P_VID] = 120;
+      g_budget[P_DISP] = 160;
+      for (int k = 0; k < 10; k++) begin
+        cycles(80 + rnd(60));
+        reg_write(A_URGENT_PORTS, settings[k % 4]);
+      end
+      drain(8000);
+    end
+    $display("URGENT_PORTS rewritten in traffic: %0d requests left with their bit unsettled, urgent ACT slots judged %0d times",
+             u_model.n_port_unsettled - unsettled, u_model.urgent_watched - judged);
+    reg_write(A_URGENT_PORTS, 32'h0000_0003);
+    check_registers();
     check_counters();
   endtask
