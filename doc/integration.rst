@@ -52,8 +52,9 @@ port.
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are active low. Each can be asserted at any time,
-with no relation to its clock, and released at any time. Each is passed
+``rst_n`` and ``cfg_rst_n`` are active low. Each can be asserted and
+released with no relation to its clock. Their order is free except for the
+limit given for ``rst_n`` alone below. Each is passed
 through two flops of its own clock inside the block, for assertion and
 release alike, so the top needs no synchronizer of its own. Inside the block
 the raw pins reach only the first stages of the ten synchronizers, within
@@ -65,7 +66,10 @@ case                  what the SoC must do
 ====================  ============================================================
 ``rst_n`` alone       reset the NoC initiators with the core, because the block
                       drops queued requests without completions. DFI and the
-                      DRAM stay up. The block recovers the DRAM state by itself
+                      DRAM stay up. The block recovers the DRAM state by itself.
+                      ``rst_n`` must not be asserted within two ``cfg_clk``
+                      cycles after ``cfg_rst_n`` is released. Closer, the
+                      registers can take the two as both resets together
 ``cfg_rst_n`` alone   reset the AXI4-Lite master. Traffic and refresh go on
 both together         power-on and full reset. Hold both low together for at
                       least four ``cfg_clk`` cycles so that the DRAM-control

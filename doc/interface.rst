@@ -57,8 +57,9 @@ port                       dir   bits   function
 
 A request is accepted at a rising edge of ``clk`` where both valid and ready
 are high. Ready does not depend combinationally on valid. A completion has no
-ready, because the NoC always accepts it. ``noc_<p>_cpl_tag`` is meaningful
-only in a cycle in which ``noc_<p>_cpl_valid`` is high.
+ready, because the NoC always accepts it. ``noc_<p>_cpl_valid`` is high in
+the DFI cycle of the request's last RD16 or WR16. ``noc_<p>_cpl_tag`` is
+meaningful only in a cycle in which ``noc_<p>_cpl_valid`` is high.
 
 Issue bus (north edge, between ports 3 and 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,7 +217,7 @@ bandwidth regulator has too few tokens.
 On an idle channel a request accepted at edge k has its ACT-1 on DFI in the
 cycle after edge k+8, that is within 10 cycles of acceptance. The channel is
 idle when reset recovery has ended (STATUS[1] low), no port holds a request,
-the queue is empty, no refresh is in flight, every bank is closed and every timer that delays an ACT has expired.
+the queue is empty, no refresh is in flight or owed, every bank is closed and every timer that delays an ACT has expired.
 The bound does not hold for a request to a bank pair that is in tRFCpb,
 nor for a bank whose row is open (its PRE comes first). No pulled-in REFpb
 is granted from the cycle after a request port's handshake, so a request
@@ -317,7 +318,8 @@ needs both banks of its pair closed.
   down to a debt of minus the pull-in limit.
 
 The debt never exceeds the postponement limit plus one, and never falls
-below minus the pull-in limit. With CTRL.refresh_en low, no REFpb is issued
+below minus the pull-in limit, except that with a postponement limit of 0 the
+debt can reach -1. With CTRL.refresh_en low, no REFpb is issued
 and the debt still counts.
 
 WCK
@@ -359,6 +361,7 @@ RD16 with ap, ACT                      bank          tRTP + tRPpb
 PRE, REFpb to its pair                 bank pair     tRPpb
 PREab, REFpb                           rank          tRPab
 REFpb, ACT to its pair                 bank pair     tRFCpb
+REFpb, REFpb to its pair               bank pair     tRFCpb
 REFpb, REFpb                           rank          tpbR2pbR
 REFpb, ACT to another pair             rank          tpbR2act
 CAS, column                            rank          tWCKSYNC
@@ -416,8 +419,12 @@ address  name          type  fields
 0x104    WR_COUNT      RO    WR16 commands issued
 0x108    ACT_COUNT     RO    ACT commands issued
 0x10C    REF_COUNT     RO    REFpb commands issued
-0x110    CLIP_COUNT    RO    requests clipped at the page end
+0x110    CLIP_COUNT    RO    requests clipped at the page end, counted when
+                             the request is accepted
 =======  ============  ====  ===================================================
+
+STATUS[3] is set from the cycle after ``dfi_phyupd_req`` rises, or at once
+while grants are already stopped, until ``dfi_phyupd_ack`` falls.
 
 The PORT_CLASS reset value puts the display and camera ports in group 3, the
 CPU and video ports in group 2, the GPU, NPU and DSP ports in group 1 and the
@@ -436,8 +443,11 @@ slowest legal values for LPDDR5X-6400 at a
 1.25 ns cycle, with WL 9, RL 17 and BL16 in bank-group mode folded into the
 command-to-command spacings (tWTR_S, tWTR_L, tRTW, tWR and tRTP count from
 the command, not from the end of the data). The refresh default, 97 cycles,
-is tREFI / 4 / 8, the shortest interval that any temperature needs. The
-counters are 32 bits, wrap, and are cleared by the configuration reset.
+is tREFI / 4 / 8, the shortest interval that any temperature needs.
+tREFIpb must exceed tpbR2pbR, and eight times tREFIpb must exceed tRFCpb.
+Otherwise no schedule gives one REFpb per interval, and refreshes are lost
+once the debt reaches its limit. The counters are 32 bits, wrap, and are
+cleared by the configuration reset.
 
 Port arbitration
 ~~~~~~~~~~~~~~~~
@@ -461,14 +471,18 @@ set, it gains ``rate`` each cycle up to ``depth * 256``, and a head request
 of ``n`` bursts is eligible only while the bucket holds at least ``n * 256``.
 The bucket loses ``n * 256`` when the request wins arbitration. With the
 enable bit clear the head is always eligible and the bucket stays full.
+The write that sets the enable bit starts the bucket at the smaller of the
+depths before and after it.
 
 Aging
 ~~~~~
 
 Each queue entry counts its age in units of 16 cycles from queue entry,
-saturating at 255. It is aged once the count reaches its class's AGING
-threshold. The threshold is taken when the entry enters the queue, so a
-write to AGING applies only to entries that enter after it takes effect.
+saturating at 255. The units are counted on a free-running tick, so the
+first unit after queue entry lasts 1 to 16 cycles. It is aged once the
+count reaches its class's AGING threshold. The threshold is taken when the
+entry enters the queue, so a write to AGING applies only to entries that
+enter after it takes effect.
 
 DFI handshakes
 ~~~~~~~~~~~~~~
@@ -481,7 +495,9 @@ When ``dfi_phyupd_req`` rises, the block finishes any ACT pair, grants no
 further command, and raises ``dfi_phyupd_ack`` no later than 4 cycles after
 the last command on DFI. It holds the acknowledge while the request stays
 high, drops it in the cycle after the request falls, and resumes granting
-after that. Timers and refresh debt keep counting during the update.
+after that. A core reset drops the acknowledge, and if ``dfi_phyupd_req`` is
+still high, the block raises it again after the release, before any command.
+Timers and refresh debt keep counting during the update.
 
 Resets
 ------
@@ -532,6 +548,12 @@ Both resets together
 Every register returns to its power-on default. With CTRL.enable low no
 command is sent. Both resets must be held low together for at least four
 ``cfg_clk`` cycles for the registers to see them together.
+
+The registers take both synchronized resets low at a ``cfg_clk`` edge as a
+joint reset, and the configuration synchronizer releases up to two
+``cfg_clk`` edges after its pin. ``rst_n`` must therefore not be asserted
+within two ``cfg_clk`` cycles after ``cfg_rst_n`` is released. Closer, the
+registers can take the two as both resets together.
 
 Scan
 ----

@@ -119,10 +119,11 @@ so a port can hand the arbiter one request a cycle although the SRAM read
 takes a cycle. An idle channel is defined in the interface, and the bound is
 checked on every request that meets it.
 
-A refresh pull-in granted at the accepting edge itself is the one case that
-still delays such a request. Its REFpb reaches DFI at most two cycles after
-the acceptance, and the interface states the case. Pull-ins granted later are
-held off (see Refresh).
+A refresh pull-in granted at the accepting edge itself can still delay such
+a request. Its REFpb reaches DFI at most two cycles after the acceptance, and
+the interface states the case. Pull-ins granted later are held off, but an
+owed REFpb (debt of 1 or more) is not (see Refresh), so it can be granted
+after the accepting edge and delay the ACT.
 
 The stamp is added behind the input register rather than in front of it,
 because the addition in front of the register was the worst path of the
