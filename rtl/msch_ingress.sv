@@ -208,14 +208,15 @@ module msch_ingress
   end
 
   // BANDWIDTH REGULATOR
-  // The bucket counts 1/256 bursts. Eligibility of the next head is registered with the head, so the
-  // arbiter sees a flop. Both outcomes of head_pop are computed, because head_pop arrives late, and
-  // the capped and uncapped bucket are compared side by side to keep the adders apart.
+  // The bucket counts 1/256 bursts and is signed: a full bucket lets any head pass, so a head longer than the
+  // depth takes the bucket below zero and the port still keeps its rate. Eligibility of the next head is
+  // registered with the head, so the arbiter sees a flop. Both outcomes of head_pop are computed, because
+  // head_pop arrives late.
   request_t    out_word;
-  logic [19:0] bucket;
-  logic [19:0] capacity;
-  logic [20:0] bucket_sum;
-  logic        over_capacity;
+  logic [20:0] bucket;
+  logic [20:0] capacity;
+  logic [21:0] bucket_sum;
+  logic        fills;
   logic [4:0]  head_bursts;
   logic [4:0]  out_bursts;
   logic [5:0]  both_bursts;
@@ -226,24 +227,24 @@ module msch_ingress
   logic [20:0] spent_capacity;
   logic        head_eligible;
   logic        eligible_next;
-  logic [19:0] bucket_next;
+  logic [20:0] bucket_next;
 
-  function automatic logic bucket_holds(logic over, logic [11:0] limit, logic [12:0] sum_bursts, logic [5:0] bursts);
-    bucket_holds = over ? (limit >= {6'd0, bursts}) : (sum_bursts >= {7'd0, bursts});
+  function automatic logic bucket_holds(logic [21:0] sum, logic [5:0] bursts);
+    bucket_holds = ~sum[21] & (sum[20:8] >= {7'd0, bursts});
   endfunction
 
   assign out_word = request_t'(read_word);
-  assign capacity = {depth, 8'd0};
-  assign bucket_sum = {1'b0, bucket} + {9'd0, rate};
-  assign over_capacity = bucket_sum > {1'b0, capacity};
+  assign capacity = {1'b0, depth, 8'd0};
+  assign bucket_sum = {bucket[20], bucket} + {10'd0, rate};
+  assign fills = ~bucket_sum[21] & (bucket_sum[20:0] >= capacity);
   assign head_bursts = {1'b0, head_word.length} + 5'd1;
   assign out_bursts = {1'b0, out_word.length} + 5'd1;
   assign both_bursts = {1'b0, head_bursts} + {1'b0, out_bursts};
-  assign head_fits = bucket_holds(over_capacity, depth, bucket_sum[20:8], {1'b0, head_bursts});
-  assign out_fits = bucket_holds(over_capacity, depth, bucket_sum[20:8], {1'b0, out_bursts});
-  assign both_fit = bucket_holds(over_capacity, depth, bucket_sum[20:8], both_bursts);
-  assign spent_sum = {2'b00, bucket} + {10'd0, rate} - {9'd0, head_bursts, 8'd0};
-  assign spent_capacity = {1'b0, capacity} - {8'd0, head_bursts, 8'd0};
+  assign head_fits = fills | bucket_holds(bucket_sum, {1'b0, head_bursts});
+  assign out_fits = fills | bucket_holds(bucket_sum, {1'b0, out_bursts});
+  assign both_fit = fills ? (depth >= {6'd0, both_bursts}) : bucket_holds(bucket_sum, both_bursts);
+  assign spent_sum = bucket_sum - {9'd0, head_bursts, 8'd0};
+  assign spent_capacity = capacity - {8'd0, head_bursts, 8'd0};
 
   always_comb begin
     if (!limited) begin
@@ -257,18 +258,15 @@ module msch_ingress
     end
   end
 
-  // The floor at zero only matters while the bucket depth is below a request's size.
   always_comb begin
     if (!limited) begin
       bucket_next = capacity;
     end else if (!head_pop) begin
-      bucket_next = over_capacity ? capacity : bucket_sum[19:0];
-    end else if (!head_fits) begin
-      bucket_next = 20'd0;
-    end else if (over_capacity) begin
-      bucket_next = spent_capacity[19:0];
+      bucket_next = fills ? capacity : bucket_sum[20:0];
+    end else if (fills) begin
+      bucket_next = spent_capacity;
     end else begin
-      bucket_next = spent_sum[19:0];
+      bucket_next = spent_sum[20:0];
     end
   end
 

@@ -356,12 +356,17 @@ module macrame_msch
   logic                      ap_valid;
   logic                      ap_write;
   logic [4:0]                ap_bank;
+  logic [31:0]               ap_read_ok;
+  logic [31:0]               ap_read_ready;
+  logic [31:0]               ap_write_ready;
+  logic [31:0]               ap_write_ok;
   logic                      row_load;
   logic [4:0]                row_bank;
   logic [ROW_BITS-1:0]       row_value;
   logic [31:0]               hit_valid;
   logic [31:0]               hit_write;
   logic [31:0]               hit_urgent;
+  logic [31:0]               hit_ap;
   logic [31:0]               hit_aged;
   logic [31:0][1:0]          hit_class;
   logic [31:0][5:0]          hit_entry;
@@ -393,6 +398,8 @@ module macrame_msch
     .ram_b_wdata (ram_b_wdata),
     .ram_a_rdata (ram_a_rdata),
     .open_row    (open_row),
+    .ap_read_ok  (ap_read_ok),
+    .ap_write_ok (ap_write_ok),
     .g_valid     (g_valid),
     .g_act       (g_act),
     .g_pre       (g_pre),
@@ -415,6 +422,7 @@ module macrame_msch
     .hit_valid   (hit_valid),
     .hit_write   (hit_write),
     .hit_urgent  (hit_urgent),
+    .hit_ap      (hit_ap),
     .hit_aged    (hit_aged),
     .hit_class   (hit_class),
     .hit_entry   (hit_entry),
@@ -508,7 +516,11 @@ module macrame_msch
     .preab_ready     (preab_ready),
     .wck_stopped     (wck_stopped),
     .wck_running     (wck_running),
-    .open_row        (open_row)
+    .open_row        (open_row),
+    .ap_read_ready   (ap_read_ready),
+    .ap_write_ready  (ap_write_ready),
+    .ap_read_ok      (ap_read_ok),
+    .ap_write_ok     (ap_write_ok)
   );
 
   // SELECT
@@ -523,6 +535,7 @@ module macrame_msch
     .hit_valid         (hit_valid),
     .hit_write         (hit_write),
     .hit_urgent        (hit_urgent),
+    .hit_ap            (hit_ap),
     .hit_aged          (hit_aged),
     .hit_class         (hit_class),
     .hit_entry         (hit_entry),
@@ -533,10 +546,13 @@ module macrame_msch
     .miss_class        (miss_class),
     .miss_entry        (miss_entry),
     .stale             (stale),
+    .col_last          (col_last),
     .act_ready         (act_ready),
     .pre_ready         (pre_ready),
     .rd_ready          (rd_ready),
     .wr_ready          (wr_ready),
+    .ap_read_ready     (ap_read_ready),
+    .ap_write_ready    (ap_write_ready),
     .idle_ok           (idle_ok),
     .bank_open         (bank_open),
     .block             (block),
@@ -594,6 +610,7 @@ module macrame_msch
     .ram_a_rdata    (ram_a_rdata),
     .ram_b_rdata    (ram_b_rdata),
     .wck_running    (wck_running),
+    .dfi_init_complete (dfi_init_complete),
     .dfi_address    (dfi_address),
     .dfi_cs         (dfi_cs),
     .dfi_wck_en     (dfi_wck_en),

@@ -14,7 +14,7 @@ module msch_bank_tracker
   input  logic [1:0]            grant_preab,
   input  logic [1:0]            grant_cas,
   input  logic                  grant_col,         // any column, decided ahead of its bank
-  input  logic [31:0]           grant_bank,        // bank picked in this cycle, set also when not granted
+  input  logic [31:0]           grant_bank,        // bank of the traffic or precharge grant of this cycle
 
   // grant register, the grant of the last cycle
   input  logic                  g_valid,
@@ -54,7 +54,11 @@ module msch_bank_tracker
   output logic [1:0]            preab_ready,
   output logic [1:0]            wck_stopped,
   output logic [1:0]            wck_running,
-  output logic [31:0][ROW_BITS-1:0] open_row
+  output logic [31:0][ROW_BITS-1:0] open_row,
+  output logic [31:0]           ap_read_ready,     // a RD16 at the next edge may auto-precharge
+  output logic [31:0]           ap_write_ready,    // a WR16 at the next edge may auto-precharge
+  output logic [31:0]           ap_read_ok,        // the RD16 granted last cycle may auto-precharge
+  output logic [31:0]           ap_write_ok        // the WR16 granted last cycle may auto-precharge
 );
 
   // COUNTER HELPERS
@@ -74,6 +78,10 @@ module msch_bank_tracker
 
   function automatic logic long(input logic [8:0] load);
     long = (load > 9'd1);
+  endfunction
+
+  function automatic logic [8:0] less1(input logic [8:0] value);
+    less1 = (value == 9'd0) ? 9'd0 : value - 9'd1;
   endfunction
 
   // TIMING VALUES
@@ -126,8 +134,8 @@ module msch_bank_tracker
   // The auto-precharge load comes one edge after the column grant, so it is one short.
   assign ap_rd_sum = {2'b0, cfg.t_rtp} + {2'b0, cfg.t_rppb};
   assign ap_wr_sum = {2'b0, cfg.t_wr} + {2'b0, cfg.t_rppb};
-  assign t_ap_rd   = (ap_rd_sum > 10'd256) ? 9'd255 : ap_rd_sum[8:0] - 9'd1;
-  assign t_ap_wr   = (ap_wr_sum > 10'd256) ? 9'd255 : ap_wr_sum[8:0] - 9'd1;
+  assign t_ap_rd   = less1(ap_rd_sum[8:0]);
+  assign t_ap_wr   = less1(ap_wr_sum[8:0]);
 
   // AUTO-PRECHARGE DECODE
   logic [31:0] ap_hit;
@@ -182,9 +190,6 @@ module msch_bank_tracker
   // LATE LOAD VALUES
   // Load values and their compares are registered from the configuration, which takes effect only a few
   // cycles after a register write, so none of this arithmetic sits in front of a counter.
-  function automatic logic [8:0] less1(input logic [8:0] value);
-    less1 = (value == 9'd0) ? 9'd0 : value - 9'd1;
-  endfunction
 
   logic [8:0] l_rcd;
   logic [8:0] l_rppb;
@@ -350,8 +355,7 @@ module msch_bank_tracker
                        & ~(late_act[b] & late_long_rcd);
 
       open_next[b] = (bank_open[b] & ~grant_pre[b] & ~grant_preab[b/16] & ~ap_hit[b]) | grant_act[b];
-      // A bank takes no command in the cycle after its own, so readiness uses the picked bank, which is
-      // known before the command kind of the grant.
+      // A bank takes no command in the cycle after its own.
       stay_open[b] = bank_open[b] & ~grant_preab[b/16] & ~ap_hit[b] & ~grant_bank[b];
     end
   end
@@ -439,7 +443,11 @@ module msch_bank_tracker
   end
 
   // WCK STATE
+  // WCK keeps running from a CAS until the first column to its rank, whatever tWCKIDLE is, so the column
+  // that the CAS was granted for always finds it.
   logic [1:0]      wck_run;
+  logic [1:0]      col_pending;
+  logic [1:0]      col_pending_next;
   logic [1:0][8:0] sync_wait;
   logic [1:0][8:0] idle_wait;
   logic [1:0]      wck_run_next;
@@ -448,17 +456,18 @@ module msch_bank_tracker
   logic [1:0]      wck_ok_next;
 
   // A column reloads the idle count one edge late, like the other counters. It cannot stop WCK at that
-  // edge, because it was only legal with more than two cycles of idle time left.
+  // edge, because it was only legal with a column pending or more than two cycles of idle time left.
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      sync_wait_next[r] = grant_cas[r] ? l_wcksync : dec9(sync_wait[r]);
-      idle_wait_next[r] = grant_cas[r] ? l_wckidle : (late_col_rank[r] ? l_wckidle_late : dec9(idle_wait[r]));
-      wck_run_next[r]   = grant_cas[r] | (wck_run[r] & ((idle_wait[r] > 9'd1) | late_col_rank[r]));
-      wck_ok_next[r]    = (grant_cas[r] ? long_wckidle : (wck_run[r] & (late_col_rank[r] ? late_long_wckidle
-                                                                                          : (idle_wait[r] > 9'd2))))
-                        & passed(sync_wait[r])
-                        & ~(grant_cas[r] & long_wcksync)
-                        & (wck_run[r] | grant_cas[r]);
+      col_pending_next[r] = grant_cas[r] | (col_pending[r] & ~late_col_rank[r]);
+      sync_wait_next[r]   = grant_cas[r] ? l_wcksync : dec9(sync_wait[r]);
+      idle_wait_next[r]   = grant_cas[r] ? l_wckidle : (late_col_rank[r] ? l_wckidle_late : dec9(idle_wait[r]));
+      wck_run_next[r]     = grant_cas[r]
+                          | (wck_run[r] & ((idle_wait[r] > 9'd1) | late_col_rank[r] | col_pending[r]));
+      wck_ok_next[r]      = (grant_cas[r] | (wck_run[r] & (late_col_rank[r] ? late_long_wckidle
+                                                                            : (col_pending[r] | (idle_wait[r] > 9'd2)))))
+                          & passed(sync_wait[r])
+                          & ~(grant_cas[r] & long_wcksync);
     end
   end
 
@@ -469,6 +478,24 @@ module msch_bank_tracker
     for (int b = 0; b < 32; b++) begin
       block_next[b] = (ref_at_limit[b/16] & ~grant_ref[b/16] & (ref_pair[b/16] == 3'(b % 8)))
                     | (grant_ref[b/16] & ref_limit_after[b/16] & ((ref_pair[b/16] + 3'd1) == 3'(b % 8)));
+    end
+  end
+
+  // AUTO-PRECHARGE PERMISSION
+  // A column's auto-precharge is a PRE tRTP (RD16) or tWR (WR16) after it, so it is allowed only where the
+  // bank's PRE wait, without the column itself, has run out by then. A column of the next cycle sees the
+  // wait one lower, since no other command reaches its bank in between.
+  logic [31:0] ap_read_ok_next;
+  logic [31:0] ap_write_ok_next;
+  logic [31:0] ap_read_ready_next;
+  logic [31:0] ap_write_ready_next;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      ap_read_ok_next[b]     = ({1'b0, pre_wait_next[b]} <= t_rtp);
+      ap_write_ok_next[b]    = ({1'b0, pre_wait_next[b]} <= t_wr);
+      ap_read_ready_next[b]  = ({1'b0, pre_wait_next[b]} <= t_rtp + 9'd1);
+      ap_write_ready_next[b] = ({1'b0, pre_wait_next[b]} <= t_wr + 9'd1);
     end
   end
 
@@ -508,6 +535,7 @@ module msch_bank_tracker
       wtr_wait       <= '0;
       rtw_wait       <= '0;
       wck_run        <= '0;
+      col_pending    <= '0;
       sync_wait      <= '0;
       idle_wait      <= '0;
       act_ready      <= '0;
@@ -519,6 +547,10 @@ module msch_bank_tracker
       ref_spacing_ok <= '0;
       preab_ready    <= '0;
       wck_stopped    <= '1;
+      ap_read_ok     <= '0;
+      ap_write_ok    <= '0;
+      ap_read_ready  <= '0;
+      ap_write_ready <= '0;
     end else begin
       bank_open      <= open_next;
       rank_act_wait  <= rank_act_wait_next;
@@ -530,6 +562,7 @@ module msch_bank_tracker
       wtr_wait       <= wtr_wait_next;
       rtw_wait       <= rtw_wait_next;
       wck_run        <= wck_run_next;
+      col_pending    <= col_pending_next;
       sync_wait      <= sync_wait_next;
       idle_wait      <= idle_wait_next;
       act_ready      <= act_ready_next;
@@ -540,6 +573,10 @@ module msch_bank_tracker
       block          <= block_next;
       preab_ready    <= preab_ready_next;
       wck_stopped    <= ~wck_run_next;
+      ap_read_ok     <= ap_read_ok_next;
+      ap_write_ok    <= ap_write_ok_next;
+      ap_read_ready  <= ap_read_ready_next;
+      ap_write_ready <= ap_write_ready_next;
     end
   end
 

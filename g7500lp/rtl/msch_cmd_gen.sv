@@ -31,6 +31,7 @@ module msch_cmd_gen
   input  logic [63:0]             ram_b_rdata,
 
   input  logic [1:0]              wck_running,
+  input  logic                    dfi_init_complete,
 
   // DFI
   output logic [13:0]             dfi_address,
@@ -152,13 +153,11 @@ module msch_cmd_gen
   end
 
   // DFI REGISTERS
-  // ACT-2 is held in a register that no reset clears, so that an ACT-1 already on DFI is completed in the
-  // next cycle even when the core reset arrives in between.
+  // An ACT-1 granted before a core reset still gets its ACT-2 in the next cycle. The slot also needs the
+  // PHY initialized, so that flops powering up with an ACT pending send nothing before reset clears them.
   logic [13:0] act2_word;
   logic [1:0]  act2_cs;
-  logic        act1_on_dfi;
-
-  assign act1_on_dfi = (dfi_cs != 2'b00) & (dfi_address[2:0] == OP_ACT1);
+  logic        act2_due;
 
   always_ff @(posedge clk) begin
     if (s1_act) begin
@@ -169,11 +168,19 @@ module msch_cmd_gen
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dfi_address <= act1_on_dfi ? act2_word : 14'd0;
-      dfi_cs      <= act1_on_dfi ? act2_cs : 2'b00;
-    end else if (act1_on_dfi) begin
+      act2_due <= 1'b0;
+    end else begin
+      act2_due <= s1_act;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (act2_due && dfi_init_complete) begin
       dfi_address <= act2_word;
       dfi_cs      <= act2_cs;
+    end else if (!rst_n) begin
+      dfi_address <= 14'd0;
+      dfi_cs      <= 2'b00;
     end else begin
       dfi_address <= word;
       dfi_cs      <= cs;

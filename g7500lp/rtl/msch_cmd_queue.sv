@@ -25,8 +25,10 @@ module msch_cmd_queue
   output logic [63:0]               ram_b_wdata,
   input  logic [63:0]               ram_a_rdata,
 
-  // open rows from the bank tracker
+  // open rows and auto-precharge permission from the bank tracker
   input  logic [31:0][ROW_BITS-1:0] open_row,
+  input  logic [31:0]               ap_read_ok,
+  input  logic [31:0]               ap_write_ok,
 
   // grant register of the select
   input  logic                      g_valid,
@@ -57,6 +59,7 @@ module msch_cmd_queue
   output logic [31:0]               hit_valid,
   output logic [31:0]               hit_write,
   output logic [31:0]               hit_urgent,
+  output logic [31:0]               hit_ap,        // the head may end its request with auto-precharge
   output logic [31:0]               hit_aged,
   output logic [31:0][1:0]          hit_class,
   output logic [31:0][5:0]          hit_entry,
@@ -172,7 +175,7 @@ module msch_cmd_queue
   end
 
   // Column offset and last burst of the granted entry. The last burst drops auto-precharge while a younger
-  // entry of the same row is chained behind it.
+  // entry of the same row is chained behind it, or where the implied PRE would break the bank's timing.
   always_comb begin
     col_offset = '0;
     col_last   = 1'b0;
@@ -185,7 +188,7 @@ module msch_cmd_queue
       end
     end
     col_last = col_last & g_col;
-    col_ap   = col_ap & g_col;
+    col_ap   = col_ap & g_col & (g_wr ? ap_write_ok[g_bank_id] : ap_read_ok[g_bank_id]);
   end
 
   assign ap_valid = col_ap;
@@ -285,6 +288,7 @@ module msch_cmd_queue
   logic [3:0]          link_bank;
   logic [ROW_BITS-1:0] link_row;
   logic                link_write;
+  logic                link_precharge;
   logic                link_urgent;
   logic                link_aged;
   logic [1:0]          link_class;
@@ -320,6 +324,7 @@ module msch_cmd_queue
     link_bank      <= w_req.bank;
     link_row       <= w_req.row;
     link_write     <= w_req.write;
+    link_precharge <= w_req.precharge;
     link_urgent    <= w_urgent;
     link_aged      <= w_aged;
     link_class     <= w_req.cls;
@@ -535,7 +540,7 @@ module msch_cmd_queue
   assign ram_b_wdata = {17'b0, win_port, w_req.rank, ~w_req.rank, column_word, act2_word, act1_word};
 
   // OCCUPANCY
-  // Ready leaves room for a winner already registered and for one more popped in this cycle.
+  // Ready leaves room for a winner already registered and for the one the arbiter may pick next.
   logic       freeing;
   logic [6:0] count_next;
 
@@ -549,7 +554,7 @@ module msch_cmd_queue
       queue_empty <= 1'b1;
     end else begin
       queue_count <= count_next;
-      queue_ready <= ({1'b0, count_next} + 8'(queue_ready) + 8'd1) < 8'(N);
+      queue_ready <= ({1'b0, count_next} + 8'(queue_ready) + 8'd1) <= 8'(N);
       queue_empty <= (count_next == 7'd0);
     end
   end
@@ -661,7 +666,7 @@ module msch_cmd_queue
       in_bank[e]   = valid[e] & ~done[e] & ({e_rank[e], e_bank[e]} == scan_bank);
       head_hits[e] = in_bank[e] & hit[e] & ~pred_valid[e];
       misses[e]    = in_bank[e] & ~hit[e];
-      miss_key[e]  = {urgent[e], aged[e], e_class[e]};
+      miss_key[e]  = {urgent[e], aged[e], e_class[e] | {2{aged[e]}}};
     end
     for (int level = 0; level < 16; level++) begin
       key_any[level] = 1'b0;
@@ -708,6 +713,7 @@ module msch_cmd_queue
   logic [N-1:0] miss_onehot;
   logic         scan_hit_valid;
   logic         scan_hit_write;
+  logic         scan_hit_ap;
   logic         scan_hit_urgent;
   logic         scan_hit_aged;
   logic [1:0]   scan_hit_class;
@@ -726,6 +732,7 @@ module msch_cmd_queue
     scan_hit_urgent  = found_hit_urgent;
     scan_hit_aged    = found_hit_aged;
     scan_hit_write   = |(head_onehot & e_write);
+    scan_hit_ap      = |(head_onehot & e_precharge & tail);
     scan_hit_class   = '0;
     scan_miss_valid  = |found_misses;
     scan_miss_write  = |(miss_onehot & e_write);
@@ -764,17 +771,19 @@ module msch_cmd_queue
                          & ~stale[found_bank];
   assign scan_accept  = found_valid & ~found_spoiled & ~stale_set[found_bank] & ~slow_set_late[found_bank]
                       & ~offer_collision;
-  assign w_key        = {w_urgent, w_aged, w_req.cls};
-  assign link_key     = {link_urgent, link_aged, link_class};
+  assign w_key        = {w_urgent, w_aged, w_req.cls | {2{w_aged}}};
+  assign link_key     = {link_urgent, link_aged, link_class | {2{link_aged}}};
   assign link_head    = link_hit & ~link_pred_valid;
   assign link_offer   = link_valid & ~link_offered & ~stale_set[link_bank_id] & ~stale[link_bank_id];
   assign w_offer      = win_valid & w_closed & ~stale_set[w_bank_id] & ~stale[w_bank_id]
                       & ~(link_offer & (link_bank_id == w_bank_id));
 
   assign w_better    = ~miss_valid[w_bank_id]
-                     | (w_key > {miss_urgent[w_bank_id], miss_aged[w_bank_id], miss_class[w_bank_id]});
+                     | (w_key > {miss_urgent[w_bank_id], miss_aged[w_bank_id],
+                                 miss_class[w_bank_id] | {2{miss_aged[w_bank_id]}}});
   assign link_better = ~miss_valid[link_bank_id]
-                     | (link_key > {miss_urgent[link_bank_id], miss_aged[link_bank_id], miss_class[link_bank_id]});
+                     | (link_key > {miss_urgent[link_bank_id], miss_aged[link_bank_id],
+                                    miss_class[link_bank_id] | {2{miss_aged[link_bank_id]}}});
 
   // Offers that were not taken ask for a scan of their bank.
   assign w_missed    = win_valid & w_closed & ~w_offer;
@@ -826,6 +835,7 @@ module msch_cmd_queue
     logic       hit_clk;
     logic       miss_clk;
     logic       held_hit_write;
+    logic       held_hit_ap;
     logic       held_hit_urgent;
     logic       held_hit_aged;
     logic [1:0] held_hit_class;
@@ -851,18 +861,21 @@ module msch_cmd_queue
     always_ff @(posedge hit_clk) begin
       if (!rst_n) begin
         held_hit_write  <= 1'b0;
+        held_hit_ap     <= 1'b0;
         held_hit_urgent <= 1'b0;
         held_hit_aged   <= 1'b0;
         held_hit_class  <= '0;
         held_hit_entry  <= '0;
       end else if (hit_link_load) begin
         held_hit_write  <= link_write;
+        held_hit_ap     <= link_precharge;
         held_hit_urgent <= link_urgent;
         held_hit_aged   <= link_aged;
         held_hit_class  <= link_class;
         held_hit_entry  <= link_entry;
       end else begin
         held_hit_write  <= scan_hit_write;
+        held_hit_ap     <= scan_hit_ap;
         held_hit_urgent <= scan_hit_urgent;
         held_hit_aged   <= scan_hit_aged;
         held_hit_class  <= scan_hit_class;
@@ -906,6 +919,7 @@ module msch_cmd_queue
     end
 
     assign hit_write[b]   = held_hit_write;
+    assign hit_ap[b]      = held_hit_ap;
     assign hit_urgent[b]  = held_hit_urgent;
     assign hit_aged[b]    = held_hit_aged;
     assign hit_class[b]   = held_hit_class;

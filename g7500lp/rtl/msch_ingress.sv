@@ -220,20 +220,21 @@ module msch_ingress
   end
 
   // BANDWIDTH REGULATOR
-  // The bucket counts 1/256 bursts. Eligibility of the next head is registered with the head, so the
-  // arbiter sees a flop. Both outcomes of head_pop are computed, because head_pop arrives late.
-  // The capacity test and the head's fit are signs of three-operand sums taken straight from the
-  // registers in carry-save form, so neither waits for bucket plus rate.
+  // The bucket counts 1/256 bursts and is signed: a full bucket lets any head pass, so a head longer than the
+  // depth takes the bucket below zero and the port still keeps its rate. Eligibility of the next head is
+  // registered with the head, so the arbiter sees a flop. Both outcomes of head_pop are computed, because
+  // head_pop arrives late. The full test and the head's fit are signs of three-operand sums taken straight
+  // from the registers in carry-save form, so neither waits for bucket plus rate.
   request_t    out_word;
-  logic [19:0] bucket;
-  logic [19:0] capacity;
-  logic [20:0] bucket_sum;
-  logic [21:0] over_save;
-  logic [21:0] over_carry;
-  logic [21:0] over_margin;
-  logic        over_capacity;
+  logic [20:0] bucket;
+  logic [20:0] capacity;
+  logic [21:0] bucket_wide;
+  logic [21:0] bucket_sum;
+  logic [21:0] full_save;
+  logic [21:0] full_carry;
+  logic [21:0] full_margin;
+  logic        fills;
   logic [4:0]  head_bursts;
-  logic [12:0] out_room;
   logic [13:0] both_room;
   logic [21:0] spent_save;
   logic [21:0] spent_carry;
@@ -244,7 +245,7 @@ module msch_ingress
   logic [20:0] spent_capacity;
   logic        head_eligible;
   logic        eligible_next;
-  logic [19:0] bucket_next;
+  logic [20:0] bucket_next;
 
   function automatic logic [21:0] save_bits(logic [21:0] a, logic [21:0] b, logic [21:0] c);
     save_bits = a ^ b ^ c;
@@ -255,31 +256,31 @@ module msch_ingress
   endfunction
 
   assign out_word = request_t'(read_word);
-  assign capacity = {depth, 8'd0};
+  assign capacity = {1'b0, depth, 8'd0};
   assign head_bursts = {1'b0, head_word.length} + 5'd1;
+  assign bucket_wide = {bucket[20], bucket};
 
-  // bucket + rate > capacity, as bucket + rate - capacity - 1 >= 0
-  assign over_save = save_bits({2'b00, bucket}, {10'd0, rate}, ~{2'b00, capacity});
-  assign over_carry = carry_bits({2'b00, bucket}, {10'd0, rate}, ~{2'b00, capacity});
-  assign over_margin = over_save + over_carry;
-  assign over_capacity = ~over_margin[21];
+  // bucket + rate >= capacity, as bucket + rate - capacity >= 0, so the bucket is full after this cycle
+  assign full_save = save_bits(bucket_wide, {10'd0, rate}, ~{1'b0, capacity});
+  assign full_carry = carry_bits(bucket_wide, {10'd0, rate}, ~{1'b0, capacity}) | 22'd1;
+  assign full_margin = full_save + full_carry;
+  assign fills = ~full_margin[21];
 
-  // bucket + rate - 256 * head_bursts, whose sign tells whether the head fits below capacity.
+  // bucket + rate - 256 * head_bursts, whose sign tells whether the bucket holds the head.
   // The third operand is -256 * (length + 1), which is the inverted length shifted up.
-  assign spent_save = save_bits({2'b00, bucket}, {10'd0, rate}, {~{10'd0, head_word.length}, 8'd0});
-  assign spent_carry = carry_bits({2'b00, bucket}, {10'd0, rate}, {~{10'd0, head_word.length}, 8'd0});
+  assign spent_save = save_bits(bucket_wide, {10'd0, rate}, {~{10'd0, head_word.length}, 8'd0});
+  assign spent_carry = carry_bits(bucket_wide, {10'd0, rate}, {~{10'd0, head_word.length}, 8'd0});
   assign spent_sum = spent_save + spent_carry;
-  assign head_fits = over_capacity ? (depth >= {7'd0, head_bursts}) : ~spent_sum[21];
+  assign head_fits = fills | ~spent_sum[21];
 
   // The next head comes from the SRAM late in the cycle. Room for it, alone or after the current head,
   // is formed from registers, so only a compare with its length follows the read. Below capacity the
   // room after the head is the spent sum in whole bursts.
-  assign bucket_sum = {1'b0, bucket} + {9'd0, rate};
-  assign out_room = over_capacity ? {1'b0, depth} : bucket_sum[20:8];
-  assign both_room = over_capacity ? ({2'b00, depth} - {9'd0, head_bursts}) : spent_sum[21:8];
-  assign out_fits = out_room > {9'd0, out_word.length};
+  assign bucket_sum = bucket_wide + {10'd0, rate};
+  assign both_room = fills ? ({2'b00, depth} - {9'd0, head_bursts}) : spent_sum[21:8];
+  assign out_fits = fills | (~bucket_sum[21] & (bucket_sum[20:8] > {9'd0, out_word.length}));
   assign both_fit = ~both_room[13] & (both_room[12:0] > {9'd0, out_word.length});
-  assign spent_capacity = {1'b0, capacity} - {8'd0, head_bursts, 8'd0};
+  assign spent_capacity = capacity - {8'd0, head_bursts, 8'd0};
 
   always_comb begin
     if (!limited) begin
@@ -293,18 +294,15 @@ module msch_ingress
     end
   end
 
-  // The floor at zero only matters while the bucket depth is below a request's size.
   always_comb begin
     if (!limited) begin
       bucket_next = capacity;
     end else if (!head_pop) begin
-      bucket_next = over_capacity ? capacity : bucket_sum[19:0];
-    end else if (!head_fits) begin
-      bucket_next = 20'd0;
-    end else if (over_capacity) begin
-      bucket_next = spent_capacity[19:0];
+      bucket_next = fills ? capacity : bucket_sum[20:0];
+    end else if (fills) begin
+      bucket_next = spent_capacity;
     end else begin
-      bucket_next = spent_sum[19:0];
+      bucket_next = spent_sum[20:0];
     end
   end
 

@@ -106,8 +106,9 @@ module msch_refresh
   end
 
   // RECOVERY
-  // After release the DRAM may still be in tRAS, tWR or tRFCpb of a command sent before the reset, so
-  // both ranks get a PREab only after the longest of them.
+  // After release the DRAM may still be bound by the timing of commands sent before the reset, at values
+  // that may have been written since. Every rule is shorter than 511 cycles at any register value, so both
+  // ranks get a PREab only once the elapsed count saturates.
   typedef enum logic [1:0] {
     WAIT_TIMERS,
     PREAB_RANK0,
@@ -119,7 +120,7 @@ module msch_refresh
   logic [8:0] elapsed;
   logic       waited;
 
-  assign waited = (elapsed >= {1'b0, cfg.t_ras}) & (elapsed >= {1'b0, cfg.t_wr}) & (elapsed >= cfg.t_rfcpb);
+  assign waited = (elapsed == 9'h1FF);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -14,6 +14,7 @@ module msch_select (
   input  logic [31:0]       hit_valid,
   input  logic [31:0]       hit_write,
   input  logic [31:0]       hit_urgent,
+  input  logic [31:0]       hit_ap,
   input  logic [31:0]       hit_aged,
   input  logic [31:0][1:0]  hit_class,
   input  logic [31:0][5:0]  hit_entry,
@@ -24,12 +25,15 @@ module msch_select (
   input  logic [31:0][1:0]  miss_class,
   input  logic [31:0][5:0]  miss_entry,
   input  logic [31:0]       stale,           // candidates of this bank are being recomputed
+  input  logic              col_last,        // the granted column is its request's last burst
 
   // readiness from the bank tracker
   input  logic [31:0]       act_ready,
   input  logic [31:0]       pre_ready,
   input  logic [31:0]       rd_ready,
   input  logic [31:0]       wr_ready,
+  input  logic [31:0]       ap_read_ready,
+  input  logic [31:0]       ap_write_ready,
   input  logic [31:0]       idle_ok,
   input  logic [31:0]       bank_open,
   input  logic [31:0]       block,
@@ -52,7 +56,7 @@ module msch_select (
   output logic [1:0]        grant_preab,
   output logic [1:0]        grant_cas,
   output logic              grant_col,       // any RD16 or WR16, known ahead of the bank
-  output logic [31:0]       grant_bank,      // bank picked in this cycle, set also when not granted
+  output logic [31:0]       grant_bank,      // bank of the traffic or precharge grant of this cycle
 
   // grant register
   output logic              g_valid,
@@ -99,22 +103,39 @@ module msch_select (
   logic [63:0][5:0] key;
 
   // A row miss closes an open row with queued hits only when it outranks the whole hit chain in urgency
-  // and age. The hits of that bank then wait, so that the precharge can meet its timing.
+  // and age. The hits of that bank then wait, so that the precharge can meet its timing. A row opened by an
+  // ACT first serves the last column of one request, so that a row opened for a request that is not aged
+  // cannot be closed again by an aged miss before its column.
   logic [31:0] miss_over;
+  logic [31:0] fresh;
+  logic [31:0] last_column;
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      miss_over[b] = miss_valid[b] & ({miss_urgent[b], miss_aged[b]} > {hit_urgent[b], hit_aged[b]});
+      last_column[b] = g_valid & (g_rd | g_wr) & col_last & ({g_rank, g_bank} == 5'(b));
+      miss_over[b]   = miss_valid[b] & ~fresh[b] & ({miss_urgent[b], miss_aged[b]} > {hit_urgent[b], hit_aged[b]});
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= '0;
+    end else begin
+      fresh <= grant_act | (fresh & ~last_column);
+    end
+  end
+
+  // A request that may end with auto-precharge waits until its implied PRE would meet the bank's timing.
+  // An aged entry ranks by its age alone, so its class does not count in the key.
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      legal[2*b]      = hit_valid[b] & ~miss_over[b] & (hit_write[b] ? wr_ready[b] : rd_ready[b]);
+      legal[2*b]      = hit_valid[b] & ~miss_over[b]
+                      & (hit_write[b] ? wr_ready[b] & (~hit_ap[b] | ap_write_ready[b])
+                                      : rd_ready[b] & (~hit_ap[b] | ap_read_ready[b]));
       legal[2*b+1]    = miss_valid[b] & ~stale[b] & (~hit_valid[b] | miss_over[b])
                       & (bank_open[b] ? pre_ready[b] : act_ready[b]);
-      key_base[2*b]   = {hit_urgent[b], hit_aged[b], hit_class[b], 1'b1};
-      key_base[2*b+1] = {miss_urgent[b], miss_aged[b], miss_class[b], 1'b0};
+      key_base[2*b]   = {hit_urgent[b], hit_aged[b], hit_class[b] | {2{hit_aged[b]}}, 1'b1};
+      key_base[2*b+1] = {miss_urgent[b], miss_aged[b], miss_class[b] | {2{miss_aged[b]}}, 1'b0};
       cand_write[2*b]   = hit_write[b];
       cand_write[2*b+1] = miss_write[b];
     end
@@ -285,7 +306,7 @@ module msch_select (
   end
 
   assign grant_col  = any_col;
-  assign grant_bank = bank_pick | limpre_pick | idlepre_pick;
+  assign grant_bank = ({32{take_traffic}} & bank_pick) | limpre_pick | idlepre_pick;
 
   // GRANT FIELDS
   logic       any_act;
