@@ -66,7 +66,9 @@ case                  what the SoC must do
 ====================  ============================================================
 ``rst_n`` alone       reset the NoC initiators with the core, because the block
                       drops queued requests without completions. DFI and the
-                      DRAM stay up. The block recovers the DRAM state by itself.
+                      DRAM stay up. The block recovers the DRAM state by itself,
+                      and its commands resume no earlier than 512 ``clk``
+                      cycles after ``rst_n`` is released.
                       ``rst_n`` must not be asserted within two ``cfg_clk``
                       cycles after ``cfg_rst_n`` is released. Closer, the
                       registers can take the two as both resets together

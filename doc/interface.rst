@@ -208,11 +208,12 @@ Request path and latency
 
 Each port has a 64-entry request FIFO, and the command queue has 48 entries.
 The queue depth was set from the first cell count (see the specification,
-Sizing). ``noc_<p>_req_ready`` is high while
+Sizing). The queue fills to all 48 entries, so the occupancy in STATUS reads
+up to 48. ``noc_<p>_req_ready`` is high while
 the FIFO has room and the core is out of reset. A port's requests enter the
 command queue in acceptance order. One request per cycle moves from the
 FIFO heads into the queue, chosen by the port arbiter. A head waits while its
-bandwidth regulator has too few tokens.
+bandwidth regulator holds it (see Bandwidth regulator).
 
 On an idle channel a request accepted at edge k has its ACT-1 on DFI in the
 cycle after edge k+8, that is within 10 cycles of acceptance. The channel is
@@ -246,16 +247,23 @@ first:
 1. a refresh at its postponement limit;
 2. urgency (an entry whose deadline has passed, see Deadline stamp);
 3. age past the entry's class threshold (AGING register);
-4. the entry's class;
+4. the entry's class, for entries that are not aged;
 5. row hit (a column command to the open row) over row miss;
 6. the same direction as the last column command (read or write batching).
 
-Round robin breaks ties. A row miss in a bank whose open row still has a
-queued hit waits until the hits are served, unless the miss is urgent or
-aged, or a refresh at its limit needs that bank. For this rule a request
-counts as queued from the second cycle after it enters the queue, because
-its row-hit bit is linked one cycle after the write. While a refresh at its limit
-is pending, no ACT and no column command goes to its bank pair.
+Aged entries rank equally whatever their class, so that an aged entry of a
+low class is not held back by aged entries of a higher one. Round robin
+breaks ties.
+
+A row miss in a bank whose open row still has a queued hit waits until the
+hits are served, unless it outranks all of those hits in urgency and age, or
+a refresh at its limit needs that bank. An urgent miss outranks hits none of
+which is urgent, and an aged miss outranks hits none of which is urgent or
+aged. A row opened by an ACT serves the last burst of one request before a
+row miss may close it again. For the row-miss rule a request counts as queued
+from the second cycle after it enters the queue, because its row-hit bit is
+linked one cycle after the write. While a refresh at its limit is pending, no
+ACT and no column command goes to its bank pair.
 
 Ordering
 ~~~~~~~~
@@ -296,11 +304,18 @@ requests enter in acceptance order.
 Auto-precharge
 ~~~~~~~~~~~~~~
 
-A request's last burst carries auto-precharge when its precharge bit is set,
-unless another valid queue entry hits the same row when the burst is granted.
-Auto-precharge counts as a PRE to the bank: WR16 with auto-precharge closes
-the bank tWR after the command, RD16 with auto-precharge tRTP after it, and
-the next ACT to that bank waits a further tRPpb.
+A request's last burst carries auto-precharge when its precharge bit is set
+and no other valid queue entry hits the same row when the burst is granted.
+Auto-precharge implies a PRE to the bank tWR after a WR16 and tRTP after a
+RD16.
+
+A request that may end with auto-precharge (precharge bit set, and no younger
+queued request to the same row) is held until its implied PRE meets tRAS from the
+bank's ACT, tWR from the bank's last WR16 and tRTP from its last RD16. Every
+burst of such a request waits for this, not only the last. The
+auto-precharge then counts as a PRE at the cycle of its implied PRE, and the
+next ACT to the bank waits tWR + tRPpb after a WR16 or tRTP + tRPpb after a
+RD16.
 
 Refresh
 ~~~~~~~
@@ -325,11 +340,13 @@ and the debt still counts.
 WCK
 ~~~
 
-WCK of a rank is stopped at reset. A CAS (WCK sync) to a rank starts it: a
-column command to that rank is legal from tWCKSYNC cycles after the CAS.
-WCK keeps running while column commands go to the rank, and stops tWCKIDLE
-cycles after the last column command to it (or after the CAS, if none
-followed). ``dfi_wck_en[k]`` is high from the CAS until WCK stops.
+WCK of a rank is stopped at reset. A CAS (WCK sync) to a rank starts it,
+and a column command to that rank is legal from tWCKSYNC cycles after the
+CAS. Once a CAS is granted, WCK keeps running at least until the first
+column command to that rank has been sent, whatever tWCKSYNC and tWCKIDLE
+are, so the column that the CAS was granted for always goes out. After that
+WCK stops tWCKIDLE cycles after the last column command to the rank.
+``dfi_wck_en[k]`` is high from the CAS until WCK stops.
 
 Timing rules
 ~~~~~~~~~~~~
@@ -372,7 +389,7 @@ its rank. PREab needs every bank of the rank past tRAS from its last ACT, tWR
 from its last WR16 and tRTP from its last RD16, auto-precharged banks
 included. An auto-precharge counts as a PRE at the cycle given under
 Auto-precharge (tWR after a WR16, tRTP after a RD16), also for the PRE to
-REFpb rule.
+REFpb rule. The two auto-precharge sums are kept in full, up to 510 cycles.
 Only one command goes out per cycle on the channel, and ACT-2 takes the
 cycle after ACT-1.
 
@@ -437,8 +454,9 @@ bit of a request's port is taken when the request enters the command queue,
 as the AGING threshold is, and the entry keeps it until it leaves, so a write
 applies to later requests only. The rule at the ports is given in Ordering.
 
-tCCD_S and tCCD_L must be programmed to 2 or more, because a bank granted in
-one cycle is not considered again in the next. The timing defaults are the
+A TIMING field of 0 means no spacing. Only tCCD_S and tCCD_L have a lower
+bound. They must be programmed to 2 or more, because a bank granted in one
+cycle is not considered again in the next. The timing defaults are the
 slowest legal values for LPDDR5X-6400 at a
 1.25 ns cycle, with WL 9, RL 17 and BL16 in bank-group mode folded into the
 command-to-command spacings (tWTR_S, tWTR_L, tRTW, tWR and tRTP count from
@@ -467,9 +485,11 @@ Bandwidth regulator
 ~~~~~~~~~~~~~~~~~~~
 
 Each port's regulator is a token bucket in 1/256 bursts. With the enable bit
-set, it gains ``rate`` each cycle up to ``depth * 256``, and a head request
-of ``n`` bursts is eligible only while the bucket holds at least ``n * 256``.
-The bucket loses ``n * 256`` when the request wins arbitration. With the
+set, it gains ``rate`` each cycle up to ``depth * 256``. A head request of
+``n`` bursts is eligible while the bucket holds at least ``n * 256``, or
+while the bucket is full. The bucket loses ``n * 256`` when the request wins
+arbitration and can then fall below zero, so a head longer than the depth
+passes at the regulator's rate. With the
 enable bit clear the head is always eligible and the bucket stays full.
 The write that sets the enable bit starts the bucket at the smaller of the
 depths before and after it.
@@ -482,7 +502,10 @@ saturating at 255. The units are counted on a free-running tick, so the
 first unit after queue entry lasts 1 to 16 cycles. It is aged once the
 count reaches its class's AGING threshold. The threshold is taken when the
 entry enters the queue, so a write to AGING applies only to entries that
-enter after it takes effect.
+enter after it takes effect. This is the aging of the reference article on
+DDR3 memory controllers ("Command queue"), which promotes a low-priority
+command after a programmable time. How an aged entry ranks is given in
+Command selection.
 
 DFI handshakes
 ~~~~~~~~~~~~~~
@@ -516,19 +539,28 @@ Core reset alone (``rst_n``)
   ``rst_n`` falls until reset is released. This is the edge at which the
   synchronized reset reaches the ingress logic, so no transfer is accepted
   while that logic is in reset.
-* DFI sends deselects, except that an ACT-2 whose ACT-1 is already on DFI is
-  still sent in the next cycle.
+* DFI sends deselects while the synchronized core reset acts, except that an
+  ACT-2 whose ACT-1 is already on DFI is still sent in the next cycle. That
+  ACT-2 is marked due in a flop that the core reset clears, and it is sent
+  only while ``dfi_init_complete`` is high, so no ACT-2 goes out before the
+  PHY is initialized, also at power-up with flops at random values.
 * The configuration registers keep their values.
 * After release, the ports accept requests from the first cycle in which the
   synchronized reset has ended: ``noc_<p>_req_ready`` is high from the second
-  ``clk`` edge after ``rst_n`` rises. Commands wait for recovery: the block waits out tRAS, tWR and tRFCpb at the
-  programmed values, sends PREab to rank 0 and then rank 1, and starts the
-  refresh debt of each rank at the postponement limit. STATUS[1] is high
-  until recovery ends. Recovery itself also waits for ``dfi_init_complete``
-  and CTRL.enable. It runs after every release of the core reset, power-on
-  included, so the first two commands after any core reset are PREab to rank
-  0 and PREab to rank 1. A recovery PREab may reach a bank that is still
-  precharging, which the DRAM takes as a no-op, so it waits for no tRP.
+  ``clk`` edge after ``rst_n`` rises.
+* Commands wait for recovery. The block waits until 511 cycles have passed
+  since the release, which no rule of the Timing rules table exceeds at any
+  register value, and then sends PREab to rank 0 and then to rank 1.
+  Recovery also waits for ``dfi_init_complete`` and CTRL.enable. Every
+  timing rule therefore holds between a command granted before a core reset
+  and one granted after it, at the value in effect when the first was
+  granted, and a TIMING write during the wait cannot shorten the wait.
+  STATUS[1] is high until recovery ends.
+* The refresh debt of each rank starts at the postponement limit and can
+  reach the limit plus one during the wait.
+* Recovery runs after every release of the core reset, power-on included,
+  so the first two commands after any core reset are PREab to rank 0 and
+  PREab to rank 1.
 
 Configuration reset alone (``cfg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -70,9 +70,8 @@ The block takes the registers as written and does not check them. The
 REFRESH default of 97 cycles refreshes more often than tREFI needs at this
 clock, which is legal but costs bandwidth, so it should be written too.
 
-The registers keep their values through a reset of the core alone, so reset
-recovery waits out tRAS, tWR and tRFCpb at the part's values. After both
-resets together they are back at their LPDDR5X-6400 values and must be
+The registers keep their values through a reset of the core alone. After
+both resets together they are back at their LPDDR5X-6400 values and must be
 written again before CTRL.enable is set.
 
 Reset values of release 2.2

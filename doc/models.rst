@@ -426,10 +426,13 @@ The models needed these rules, which the plan leaves open or states loosely:
    the row that its own ACT just opened, which costs time only.
 7. A pending refresh below its limit may close its pair with PRE once the
    pair has no queued request.
-8. The PREab of reset recovery may reach a bank still precharging from an
-   auto-precharge, because recovery waits out tWR but not tRPpb. The DRAM
-   takes PRE to a precharging or idle bank as no operation, and the next ACT
-   waits for the longer of tRPab and the bank's own tRPpb.
+8. The model's reset recovery waits 2 cycles, the longest of tRAS, tWR and
+   tRFCpb at its size, so its PREab may reach a bank still precharging from
+   an auto-precharge. The DRAM takes PRE to a precharging or idle bank as no
+   operation, and the next ACT waits for the longer of tRPab and the bank's
+   own tRPpb. The design waits 511 cycles after the release, which no timing
+   rule exceeds at any register value, so its recovery PREab finds every
+   bank idle, or open with its timing over, and the next ACT waits tRPab.
 
 Results
 -------
@@ -564,10 +567,9 @@ checker must pass and the watchdog must not fire.
        either bank of the pair. Bench run ``refresh``.
    * - recovery PREab
      - Core reset one cycle after a WR16 with auto-precharge is on DFI.
-     - PREab is sent after tRAS, tWR and tRFCpb. The checker takes it for a
-       bank still precharging, and the next ACT to that bank waits for
-       tRPab and for tWR plus tRPpb from the write. Bench run
-       ``core_reset``.
+     - PREab is sent no earlier than 511 cycles after the release, when the
+       bank's precharge is over, and the next ACT to that bank waits tRPab
+       after it. Bench run ``core_reset``.
    * - second entry behind a finishing head
      - A (one burst) is activated at edge 2 and its last burst granted at 6.
        B to the same row enters the queue at edge 7 and C at edge 8, while
@@ -596,7 +598,9 @@ checker must pass and the watchdog must not fire.
    * - miss behind a rescanned hit
      - A (row r1) is activated at edge 2 and its last burst granted at 6. B
        (row r0) enters the queue at edge 6 and C (row r1) at edge 7.
-     - C's column comes before the PRE for B, unless B is urgent or aged.
+     - C's column comes before the PRE for B, unless B outranks C in
+       urgency and age (B urgent and C not, or B aged and C neither urgent
+       nor aged).
        Not yet a directed case in the testbench.
    * - rescan during the ACT broadcast
      - A goes to a closed bank and is activated at edge 2. The first scan

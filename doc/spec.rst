@@ -200,7 +200,7 @@ We restructured the loop:
   register;
 * "a column was granted" is decided from the top key level ahead of the
   round robin, and blocks the next cycle's columns as a whole;
-* the per-bank masks use the picked bank;
+* the per-bank masks use the picked bank, gated by the grant;
 * the grant enable is gated after the pick;
 * the key levels are masked per candidate in place of a suffix OR.
 
@@ -215,15 +215,25 @@ Three things are kept off the loop:
   and auto-precharge, one cycle late. This is safe because no column command
   can reach a bank within tRCD of its ACT.
 * The readiness vectors are computed a cycle ahead from the counters and the
-  current grant.
+  current grant. A bank takes no command in the cycle after its own, so the
+  readiness of the bank that takes a traffic or precharge grant drops for
+  one cycle. A cycle with neither grant (grants stopped, the ACT-2 slot,
+  recovery, or a CAS or REFpb taking the cycle) changes no bank's readiness.
 * The payload RAMs are read from the grant register.
 
 Every command, ACT and PRE included, then reaches DFI two edges after its
 grant. Every timer counts from the grant, so the DRAM sees the spacing that
 the tracker enforces. ACT takes two DFI slots (ACT-1 and ACT-2), and the
-select tracks the command bus so that nothing is granted into the ACT-2
-slot. An entry returns to the free list one cycle after its last burst's
-payload read, so the read never meets a new write to the same index.
+select tracks the command bus so that nothing is granted into the ACT-2 slot.
+An entry returns to the free list one cycle after its last burst's payload
+read, so the read never meets a new write to the same index.
+
+The command generator keeps the ACT-2 word from the ACT's payload read and
+marks it due in a flop that the ACT sets and the core reset clears. An ACT-1
+already on DFI when the core reset acts therefore still gets its ACT-2, and
+otherwise the DFI registers hold deselects through the reset. The slot is
+taken only while ``dfi_init_complete`` is high, so a due flag that powers up
+set sends nothing before the reset clears it.
 
 Bank candidates
 ~~~~~~~~~~~~~~~
@@ -299,9 +309,9 @@ of a new request to it, a rising urgent or aged bit of one of its entries,
 or a PRE granted to it by a refresh at its limit. Each such event costs at
 most one more round of 34 cycles, and a write that lands in the landing
 cycle can cost two, once for itself and once for its link. While b is stale
-its entries cannot leave, so at most 47 writes can reach it, and each entry
+its entries cannot leave, so at most 48 writes can reach it, and each entry
 has at most one urgent and one aged rise. The worst case at full size is
-therefore 35 + 34 x (2 x 47 + 2 x 48 + 1) = 6,529 cycles. Only a contrived
+therefore 35 + 34 x (2 x 48 + 2 x 48 + 1) = 6,597 cycles. Only a contrived
 pattern comes near it, and no rule of the interface is broken by it.
 
 The testbench checks the event-free bound in every run. After a PRE or an
@@ -325,14 +335,25 @@ Select key
 
 The key order is the interface's (Command selection). It is built from flop
 bits only: refresh at its limit, the latched urgent bit, the aged bit, the
-class, the row-hit bit and the batch direction. Round robin breaks ties.
-Bank-group alternation needs no key bit, because tCCD_L in the readiness
-already bars a same-group column two cycles after the last.
+class, the row-hit bit and the batch direction. The class bits of an aged
+entry are forced to the top value, so aged entries tie whatever their class,
+in the select key and in the queue's miss-register compares alike. Round
+robin breaks ties. Bank-group alternation needs no key bit, because tCCD_L in
+the readiness already bars a same-group column two cycles after the last.
 
-A row miss waits while its bank's open row still has a queued hit, unless it
-is urgent or aged, or a refresh at its limit needs that bank. That PRE is
-exempt from the row-hit rule, and while such a refresh is pending no ACT and
-no column command goes to its bank pair.
+A row miss waits while its bank's open row still has a queued hit, unless
+its urgent and aged bits outrank those of the whole hit chain, or a refresh
+at its limit needs that bank. The hit candidate carries the OR of the urgent
+bits and of the aged bits of every queued hit in its bank for this compare.
+When the miss wins, the hits of that bank wait, so that the PRE can meet its
+timing. The refresh PRE is exempt from the row-hit rule, and while such a
+refresh is pending no ACT and no column command goes to its bank pair.
+
+A row opened by an ACT serves the last burst of one request before a row miss
+may close it again. The select keeps a bit per bank that the ACT sets and the
+grant of a last burst to the bank clears, and a miss cannot outrank the hit
+chain while it is set. This keeps an aged miss from closing a row opened for
+an entry that is not yet aged before its column has gone.
 
 Urgent entries
 ~~~~~~~~~~~~~~
@@ -406,9 +427,23 @@ Auto-precharge
 
 The precharge bit asks for RD16 or WR16 with auto-precharge on the last
 burst. The bit is dropped when another valid entry hits the same row at the
-time of the grant. A column command with auto-precharge is broadcast as a PRE
-to its bank, so the row-hit bits clear and the tracker starts the bank's
-precharge timing from tWR or tRTP.
+time of the grant. The implied PRE comes tWR after a WR16 and tRTP after a
+RD16, and it must meet the bank's tRAS from its ACT and its tWR and tRTP
+from earlier columns, as any PRE must. The rule at the ports is the
+interface's (Auto-precharge).
+
+The tracker registers per bank whether a column at the next edge may carry
+auto-precharge, by comparing the bank's PRE wait with tWR and with tRTP. The
+queue marks a hit candidate whose request may end with auto-precharge (its
+precharge bit set and no younger entry chained behind it), and the select
+holds every burst of that request until the tracker allows it. The queue
+sets auto-precharge on the granted burst only where the tracker's check of
+that column allows it, so an auto-precharge never breaks the bank's timing.
+
+A column command with auto-precharge is broadcast as a PRE to its bank, so
+the row-hit bits clear and the tracker starts the bank's ACT wait at tWR +
+tRPpb or tRTP + tRPpb. The sum is loaded in nine bits, so it reaches 510
+cycles, and a sum of 0 gives no wait.
 
 Refresh
 ~~~~~~~
@@ -431,14 +466,21 @@ Idle precharge. The hold starts in the first cycle after the accepting edge.
 Owed refreshes, with a debt of 1 or more, are not held. The change is commit
 28d2230, recorded in ``runs/r05_pullin_and_signoff.rst``.
 
+After a core reset the debt of each rank starts at the postponement limit.
+It keeps counting through the recovery wait (see Resets) and can reach the
+limit plus one there.
+
 WCK
 ~~~
 
 The tracker keeps the WCK state of each rank. A column command to a rank
 whose WCK is stopped is not ready. The select then grants a CAS (WCK sync)
 in a slot of its own, like any other command, and the column command becomes
-ready tWCKSYNC cycles later. WCK stops tWCKIDLE cycles after the rank's last
-column command.
+ready tWCKSYNC cycles later. The CAS also sets a pending bit of its rank,
+which the first column to the rank clears. WCK keeps running while the bit
+is set, so the column that the CAS was granted for goes out whatever
+tWCKSYNC and tWCKIDLE are. After that, WCK stops tWCKIDLE cycles after the
+rank's last column command.
 
 Urgency and aging
 ~~~~~~~~~~~~~~~~~
@@ -464,7 +506,9 @@ reaches its class's threshold. The threshold is taken from the AGING
 register when the entry enters the queue, so a later write to AGING applies
 to later entries only. This is the aging of the "Command queue" section of
 the reference article, which promotes a low-priority command after a
-programmable time.
+programmable time. An aged entry's class does not count in the key (see
+Select key), so an aged entry of a low class is not held back by aged
+entries of a higher one.
 
 Port arbitration
 ~~~~~~~~~~~~~~~~
@@ -664,9 +708,12 @@ The DRAM-control registers are reset only when both synchronized resets are
 asserted together, so refresh and traffic run on through a configuration
 reset alone. What each reset does at the ports is defined in the interface
 (Resets). After a core reset alone the tracker knows nothing of the DRAM's
-state, so the core waits out tRAS, tWR and tRFCpb and precharges both ranks
-before any other command. The time base restarts, and because stamps never
-leave the block no port sees the change.
+state or of the timing values that its last commands were granted with. The
+refresh unit therefore counts 511 cycles from the release, which no timing
+rule exceeds at any register value, and only then precharges both ranks,
+before any other command. The count reads no TIMING register, so a write
+during the wait cannot shorten it. The time base restarts, and because stamps
+never leave the block no port sees the change.
 
 Test bypass
 ~~~~~~~~~~~
@@ -2000,7 +2047,7 @@ buffers. What stays open:
   The equivalence check of the mutant's netlist against the RTL ended
   without an answer, so at 48 entries and 32 banks the case is not proven.
 * The stale-bank wait at 48 entries and 32 banks is 35 cycles with no event
-  in the bank and 6,529 cycles in the worst case (Stale-bank wait). Only the
+  in the bank and 6,597 cycles in the worst case (Stale-bank wait). Only the
   event-free bound is checked in the runs.
 * Every figure that touches the SRAMs (timing through them, power and IR
   drop) rests on their typical-only model and is an estimate.
