@@ -463,7 +463,7 @@ module msch_bank_tracker
       sync_wait_next[r]   = grant_cas[r] ? l_wcksync : dec9(sync_wait[r]);
       idle_wait_next[r]   = grant_cas[r] ? l_wckidle : (late_col_rank[r] ? l_wckidle_late : dec9(idle_wait[r]));
       wck_run_next[r]     = grant_cas[r]
-                          | (wck_run[r] & ((idle_wait[r] > 9'd1) | late_col_rank[r] | col_pending[r]));
+                          | (wck_run[r] & (late_col_rank[r] ? long_wckidle : ((idle_wait[r] > 9'd1) | col_pending[r])));
       wck_ok_next[r]      = (grant_cas[r] | (wck_run[r] & (late_col_rank[r] ? late_long_wckidle
                                                                             : (col_pending[r] | (idle_wait[r] > 9'd2)))))
                           & passed(sync_wait[r])

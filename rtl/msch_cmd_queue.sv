@@ -106,6 +106,9 @@ module msch_cmd_queue
   logic [1:0] quarter;
   logic [3:0] age_prescale;
   logic [7:0] age_epoch;          // time base of aging, in units of 16 cycles
+  logic       unit_start;         // first cycle of an aging unit
+
+  assign unit_start = (age_prescale == 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,6 +139,7 @@ module msch_cmd_queue
   logic [N-1:0]        at_last;       // the next burst is the last
   logic [N-1:0]        urgent;
   logic [N-1:0]        aged;
+  logic [N-1:0]        aged_long;     // aged for another 128 units
   logic [N-1:0]        promote_pending;
 
   // write-once fields, behind a clock gate per entry
@@ -149,6 +153,43 @@ module msch_cmd_queue
   logic [N-1:0][13:0]  e_stamp;
   logic [N-1:0]        e_deadline;    // entry of an urgent port
   logic [N-1:0][7:0]   e_age_due;     // age epoch at which the entry is aged
+
+  // STARVATION
+  // An entry aged for another 128 units (2,048 cycles) is made urgent, one entry at a time, so that aged
+  // entries of a higher class cannot hold it back for good. The next one is taken once the last has left,
+  // searching from the entry after it, so that every such entry gets its turn.
+  logic [N-1:0] starve_wait;
+  logic [N-1:0] starve_after;
+  logic [N-1:0] starve_pick;
+  logic         starve_any;
+  logic         starve_valid;
+  logic [5:0]   starve_entry;
+  logic         starve_set;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      starve_after[e] = (6'(e) > starve_entry);
+    end
+  end
+
+  assign starve_wait = valid & ~done & aged_long & ~urgent;
+  assign starve_pick = first_one((|(starve_wait & starve_after)) ? (starve_wait & starve_after) : starve_wait);
+  assign starve_any  = |starve_wait;
+  assign starve_set  = ~starve_valid & starve_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starve_valid <= 1'b0;
+      starve_entry <= '0;
+    end else if (starve_valid) begin
+      if (!valid[starve_entry] || done[starve_entry]) begin
+        starve_valid <= 1'b0;
+      end
+    end else if (starve_any) begin
+      starve_valid <= 1'b1;
+      starve_entry <= encode(starve_pick);
+    end
+  end
 
   // ALLOCATION
   logic [N-1:0] free_onehot;
@@ -383,6 +424,7 @@ module msch_cmd_queue
       at_last         <= '0;
       urgent          <= '0;
       aged            <= '0;
+      aged_long       <= '0;
       promote_pending <= '0;
     end else begin
       for (int e = 0; e < N; e++) begin
@@ -396,6 +438,7 @@ module msch_cmd_queue
           at_last[e]         <= (w_req.length == 4'd0);
           urgent[e]          <= w_urgent;
           aged[e]            <= w_aged;
+          aged_long[e]       <= 1'b0;
           promote_pending[e] <= 1'b0;
         end else begin
           valid[e] <= valid[e] & ~done[e];
@@ -418,11 +461,16 @@ module msch_cmd_queue
           if (valid[e] && e_deadline[e] && !urgent[e] && (e_stamp[e] == now4[13:0])) begin
             urgent[e] <= 1'b1;
           end
+          if (starve_set && starve_pick[e]) begin
+            urgent[e] <= 1'b1;
+          end
           aged[e] <= aged[e] | (e_age_due[e] == age_epoch);
+          aged_long[e] <= aged_long[e] | (aged[e] & unit_start & ((e_age_due[e] ^ 8'h80) == age_epoch));
           // A rising urgent or aged bit asks for a new look at its bank.
           promote_pending[e] <= (promote_pending[e] & ~promote_onehot[e])
                               | (valid[e] & ~done[e] & e_deadline[e] & ~urgent[e] & (e_stamp[e] == now4[13:0]))
-                              | (valid[e] & ~done[e] & ~aged[e] & (e_age_due[e] == age_epoch));
+                              | (valid[e] & ~done[e] & ~aged[e] & (e_age_due[e] == age_epoch))
+                              | (starve_set & starve_pick[e]);
           // The link of the entry written at the last edge overrides the broadcast.
           if (link_valid && (link_entry == 6'(e))) begin
             pred_valid[e] <= link_pred_valid;
@@ -614,7 +662,7 @@ module msch_cmd_queue
       in_bank[e]   = valid[e] & ~done[e] & ({e_rank[e], e_bank[e]} == scan_bank);
       head_hits[e] = in_bank[e] & hit[e] & ~pred_valid[e];
       misses[e]    = in_bank[e] & ~hit[e];
-      miss_key[e]  = {urgent[e], aged[e], e_class[e] | {2{aged[e]}}};
+      miss_key[e]  = {urgent[e], aged[e], e_class[e]};
     end
     for (int level = 0; level < 16; level++) begin
       key_any[level] = 1'b0;
@@ -630,9 +678,28 @@ module msch_cmd_queue
     end
   end
 
+  // Misses of equal key take turns: the pick starts after the entry of the bank's last ACT.
+  logic [31:0][5:0] miss_turn;
+  logic [N-1:0]     miss_after;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      miss_after[e] = (6'(e) >= miss_turn[scan_bank]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_turn <= '0;
+    end else if (g_valid && g_act) begin
+      miss_turn[g_bank_id] <= g_entry + 6'd1;
+    end
+  end
+
   logic         found_spoiled;
   logic [N-1:0] found_heads;
   logic [N-1:0] found_misses;
+  logic [N-1:0] found_after;
   logic         found_hit_urgent;
   logic         found_hit_aged;
 
@@ -643,6 +710,7 @@ module msch_cmd_queue
       found_spoiled    <= 1'b0;
       found_heads      <= '0;
       found_misses     <= '0;
+      found_after      <= '0;
       found_hit_urgent <= 1'b0;
       found_hit_aged   <= 1'b0;
     end else begin
@@ -652,6 +720,7 @@ module msch_cmd_queue
                         | (link_valid & (link_bank_id == scan_bank));
       found_heads      <= head_hits;
       found_misses     <= miss_best;
+      found_after      <= miss_after;
       found_hit_urgent <= |(in_bank & hit & urgent);
       found_hit_aged   <= |(in_bank & hit & aged);
     end
@@ -675,7 +744,7 @@ module msch_cmd_queue
 
   always_comb begin
     head_onehot      = first_one(found_heads);
-    miss_onehot      = first_one(found_misses);
+    miss_onehot      = first_one((|(found_misses & found_after)) ? (found_misses & found_after) : found_misses);
     scan_hit_valid   = |found_heads;
     scan_hit_urgent  = found_hit_urgent;
     scan_hit_aged    = found_hit_aged;
@@ -719,19 +788,17 @@ module msch_cmd_queue
                          & ~stale[found_bank];
   assign scan_accept  = found_valid & ~found_spoiled & ~stale_set[found_bank] & ~slow_set_late[found_bank]
                       & ~offer_collision;
-  assign w_key        = {w_urgent, w_aged, w_req.cls | {2{w_aged}}};
-  assign link_key     = {link_urgent, link_aged, link_class | {2{link_aged}}};
+  assign w_key        = {w_urgent, w_aged, w_req.cls};
+  assign link_key     = {link_urgent, link_aged, link_class};
   assign link_head    = link_hit & ~link_pred_valid;
   assign link_offer   = link_valid & ~link_offered & ~stale_set[link_bank_id] & ~stale[link_bank_id];
   assign w_offer      = win_valid & w_closed & ~stale_set[w_bank_id] & ~stale[w_bank_id]
                       & ~(link_offer & (link_bank_id == w_bank_id));
 
   assign w_better    = ~miss_valid[w_bank_id]
-                     | (w_key > {miss_urgent[w_bank_id], miss_aged[w_bank_id],
-                                 miss_class[w_bank_id] | {2{miss_aged[w_bank_id]}}});
+                     | (w_key > {miss_urgent[w_bank_id], miss_aged[w_bank_id], miss_class[w_bank_id]});
   assign link_better = ~miss_valid[link_bank_id]
-                     | (link_key > {miss_urgent[link_bank_id], miss_aged[link_bank_id],
-                                    miss_class[link_bank_id] | {2{miss_aged[link_bank_id]}}});
+                     | (link_key > {miss_urgent[link_bank_id], miss_aged[link_bank_id], miss_class[link_bank_id]});
 
   // Offers that were not taken ask for a scan of their bank.
   assign w_missed    = win_valid & w_closed & ~w_offer;

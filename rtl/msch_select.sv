@@ -102,31 +102,40 @@ module msch_select (
   logic [63:0]      cand_write;
   logic [63:0][5:0] key;
 
-  // A row miss closes an open row with queued hits only when it outranks the whole hit chain in urgency
-  // and age. The hits of that bank then wait, so that the precharge can meet its timing. A row opened by an
-  // ACT first serves the last column of one request, so that a row opened for a request that is not aged
-  // cannot be closed again by an aged miss before its column.
-  logic [31:0] miss_over;
-  logic [31:0] fresh;
-  logic [31:0] last_column;
+  // A row miss closes an open row with queued hits when it is more urgent than the whole hit chain. An aged
+  // miss closes it when the chain is not aged, but not before the row has served the last column of one
+  // request since its ACT, so that a row opened for a request is not closed again before its column. Against
+  // an aged chain it waits for three requests since the ACT, which bounds its wait while the chain is
+  // refilled. The hits of that bank then wait, so that the precharge can meet its timing.
+  logic [31:0]      miss_over;
+  logic [31:0][1:0] served;
+  logic [31:0]      last_column;
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
       last_column[b] = g_valid & (g_rd | g_wr) & col_last & ({g_rank, g_bank} == 5'(b));
-      miss_over[b]   = miss_valid[b] & ~fresh[b] & ({miss_urgent[b], miss_aged[b]} > {hit_urgent[b], hit_aged[b]});
+      miss_over[b]   = miss_valid[b]
+                     & ((miss_urgent[b] & ~hit_urgent[b])
+                        | ((miss_urgent[b] == hit_urgent[b]) & miss_aged[b] & ~hit_aged[b] & (served[b] != 2'd0))
+                        | ((miss_urgent[b] == hit_urgent[b]) & miss_aged[b] & hit_aged[b] & (served[b] == 2'd3)));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fresh <= '0;
+      served <= '0;
     end else begin
-      fresh <= grant_act | (fresh & ~last_column);
+      for (int b = 0; b < 32; b++) begin
+        if (grant_act[b]) begin
+          served[b] <= 2'd0;
+        end else if (last_column[b] && (served[b] != 2'd3)) begin
+          served[b] <= served[b] + 2'd1;
+        end
+      end
     end
   end
 
   // A request that may end with auto-precharge waits until its implied PRE would meet the bank's timing.
-  // An aged entry ranks by its age alone, so its class does not count in the key.
   always_comb begin
     for (int b = 0; b < 32; b++) begin
       legal[2*b]      = hit_valid[b] & ~miss_over[b]
@@ -134,8 +143,8 @@ module msch_select (
                                       : rd_ready[b] & (~hit_ap[b] | ap_read_ready[b]));
       legal[2*b+1]    = miss_valid[b] & ~stale[b] & (~hit_valid[b] | miss_over[b])
                       & (bank_open[b] ? pre_ready[b] : act_ready[b]);
-      key_base[2*b]   = {hit_urgent[b], hit_aged[b], hit_class[b] | {2{hit_aged[b]}}, 1'b1};
-      key_base[2*b+1] = {miss_urgent[b], miss_aged[b], miss_class[b] | {2{miss_aged[b]}}, 1'b0};
+      key_base[2*b]   = {hit_urgent[b], hit_aged[b], hit_class[b], 1'b1};
+      key_base[2*b+1] = {miss_urgent[b], miss_aged[b], miss_class[b], 1'b0};
       cand_write[2*b]   = hit_write[b];
       cand_write[2*b+1] = miss_write[b];
     end
