@@ -26,7 +26,7 @@
             "timescale": "1ns/1ps", "seconds": 15,
             "plusargs": ["+test=workload", "+test=rowhit", "+test=idle", "+test=core_reset", "+test=cfg_reset",
                          "+test=init_phyupd", "+test=urgency", "+test=ordering", "+test=protocol", "+test=refresh",
-                         "+test=config"]},
+                         "+test=config", "+test=urgent_ports"]},
   "spec": "doc/spec.rst",
   "model": "tb/msch_ref_model.sv",
   "macros": ["fakeregfile_64x64"],

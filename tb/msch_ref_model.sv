@@ -385,6 +385,9 @@ module msch_ref_model (
   longint wck_last_t [2];
   int     wck_idle_lo[2];
   int     wck_idle_hi[2];
+  bit     wck_col_due[2];          // a CAS has gone out and no column to the rank since
+  int     wck_cas_run[2];          // CAS commands since the last column to the rank
+  int     wck_cas_run_max;
 
   longint ch_rd_t;
   int     ch_rtw;
@@ -454,7 +457,7 @@ module msch_ref_model (
   endfunction
 
   function automatic bit wck_running(int r, longint t);
-    return wck_started[r] && !wck_need_cas[r] && (t < wck_last_t[r] + wck_idle_hi[r]);
+    return wck_started[r] && !wck_need_cas[r] && (wck_col_due[r] || (t < wck_last_t[r] + wck_idle_hi[r]));
   endfunction
 
   // After recovery the debt starts at the postponement limit, so until the rank's first REFpb its pair must see
@@ -625,6 +628,24 @@ module msch_ref_model (
     end
   endfunction
 
+  // An auto-precharge closes the bank tWR after a WR16 or tRTP after a RD16. That implied PRE is held to the
+  // bank's PRE rules like any other, at the latest delay that the register may give it.
+  function automatic void ap_timing(int r, int b, bit write);
+    longint pre_t;
+    string what;
+    pre_t = cyc + (write ? hi[P_WR] : hi[P_RTP]);
+    what = write ? "WR16" : "RD16";
+    if (pre_t - bk_act_t[r][b] < bk_ras[r][b])
+      fail($sformatf("tRAS: %s with auto-precharge r%0d b%0d closes the bank %0d cycles after ACT, needs %0d",
+                     what, r, b, pre_t - bk_act_t[r][b], bk_ras[r][b]));
+    if (pre_t - bk_wr_t[r][b] < bk_wr[r][b])
+      fail($sformatf("tWR: %s with auto-precharge r%0d b%0d closes the bank %0d cycles after WR16, needs %0d",
+                     what, r, b, pre_t - bk_wr_t[r][b], bk_wr[r][b]));
+    if (pre_t - bk_rd_t[r][b] < bk_rtp[r][b])
+      fail($sformatf("tRTP: %s with auto-precharge r%0d b%0d closes the bank %0d cycles after RD16, needs %0d",
+                     what, r, b, pre_t - bk_rd_t[r][b], bk_rtp[r][b]));
+  endfunction
+
   // COLUMN COMMANDS
   function automatic void do_col(int r, int b, bit write, bit ap);
     int bg;
@@ -658,15 +679,19 @@ module msch_ref_model (
       if (cyc - ch_rd_t < ch_rtw)
         fail($sformatf("tRTW: WR16 %0d cycles after RD16, needs %0d", cyc - ch_rd_t, ch_rtw));
     end
+    if (!dfi_wck_en[r]) fail($sformatf("column to r%0d with dfi_wck_en low", r));
     if (wck_need_cas[r] || !wck_started[r])
       fail($sformatf("column to r%0d with WCK stopped and no CAS since", r));
     else begin
       if (cyc - wck_cas_t[r] < wck_sync[r])
         fail($sformatf("tWCKSYNC: column r%0d %0d cycles after CAS, needs %0d", r, cyc - wck_cas_t[r], wck_sync[r]));
-      if (cyc >= wck_last_t[r] + wck_idle_hi[r])
+      if (!wck_col_due[r] && cyc >= wck_last_t[r] + wck_idle_hi[r])
         fail($sformatf("column r%0d after WCK stopped (%0d cycles idle, tWCKIDLE %0d) without a new CAS",
                        r, cyc - wck_last_t[r], wck_idle_hi[r]));
     end
+    if (ap && bk_open[r][b]) ap_timing(r, b, write);
+    wck_col_due[r] = 0;
+    wck_cas_run[r] = 0;
     rk_col_t[r][bg] = cyc;
     rk_ccdl[r][bg] = lo[P_CCDL];
     rk_ccds[r][bg] = lo[P_CCDS];
@@ -693,6 +718,9 @@ module msch_ref_model (
 
   function automatic void do_cas(int r);
     n_cas++;
+    wck_col_due[r] = 1;
+    wck_cas_run[r]++;
+    if (wck_cas_run[r] > wck_cas_run_max) wck_cas_run_max = wck_cas_run[r];
     if (!wck_running(r, cyc)) begin
       wck_started[r] = 1;
       wck_need_cas[r] = 0;
@@ -827,9 +855,11 @@ module msch_ref_model (
     for (int r = 0; r < 2; r++) begin
       bit run_lo;
       bit run_hi;
-      run_hi = wck_started[r] && (cyc < wck_last_t[r] + wck_idle_hi[r]);
+      run_hi = wck_started[r] && (wck_col_due[r] || (cyc < wck_last_t[r] + wck_idle_hi[r]));
       run_lo = wck_started[r] && (cyc < wck_last_t[r] + wck_idle_lo[r]) && !wck_grace[r] && !wck_need_cas[r];
       if (in_core_reset() || rst_low > 0) continue;
+      if (wck_col_due[r] && !dfi_wck_en[r])
+        fail($sformatf("dfi_wck_en[%0d] low after the CAS at %0d, before a column to the rank", r, wck_cas_t[r]));
       if (run_lo && !dfi_wck_en[r]) fail($sformatf("dfi_wck_en[%0d] low while WCK runs (last column or CAS at %0d)", r, wck_last_t[r]));
       if (!run_hi && dfi_wck_en[r]) fail($sformatf("dfi_wck_en[%0d] high while WCK is stopped", r));
       if (!run_hi) wck_grace[r] = 0;
@@ -860,6 +890,7 @@ module msch_ref_model (
     longint      act_t;       // ACT-1 that opened the row for it, when measured
     bit          urgent_port;  // its URGENT_PORTS bit may be set
     bit          port_settled; // its URGENT_PORTS bit is known
+    bit          auto_pre;     // its last burst carried auto-precharge
   } request_t;
 
   request_t req [$];
@@ -971,6 +1002,7 @@ module msch_ref_model (
     q.last_t = -1;
     q.cpl_t = -1;
     q.act_t = -1;
+    q.auto_pre = 0;
     q.live = 1;
     q.idle_ok = alone && channel_idle_for(int'(w[10]), int'(w[9:6]));
     urgent_port_bit(p, q.urgent_port, q.port_settled);
@@ -1084,6 +1116,7 @@ module msch_ref_model (
     if (dp_issue_last != (req[k].done == req[k].bursts))
       fail($sformatf("dp_issue_last %0d on burst %0d of %0d (port %0d ID 0x%h)", dp_issue_last, req[k].done, req[k].bursts, p, req[k].id));
     if (dp_issue_ap) begin
+      req[k].auto_pre = 1;
       if (!req[k].precharge) fail($sformatf("auto-precharge on a request without its precharge bit (port %0d ID 0x%h)", p, req[k].id));
       if (req[k].done != req[k].bursts) fail("auto-precharge before the last burst");
       if (trace) $display("%0d AP port %0d ID 0x%h, outstanding per port %0d %0d %0d %0d %0d %0d %0d %0d", cyc, p, req[k].id,
@@ -1247,6 +1280,8 @@ module msch_ref_model (
         rk_ref_known[r] = 0;
         if (wck_started[r]) wck_grace[r] = 1;
         wck_need_cas[r] = 1;
+        wck_col_due[r] = 0;
+        wck_cas_run[r] = 0;
       end
     end
     if (rst_low >= 4) begin
@@ -1492,6 +1527,8 @@ module msch_ref_model (
       wck_last_t[r] = NEVER;
       wck_idle_lo[r] = 0;
       wck_idle_hi[r] = 0;
+      wck_col_due[r] = 0;
+      wck_cas_run[r] = 0;
       n_ref_rank[r] = 0;
       ref_e_min[r] = 0.0;
       ref_e_max[r] = 0.0;
@@ -1565,6 +1602,7 @@ module msch_ref_model (
     urgent_watched = 0;
     stale_watched = 0;
     n_port_unsettled = 0;
+    wck_cas_run_max = 0;
     load_defaults();
   end
 
@@ -1573,6 +1611,11 @@ module msch_ref_model (
     retire_writes();
     reset_cycle();
     if (rst_low >= 4) reset_seen = 1;
+
+    // At power-up the synchronized reset takes hold at the third edge. From then on, before the judging starts,
+    // a known chip select is a command that the block sent from its power-up state.
+    if (!reset_seen && rst_low >= 3 && (dfi_cs === 2'b01 || dfi_cs === 2'b10))
+      fail($sformatf("command on DFI at power-up (dfi_cs %b, dfi_address 0x%h)", dfi_cs, dfi_address));
     if (dfi_init_complete) begin
       if (!init_seen) init_seen_t = cyc;
       init_seen = 1;

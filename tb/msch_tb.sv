@@ -736,6 +736,7 @@ module msch_tb;
 
   // TESTS
   `include "msch_tb_tests.svh"
+  `include "msch_tb_fixes.svh"
 
   // CLOCK GENERATION
   initial begin
@@ -821,15 +822,16 @@ module msch_tb;
       "workload":    test_workload();
       "rowhit":      test_rowhit();
       "idle":        test_idle();
-      "core_reset":  test_core_reset();
+      "core_reset":  begin test_core_reset(); test_reset_rules(); end
       "cfg_reset":   test_cfg_reset();
       "init_phyupd": test_init_phyupd();
-      "urgency":     test_urgency();
-      "ordering":    test_ordering();
-      "protocol":    test_protocol();
+      "urgency":     begin test_urgency(); test_aging_bound(); end
+      "ordering":    begin test_ordering(); test_queue_depth(); test_pause_key(); end
+      "protocol":    begin test_protocol(); test_ap_rules(); test_ap_wait(); test_wck_rules(); end
       "refresh":     test_refresh();
-      "config":      test_config();
+      "config":      begin test_config(); test_regulator_depth(); end
       "urgent_ports": test_urgent_ports();
+      "reset_dfi":   test_reset_dfi();
       default:       bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
