@@ -32,49 +32,28 @@ function:
 early: $(BUILD)/pnr/2_place.def
 	signoff run $(SIGNOFF) --early $(BUILD)/pnr/2_place.def $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
-# Releases 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0, each with its own checks, and the proofs that the 2.0 RTL is the 1.1
-# function and the 3.0 RTL the 2.2 function. The six layouts are built one after the other, since releases 1.1, 2.1
-# and 2.2 start from the builds of 1.0, 2.0 and 2.1. The six sign-off runs, each followed by its release's own checks,
-# then run SIGNOFF_SIDE at a time, each pinned to SIGNOFF_RELEASE_CORES cores, and the power breakdown of 2.2 and 3.0
-# follows them. Two runs side by side peaked at 29.4 GB of the machine's 47 GB, so a third would leave no room.
-# SIGNOFF_FLAGS=--release applies the release bars to all six runs.
+# The two grades, release 1.2 (LPDDR5X-6400) and release 3.1 (LPDDR5X-7500), each with its own checks. The
+# two layouts are built one after the other, and the two sign-off runs, each followed by its release's own
+# checks, run side by side, each pinned to SIGNOFF_RELEASE_CORES cores. The power checks of 3.1 follow.
+# SIGNOFF_FLAGS=--release applies the release bars to both runs.
 SIGNOFF_SIDE ?= 2
 SIGNOFF_RELEASE_CORES ?= 4
 SIGNOFF_FLAGS ?=
 RELEASE_SIGNOFF = signoff run $(SIGNOFF_FLAGS) -j $(SIGNOFF_RELEASE_CORES)
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-3.0
+.PHONY: signoff-1.2 signoff-3.1
 signoff:
-	$(MAKE) --no-print-directory all eco-all g7500-all g7500s-all g7500m-all g7500lp-all
-	$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE) -O signoff-3.0 signoff-2.2 signoff-2.1 signoff-2.0 signoff-1.0 signoff-1.1
+	$(MAKE) --no-print-directory all g7500lp-all
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE) -O signoff-3.1 signoff-1.2
 	$(MAKE) --no-print-directory g7500lp-power-checks
 
 # Each of these expects its release built, as make signoff leaves it.
-signoff-1.0:
+signoff-1.2:
 	$(RELEASE_SIGNOFF) $(SIGNOFF) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory -k own-checks
 
-signoff-1.1:
-	$(RELEASE_SIGNOFF) $(ECO_SIGNOFF) --out $(BUILD)/signoff/eco
-	$(MAKE) --no-print-directory -k eco-own-checks
-
-signoff-2.0:
-	$(RELEASE_SIGNOFF) $(G7500_SIGNOFF) --out $(BUILD)/signoff/g7500
-	$(MAKE) --no-print-directory -k g7500-own-checks g7500-rtl-equivalence g7500-rtl-equivalence-case
-	$(MAKE) --no-print-directory g7500-rtl-equivalence-top
-
-signoff-2.1:
-	$(RELEASE_SIGNOFF) $(G7500S_SIGNOFF) --out $(BUILD)/signoff/g7500s
-	$(MAKE) --no-print-directory -k g7500s-own-checks
-
-signoff-2.2:
-	$(RELEASE_SIGNOFF) $(G7500M_SIGNOFF) --out $(BUILD)/signoff/g7500m
-	$(MAKE) --no-print-directory g7500m-own-checks
-
-signoff-3.0:
+signoff-3.1:
 	$(RELEASE_SIGNOFF) $(G7500LP_SIGNOFF) --out $(BUILD)/signoff/g7500lp
 	$(MAKE) --no-print-directory g7500lp-own-checks
-	$(MAKE) --no-print-directory -k g7500lp-rtl-equivalence g7500lp-rtl-equivalence-case g7500lp-lockstep \
-	  g7500lp-lockstep-case
 
 signoff-record: all
 	signoff run $(SIGNOFF) --record --out $(BUILD)/signoff/full
@@ -161,12 +140,10 @@ handoff_items = \
 	bump_grid.csv=$(1)/bump_grid.csv,bump-grid,$(1)/bump_grid.log \
 	views_check.txt=$(2)/report.txt,check-views,-
 
-# Releases 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0, each in a folder of its own.
-handoff: all check-views ir-map bump-grid eco-all eco-check-views eco-ir-map eco-bump-grid g7500-handoff g7500s-handoff \
-	g7500m-handoff g7500lp-handoff
-	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.0 $(call handoff_items,$(PNR_DIR),$(BUILD)/views_check)
-	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.1 $(call handoff_items,$(ECO_PNR),$(BUILD)/views_check_eco)
-	cat $(HANDOFF_DIR)/1.1/manifest.csv
+# Releases 1.2 and 3.1, each in a folder of its own.
+handoff: all check-views ir-map bump-grid g7500lp-handoff
+	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.2 $(call handoff_items,$(PNR_DIR),$(BUILD)/views_check)
+	cat $(HANDOFF_DIR)/1.2/manifest.csv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/ci $(BUILD)/views_check $(BUILD)/handoff $(BUILD)/eco \
@@ -175,8 +152,10 @@ clean:
 	  $(BUILD)/clock_report_g7500m $(BUILD)/g7500lp $(BUILD)/views_check_g7500lp $(BUILD)/clock_report_g7500lp $(BUILD)/power
 
 # RELEASE 1.1
-# The 1.0 sources stay as they are. The ECO's RTL and testbench are patched
-# copies under $(ECO_DIR)/src, renewed only when a source or patch changes.
+# Release 1.1's ECO on the routed 1.0 database. These rules run at commit 2492c93, where rtl/ and tb/ hold the
+# 1.0 sources; they are outside the build and CI, since rtl/ and tb/ now hold release 1.2, to which the
+# patches no longer apply. The ECO's RTL and testbench are patched copies under $(ECO_DIR)/src, renewed only
+# when a source or patch changes.
 ECO_DIR     := $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_JSON    := eco/design.json
@@ -240,7 +219,7 @@ eco-function: eco-source
 eco-sim: eco-source
 	$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO_JSON) SIM_DIR=$(ECO_DIR)/tb SIM_INC=$(ECO_SRC)/tb \
 	  SIM_TESTS="$(ECO_TESTS)"
-include eco/tests.mk
+include tests/tests.mk
 
 # RELEASE 1.1 LAYOUT AND CHECKS
 # The ECO's layout lies in $(ECO_PNR). Checks of 1.0 run on it with its files
@@ -309,7 +288,7 @@ eco-picture: $(ECO_PNR)/eco.png
 $(ECO_PNR)/eco.png: $(ECO_PNR)/final.def $(PNR_DIR)/final.def scripts/eco_picture.py
 	/usr/bin/python3 scripts/eco_picture.py --start $(PNR_DIR)/final.def --final $(ECO_PNR)/final.def --output $@
 
-# The grade's own checks judge release 2.2's or 3.0's layout when G7500_RELEASE names it. The folders are set ahead of
+# The grade's own checks judge release 2.2's or 3.1's layout when G7500_RELEASE names it. The folders are set ahead of
 # the grade's rules, whose prerequisites name them, and the sub-makes that they start keep the layout's
 # files, which the flow's stage rules would otherwise make again from a floorplan.
 ifeq ($(G7500_RELEASE),2.2)
@@ -318,13 +297,14 @@ override G7500_CHECK_VARS = $(G7500M_VARS) $(G7500M_KEEP)
 override G7500_CHECK_SIGNOFF = signoff/$(DESIGN)_7500_metal.toml
 override G7500_CHECK_TAG = g7500m
 endif
-ifeq ($(G7500_RELEASE),3.0)
+ifeq ($(G7500_RELEASE),3.1)
 override G7500_CHECK_BUILD = $(BUILD)/g7500lp
 override G7500_CHECK_VARS = $(G7500LP_VARS)
 override G7500_CHECK_SIGNOFF = signoff/$(DESIGN)_7500_lp.toml
 override G7500_CHECK_TAG = g7500lp
 endif
 include g7500/g7500.mk
+# Release 2.2's metal change runs at commit 2492c93 and is outside the build and CI.
 include eco/metal/metal.mk
 include g7500lp/g7500lp.mk
 include g7500lp/power.mk

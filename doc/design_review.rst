@@ -338,7 +338,7 @@ is that of commit 345e24a, signed off in ``runs/r11_closure_signoff.rst``.
      - minor
      - None needed. At 48 entries and 32 banks a stale bank waits at most
        35 cycles with no event in the bank, and 34 more for each write,
-       link, promotion or PRE in it, 6,529 cycles in the worst case
+       link, promotion or PRE in it, 6,597 cycles in the worst case
        (specification, Stale-bank wait).
      - free-slot check in every run (ACT legal more than 36 cycles after
        the closing command); no run shows a longer wait

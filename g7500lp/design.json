@@ -43,11 +43,11 @@
   "bench": {
     "top": "msch_tb",
     "files": [
-      "build/g7500m/src/tb/msch_ref_model.sv",
-      "build/g7500m/src/tb/msch_tb.sv"
+      "build/g7500lp/src/tb/msch_ref_model.sv",
+      "build/g7500lp/src/tb/msch_tb.sv"
     ],
     "inc": [
-      "build/g7500m/src/tb"
+      "build/g7500lp/src/tb"
     ],
     "data": [],
     "timescale": "1ns/1ps",
@@ -65,10 +65,10 @@
       "+test=refresh",
       "+test=config",
       "+test=urgent_ports"
-    ]
+  ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/g7500m/src/tb/msch_ref_model.sv",
+  "model": "build/g7500lp/src/tb/msch_ref_model.sv",
   "macros": [
     "fakeregfile_64x64"
   ],

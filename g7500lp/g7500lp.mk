@@ -1,6 +1,6 @@
-# RELEASE 3.0, THE GRADE'S SECOND TAPE-OUT BASE WITH POWER RECOVERED
-# Release 2.2's function with clock gates added in the RTL of g7500lp/rtl, synthesized and laid out afresh
-# with the grade's settings and the 2.1 spare plan, in the slot of release 1.0.
+# LPDDR5X-7500 GRADE, RELEASE 3.1
+# The RTL of g7500lp/rtl, synthesized and laid out with the grade's settings and the 2.1 spare plan less its
+# TIMING extras, in the slot of release 1.0.
 
 G7500LP_BUILD    := $(BUILD)/g7500lp
 G7500LP_JSON     := g7500lp/design.json
@@ -19,21 +19,30 @@ $(addprefix g7500lp-,$(G7500LP_STAGES)): g7500lp-%:
 g7500lp-pnr:
 	$(MAKE) --no-print-directory pnr $(G7500LP_VARS)
 
-# The bench is release 2.2's, patched under build/g7500m/src.
-g7500lp-all: g7500m-source g7500lp-pnr
+# TESTBENCH
+# The grade's bench is tb/ with g7500lp/tb.patch, which types the grade's TIMING reset values, applied to a copy
+# under $(G7500LP_SRC) that is renewed only when a source or the patch changes.
+G7500LP_SRC := $(G7500LP_BUILD)/src
+.PHONY: g7500lp-source g7500lp-source-force
+g7500lp-source-force:
 
-# DIFFERENCE FROM RELEASE 2.2
-# The 3.0 RTL against the 2.2 copy; diff's status 1 only says that they differ.
-.PHONY: g7500lp-rtl-diff
-g7500lp-rtl-diff: g7500m-source
-	diff -u $(G7500M_SRC)/rtl g7500lp/rtl; test $$? -le 1
+$(G7500LP_SRC)/tb.stamp: $(wildcard tb/*) g7500lp/tb.patch g7500lp-source-force
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out g7500lp-source-force,$^) > $@.new
+	@if cmp -s $@.new $@ && test -d $(G7500LP_SRC)/tb; then rm $@.new; else \
+	  rm -rf $(G7500LP_SRC)/tb && cp -r tb $(G7500LP_SRC)/tb && patch -s -p1 -d $(G7500LP_SRC) < g7500lp/tb.patch \
+	  && mv $@.new $@ && echo "g7500lp: testbench patched"; fi
+
+g7500lp-source: $(G7500LP_SRC)/tb.stamp
+
+g7500lp-all: g7500lp-source g7500lp-pnr
 
 # SIGN-OFF
 .PHONY: g7500lp-function g7500lp-early g7500lp-check-place g7500lp-signoff g7500lp-signoff-record
-g7500lp-function: g7500m-source
+g7500lp-function: g7500lp-source
 	signoff run $(G7500LP_SIGNOFF) --only lock,design,bench $(SIGNOFF_JOBS) --out $(BUILD)/signoff/g7500lp_function
 
-g7500lp-early: g7500m-source g7500lp-place
+g7500lp-early: g7500lp-source g7500lp-place
 	signoff run $(G7500LP_SIGNOFF) --early $(G7500LP_PNR)/2_place.def $(SIGNOFF_JOBS) --out $(BUILD)/signoff/g7500lp_early
 
 g7500lp-check-place: g7500lp-place
@@ -47,9 +56,9 @@ g7500lp-signoff-record: g7500lp-all
 
 include tools/g7500lp_proof.mk
 
-# OWN CHECKS OF RELEASE 3.0
-# Every own check of release 2.1 runs on the 3.0 layout through the grade's rules, given its folders by
-# G7500_RELEASE=3.0 (see the Makefile), then the checks of the release itself.
+# OWN CHECKS OF RELEASE 3.1
+# Every own check of release 2.1 runs on the 3.1 layout through the grade's rules, given its folders by
+# G7500_RELEASE=3.1 (see the Makefile), then the checks of the release itself.
 G7500LP_GRADE_CHECKS := g7500-slvt-final g7500-check-floorplan g7500-check-dropin g7500-check-dropin-case g7500-check-grid \
 	g7500-check-grid-case g7500-ir-peak g7500-ir-peak-case g7500-scan-shift g7500-check-views g7500-clock-report
 G7500LP_CHECKS := g7500lp-slvt g7500lp-xcheck g7500lp-reach g7500lp-reach-case g7500lp-base-check g7500lp-base-check-case \
@@ -58,7 +67,7 @@ G7500LP_CHECKS := g7500lp-slvt g7500lp-xcheck g7500lp-reach g7500lp-reach-case g
 
 g7500lp-own-checks:
 	status=0; \
-	$(MAKE) --no-print-directory -k $(G7500LP_GRADE_CHECKS) G7500_RELEASE=3.0 || status=1; \
+	$(MAKE) --no-print-directory -k $(G7500LP_GRADE_CHECKS) G7500_RELEASE=3.1 || status=1; \
 	$(MAKE) --no-print-directory -k $(G7500LP_CHECKS) || status=1; \
 	exit $$status
 
@@ -93,11 +102,9 @@ g7500lp-reach-case: g7500lp-reach
 	  > /dev/null
 	grep '^FAIL cones: ' $(G7500LP_PNR)/final_reach_cones.rpt
 
-# Endpoint setup slack at SS of the 2.2 and 3.0 layouts, side by side.
+# Endpoint setup slack at SS of the layout.
 g7500lp-slack-histogram: g7500lp-reach
-	$(MAKE) --no-print-directory endpoint-slack $(G7500M_VARS) $(G7500M_KEEP) SLACK_DB=$(G7500M_PNR)/final.odb
-	python3 scripts/slack_histogram.py 2.2=$(G7500M_PNR)/final_slack.tsv 3.0=$(G7500LP_PNR)/final_slack.tsv \
-	  --output $(G7500LP_PNR)/slack_histogram.txt
+	python3 scripts/slack_histogram.py 3.1=$(G7500LP_PNR)/final_slack.tsv --output $(G7500LP_PNR)/slack_histogram.txt
 
 g7500lp-spare-picture: $(G7500LP_PNR)/spares.png
 
@@ -107,7 +114,7 @@ $(G7500LP_PNR)/spares.png: $(G7500LP_PNR)/final.def scripts/floorplan_picture.py
 # TAPE-OUT BASE
 # The digests of the signed-off layout, committed by make g7500lp-base-pin on that build. The bad case is a
 # copy of the DEF with one cell moved.
-G7500LP_BASE_PIN := g7500lp/base_3.0.csv
+G7500LP_BASE_PIN := g7500lp/base_3.1.csv
 G7500LP_BASE_FILES = --file $(DESIGN).def=$(1) --file $(DESIGN).v=$(G7500LP_PNR)/final.v \
 	--file $(DESIGN).gds=$(G7500LP_PNR)/final.gds
 .PHONY: g7500lp-base-pin g7500lp-base-check g7500lp-base-check-case
@@ -127,10 +134,10 @@ g7500lp-base-check-case: g7500lp-pnr
 
 # HAND-OFF
 # The views, the IR map and bump table of case b, and the digests of the DEF, netlist and GDS.
-G7500LP_HANDOFF = $(HANDOFF_DIR)/3.0
+G7500LP_HANDOFF = $(HANDOFF_DIR)/3.1
 .PHONY: g7500lp-handoff
 g7500lp-handoff: g7500lp-all
-	$(MAKE) --no-print-directory g7500-check-views g7500-ir-map g7500-bump-grid G7500_RELEASE=3.0
+	$(MAKE) --no-print-directory g7500-check-views g7500-ir-map g7500-bump-grid G7500_RELEASE=3.1
 	python3 scripts/handoff.py --out $(G7500LP_HANDOFF) \
 	  $(call handoff_items,$(G7500LP_PNR),$(BUILD)/views_check_g7500lp,$(G7500_SDC)) \
 	  $(DESIGN).def=$(G7500LP_PNR)/final.def,finish,$(G7500LP_PNR)/6_final.log
@@ -139,25 +146,11 @@ g7500lp-handoff: g7500lp-all
 	python3 scripts/base_digest.py check $(G7500LP_BASE_PIN) $(call G7500LP_BASE_FILES,$(G7500LP_PNR)/final.def) $(BASE_TOOLS)
 	cat $(G7500LP_HANDOFF)/manifest.csv $(G7500LP_HANDOFF)/digests.csv
 
-# POWER OF RELEASES 2.2 AND 3.0
-# Idle power of both layouts, the breakdown of both at the peak workload and at idle side by side, and the
-# breakdown's bad case. Each needs the whole sign-off runs of 2.2 and 3.0.
+# POWER
+# Idle power of the layout, the breakdown at the peak workload and at idle side by side, and the breakdown's
+# bad case. Each needs the whole sign-off run.
 .PHONY: g7500lp-power-checks
 g7500lp-power-checks:
-	$(MAKE) --no-print-directory idle-power-2.2 idle-power-3.0
-	$(MAKE) --no-print-directory power-breakdown \
-	  POWER_RUNS="2.2=$(BUILD)/signoff/g7500m 3.0=$(BUILD)/signoff/g7500lp 2.2-idle=$(POWER_DIR)/idle_2.2 3.0-idle=$(POWER_DIR)/idle_3.0"
+	$(MAKE) --no-print-directory idle-power
+	$(MAKE) --no-print-directory power-breakdown POWER_RUNS="3.1=$(BUILD)/signoff/g7500lp 3.1-idle=$(POWER_DIR)/idle"
 	$(MAKE) --no-print-directory power-breakdown-case
-
-# SURVIVOR OF THE MUTANT RUN
-# Mutant 29 of the sign-off run (level 57 of the select's key left out of the levels above) survives the locked
-# bench. The lockstep run against release 2.2 must fail on it.
-G7500LP_MUTANT := $(G7500LP_BUILD)/mutant_select
-.PHONY: g7500lp-mutant-select
-g7500lp-mutant-select: g7500m-source
-	rm -rf $(G7500LP_MUTANT) && mkdir -p $(G7500LP_MUTANT)
-	cp -r g7500lp/rtl $(G7500LP_MUTANT)/rtl
-	patch -s -p1 -d $(G7500LP_MUTANT) < tests/mutants/g7500lp_select_level_dropped.diff
-	! $(MAKE) --no-print-directory g7500lp-lockstep G7500LP_LOCKSTEP_RTL=$(G7500LP_MUTANT)/rtl \
-	  G7500LP_LOCKSTEP_OUT=$(G7500LP_MUTANT)/run G7500LP_LOCKSTEP_SEEDS=1
-	grep '^LOCKSTEP FAIL cycle [0-9]*: ' $(G7500LP_MUTANT)/run/seed1.log

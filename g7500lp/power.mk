@@ -3,10 +3,10 @@
 # clock-only power of its flops from a timing session on its own database, parasitics and activity.
 OPENROAD    ?= openroad
 POWER_DIR   := build/power
-POWER_RUNS  ?= 2.2=build/signoff/g7500m
+POWER_RUNS  ?= 3.1=build/signoff/g7500lp
 POWER_CASE  := $(POWER_DIR)/case_refresh_dropped
 
-.PHONY: power-breakdown power-breakdown-case idle-power-2.2 idle-power-3.0
+.PHONY: power-breakdown power-breakdown-case idle-power
 
 POWER_REGISTERS = for item in $(1); do \
 	  label=$${item%%=*}; folder=$${item\#*=}; out=$(POWER_DIR)/$$label; \
@@ -24,11 +24,11 @@ power-breakdown:
 	  $(foreach item,$(POWER_RUNS),--registers $(firstword $(subst =, ,$(item)))=$(POWER_DIR)/$(firstword $(subst =, ,$(item)))/register_clock.tsv) \
 	  --report $(POWER_DIR)/breakdown.txt --tsv $(POWER_DIR)/breakdown.tsv
 
-# The bad case is a run (release 2.2's unless POWER_CASE_RUN names another) with the activity of every pin
+# The bad case is a run (the grade's whole sign-off run unless POWER_CASE_RUN names another) with the activity of every pin
 # of the refresh unit dropped. It passes only when the breakdown fails on that unit's annotated share and on
 # nothing else.
-POWER_CASE_RUN ?= build/signoff/g7500m
-POWER_CASE_LABEL ?= 2.2
+POWER_CASE_RUN ?= build/signoff/g7500lp
+POWER_CASE_LABEL ?= 3.1
 
 power-breakdown-case:
 	@$(call POWER_REGISTERS,$(POWER_CASE_LABEL)=$(POWER_CASE_RUN))
@@ -48,11 +48,6 @@ IDLE_FIGURES = python3 -c 'import json, sys; f = json.load(open(sys.argv[1]))["f
 	print("idle power %.3f mW, SRAMs by Liberty %.3f mW, logic and clock %.3f mW, clock %.3f mW, leakage %.3f mW" \
 	% (f["power_mw"], f["macro_power_mw"], f["power_mw"] - f["macro_power_mw"], f["clock_power_mw"], f["leakage_power_mw"]))'
 
-idle-power-2.2:
-	signoff run signoff/macrame_msch_7500_idle.toml --only power -j 4 --out $(POWER_DIR)/idle_2.2
-	$(IDLE_FIGURES) $(POWER_DIR)/idle_2.2/report.json
-
-idle-power-3.0:
-	signoff run signoff/macrame_msch_7500_idle.toml -D build=build/g7500lp -D design=g7500lp/design.json \
-	  --only power -j 4 --out $(POWER_DIR)/idle_3.0
-	$(IDLE_FIGURES) $(POWER_DIR)/idle_3.0/report.json
+idle-power:
+	signoff run signoff/macrame_msch_7500_idle.toml --only power -j 4 --out $(POWER_DIR)/idle
+	$(IDLE_FIGURES) $(POWER_DIR)/idle/report.json

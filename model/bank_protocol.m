@@ -12,7 +12,7 @@ const
   T_CCD: 1;
   T_SYNC: 1;
   T_IDLE: 2;
-  T_RECOVER: 2;             -- longest of tRAS, tWR and tRFCpb
+  T_RECOVER: 2;             -- recovery wait after release, 511 cycles in the design
 
   -- Switches of the select rules. Every one is true in the design.
   AP_BROADCAST: true;       -- auto-precharge is broadcast as a PRE

@@ -1,11 +1,10 @@
 include = ["signoff/macrame_msch_7500.limits.toml", "signoff/macrame_msch.common.toml"]
 design = "$design"
 
-# Idle power of a 7500 grade layout for the SoC budget, run with --only power. The defaults pick release
-# 2.2, and -D build=build/g7500lp -D design=g7500lp/design.json picks release 3.0.
+# Idle power of the 7500 grade's layout for the SoC budget, run with --only power.
 [vars]
-design = "eco/metal/design.json"
-build = "build/g7500m"
+design = "g7500lp/design.json"
+build = "build/g7500lp"
 
 [files]
 synth = "$build/synth/macrame_msch.v"
