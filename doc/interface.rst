@@ -245,22 +245,29 @@ One command is granted per cycle among the legal ones. The key, highest
 first:
 
 1. a refresh at its postponement limit;
-2. urgency (an entry whose deadline has passed, see Deadline stamp);
+2. urgency (an entry whose deadline has passed, see Deadline stamp, or an
+   entry made urgent by its age, see Aging);
 3. age past the entry's class threshold (AGING register);
-4. the entry's class, for entries that are not aged;
+4. the entry's class;
 5. row hit (a column command to the open row) over row miss;
 6. the same direction as the last column command (read or write batching).
 
-Aged entries rank equally whatever their class, so that an aged entry of a
-low class is not held back by aged entries of a higher one. Round robin
-breaks ties.
+Round robin breaks ties between banks. Row misses of equal key in one bank
+take turns, starting after the entry that took the bank's last ACT.
 
 A row miss in a bank whose open row still has a queued hit waits until the
-hits are served, unless it outranks all of those hits in urgency and age, or
-a refresh at its limit needs that bank. An urgent miss outranks hits none of
-which is urgent, and an aged miss outranks hits none of which is urgent or
-aged. A row opened by an ACT serves the last burst of one request before a
-row miss may close it again. For the row-miss rule a request counts as queued
+hits are served, unless a refresh at its limit needs that bank, or:
+
+* it is urgent and none of the hits is urgent;
+* it is aged, as urgent as the hits, none of the hits is aged, and the row
+  has served the last burst of one request since its ACT;
+* it is aged, as urgent as the hits, some hit is aged too, and the row has
+  served three requests since its ACT.
+
+So a row opened by an ACT is closed again before its first request's last
+burst only by an urgent miss or a refresh at its limit, and an aged miss
+waits for at most three requests of an aged hit chain that keeps growing.
+For the row-miss rule a request counts as queued
 from the second cycle after it enters the queue, because its row-hit bit is
 linked one cycle after the write. While a refresh at its limit is pending, no
 ACT and no column command goes to its bank pair.
@@ -504,8 +511,13 @@ count reaches its class's AGING threshold. The threshold is taken when the
 entry enters the queue, so a write to AGING applies only to entries that
 enter after it takes effect. This is the aging of the reference article on
 DDR3 memory controllers ("Command queue"), which promotes a low-priority
-command after a programmable time. How an aged entry ranks is given in
-Command selection.
+command after a programmable time.
+
+An entry that has been aged for another 128 units (2,048 cycles) is made
+urgent, one entry at a time. The next one is taken once the last has left
+the queue, searching from the entry after it, so every such entry gets its
+turn and no aged entry waits on aged entries of a higher class for good.
+How aged and urgent entries rank is given in Command selection.
 
 DFI handshakes
 ~~~~~~~~~~~~~~

@@ -335,11 +335,12 @@ Select key
 
 The key order is the interface's (Command selection). It is built from flop
 bits only: refresh at its limit, the latched urgent bit, the aged bit, the
-class, the row-hit bit and the batch direction. The class bits of an aged
-entry are forced to the top value, so aged entries tie whatever their class,
-in the select key and in the queue's miss-register compares alike. Round
-robin breaks ties. Bank-group alternation needs no key bit, because tCCD_L in
-the readiness already bars a same-group column two cycles after the last.
+class, the row-hit bit and the batch direction. Round robin breaks ties
+between banks. Inside a bank, the rescan picks among row misses of equal key
+from the entry after the one that took the bank's last ACT (a 6-bit pointer
+per bank, loaded by the ACT), so misses of equal key take turns.
+Bank-group alternation needs no key bit, because tCCD_L in the readiness
+already bars a same-group column two cycles after the last.
 
 A row miss waits while its bank's open row still has a queued hit, unless
 its urgent and aged bits outrank those of the whole hit chain, or a refresh
@@ -349,11 +350,13 @@ When the miss wins, the hits of that bank wait, so that the PRE can meet its
 timing. The refresh PRE is exempt from the row-hit rule, and while such a
 refresh is pending no ACT and no column command goes to its bank pair.
 
-A row opened by an ACT serves the last burst of one request before a row miss
-may close it again. The select keeps a bit per bank that the ACT sets and the
-grant of a last burst to the bank clears, and a miss cannot outrank the hit
-chain while it is set. This keeps an aged miss from closing a row opened for
-an entry that is not yet aged before its column has gone.
+The select counts, per bank, the last bursts granted since the bank's ACT,
+up to three. An aged miss passes a hit chain that is not aged only once the
+count is one or more, which keeps it from closing a row opened for an entry
+that is not yet aged before that entry's column has gone. An aged miss
+passes an aged chain of the same urgency once the count is three, which
+bounds its wait while the chain keeps growing. An urgent miss passes a chain
+that is not urgent at once.
 
 Urgent entries
 ~~~~~~~~~~~~~~
@@ -506,9 +509,19 @@ reaches its class's threshold. The threshold is taken from the AGING
 register when the entry enters the queue, so a later write to AGING applies
 to later entries only. This is the aging of the "Command queue" section of
 the reference article, which promotes a low-priority command after a
-programmable time. An aged entry's class does not count in the key (see
-Select key), so an aged entry of a low class is not held back by aged
-entries of a higher one.
+programmable time.
+
+Aged entries still rank by class, so under a load that ages every entry an
+aged entry of a low class could wait on aged entries of a higher class for
+good. An entry aged for another 128 units (the epoch reaching its due value
+with the top bit inverted) is therefore made urgent, one entry at a time:
+the queue keeps the index of the entry it promoted, takes the next long-aged
+entry once that one has left, and searches from the index after it, so every
+long-aged entry gets its turn. The promotion sets the urgent bit and asks for
+a rescan, as a deadline does. Under the aging load of the urgency run, which
+keeps the queue full of 16-burst class-3 reads and sends a class-0 read every
+4,000 cycles, the longest class-0 read took at most 7,030 cycles in six seeds
+of each grade.
 
 Port arbitration
 ~~~~~~~~~~~~~~~~
