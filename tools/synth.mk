@@ -35,15 +35,19 @@ $(SYNTH_LIB_DIR)/.unpacked:
 .PHONY: synth-force
 synth-force:
 
+# SYNTH_FOR_AREA=1 builds for area; the setting is part of the stamp.
+SYNTH_FOR_AREA ?=
+
 $(SYNTH_DIR)/synth.stamp: $(SYNTH_SCRIPT) $(SYNTH_SDC) $(DESIGN_JSON) $(RTL_FILES) synth-force
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out synth-force,$^) > $@.new
+	@echo "SYNTH_FOR_AREA=$(SYNTH_FOR_AREA)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 
 # The stage folder guides the equivalence check and must come from the same run as the netlist.
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp $(SYNTH_LIB_DIR)/.unpacked
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
-	gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(SYNTH_DIR) $(SYNTH_LIB_DIR) $(SYNTH_SDC) \
+	SYNTH_FOR_AREA=$(SYNTH_FOR_AREA) gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(SYNTH_DIR) $(SYNTH_LIB_DIR) $(SYNTH_SDC) \
 	  $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|OUT-0|SDC-0' $(SYNTH_DIR)/synth.log || true
 

@@ -41,8 +41,14 @@ read_sdc -read_dir /opt/signoff $sdc
 set_timing_derate -late 1.10 -cell_delay
 
 # BUILD
+# A build for area (SYNTH_FOR_AREA=1) weighs area first and keeps the best of four seeds by the estimate,
+# for a grade whose starting utilization is tight.
 file mkdir $out_dir/reports
-synthesize -effort high -stages $out_dir/stages
+if {[info exists env(SYNTH_FOR_AREA)] && $env(SYNTH_FOR_AREA) eq "1"} {
+    synthesize -effort high -goal area -tries 4 -stages $out_dir/stages
+} else {
+    synthesize -effort high -stages $out_dir/stages
+}
 
 # REPORTS
 report_estimate -path_count 4 > $out_dir/reports/estimate.txt
