@@ -356,10 +356,6 @@ module macrame_msch
   logic                      ap_valid;
   logic                      ap_write;
   logic [4:0]                ap_bank;
-  logic [31:0]               ap_read_ok;
-  logic [31:0]               ap_read_ready;
-  logic [31:0]               ap_write_ready;
-  logic [31:0]               ap_write_ok;
   logic                      row_load;
   logic [4:0]                row_bank;
   logic [ROW_BITS-1:0]       row_value;
@@ -398,8 +394,6 @@ module macrame_msch
     .ram_b_wdata (ram_b_wdata),
     .ram_a_rdata (ram_a_rdata),
     .open_row    (open_row),
-    .ap_read_ok  (ap_read_ok),
-    .ap_write_ok (ap_write_ok),
     .g_valid     (g_valid),
     .g_act       (g_act),
     .g_pre       (g_pre),
@@ -516,11 +510,7 @@ module macrame_msch
     .preab_ready     (preab_ready),
     .wck_stopped     (wck_stopped),
     .wck_running     (wck_running),
-    .open_row        (open_row),
-    .ap_read_ready   (ap_read_ready),
-    .ap_write_ready  (ap_write_ready),
-    .ap_read_ok      (ap_read_ok),
-    .ap_write_ok     (ap_write_ok)
+    .open_row        (open_row)
   );
 
   // SELECT
@@ -551,8 +541,6 @@ module macrame_msch
     .pre_ready         (pre_ready),
     .rd_ready          (rd_ready),
     .wr_ready          (wr_ready),
-    .ap_read_ready     (ap_read_ready),
-    .ap_write_ready    (ap_write_ready),
     .idle_ok           (idle_ok),
     .bank_open         (bank_open),
     .block             (block),

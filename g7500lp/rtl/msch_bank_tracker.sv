@@ -54,11 +54,7 @@ module msch_bank_tracker
   output logic [1:0]            preab_ready,
   output logic [1:0]            wck_stopped,
   output logic [1:0]            wck_running,
-  output logic [31:0][ROW_BITS-1:0] open_row,
-  output logic [31:0]           ap_read_ready,     // a RD16 at the next edge may auto-precharge
-  output logic [31:0]           ap_write_ready,    // a WR16 at the next edge may auto-precharge
-  output logic [31:0]           ap_read_ok,        // the RD16 granted last cycle may auto-precharge
-  output logic [31:0]           ap_write_ok        // the WR16 granted last cycle may auto-precharge
+  output logic [31:0][ROW_BITS-1:0] open_row
 );
 
   // COUNTER HELPERS
@@ -481,24 +477,6 @@ module msch_bank_tracker
     end
   end
 
-  // AUTO-PRECHARGE PERMISSION
-  // A column's auto-precharge is a PRE tRTP (RD16) or tWR (WR16) after it, so it is allowed only where the
-  // bank's PRE wait, without the column itself, has run out by then. A column of the next cycle sees the
-  // wait one lower, since no other command reaches its bank in between.
-  logic [31:0] ap_read_ok_next;
-  logic [31:0] ap_write_ok_next;
-  logic [31:0] ap_read_ready_next;
-  logic [31:0] ap_write_ready_next;
-
-  always_comb begin
-    for (int b = 0; b < 32; b++) begin
-      ap_read_ok_next[b]     = ({1'b0, pre_wait_next[b]} <= t_rtp);
-      ap_write_ok_next[b]    = ({1'b0, pre_wait_next[b]} <= t_wr);
-      ap_read_ready_next[b]  = ({1'b0, pre_wait_next[b]} <= t_rtp + 9'd1);
-      ap_write_ready_next[b] = ({1'b0, pre_wait_next[b]} <= t_wr + 9'd1);
-    end
-  end
-
   // READINESS
   logic [31:0] act_ready_next;
   logic [31:0] pre_ready_next;
@@ -547,10 +525,6 @@ module msch_bank_tracker
       ref_spacing_ok <= '0;
       preab_ready    <= '0;
       wck_stopped    <= '1;
-      ap_read_ok     <= '0;
-      ap_write_ok    <= '0;
-      ap_read_ready  <= '0;
-      ap_write_ready <= '0;
     end else begin
       bank_open      <= open_next;
       rank_act_wait  <= rank_act_wait_next;
@@ -573,10 +547,6 @@ module msch_bank_tracker
       block          <= block_next;
       preab_ready    <= preab_ready_next;
       wck_stopped    <= ~wck_run_next;
-      ap_read_ok     <= ap_read_ok_next;
-      ap_write_ok    <= ap_write_ok_next;
-      ap_read_ready  <= ap_read_ready_next;
-      ap_write_ready <= ap_write_ready_next;
     end
   end
 

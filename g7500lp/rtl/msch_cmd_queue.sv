@@ -25,10 +25,8 @@ module msch_cmd_queue
   output logic [63:0]               ram_b_wdata,
   input  logic [63:0]               ram_a_rdata,
 
-  // open rows and auto-precharge permission from the bank tracker
+  // open rows from the bank tracker
   input  logic [31:0][ROW_BITS-1:0] open_row,
-  input  logic [31:0]               ap_read_ok,
-  input  logic [31:0]               ap_write_ok,
 
   // grant register of the select
   input  logic                      g_valid,
@@ -140,7 +138,7 @@ module msch_cmd_queue
   logic [N-1:0]        at_last;       // the next burst is the last
   logic [N-1:0]        urgent;
   logic [N-1:0]        aged;
-  logic [N-1:0]        aged_long;     // aged for another 128 units
+  logic [N-1:0]        aged_long;     // aged for another 256 units
   logic [N-1:0]        promote_pending;
 
   // write-once fields, behind a clock gate per entry
@@ -156,9 +154,10 @@ module msch_cmd_queue
   logic [N-1:0][7:0]   e_age_due;     // age epoch at which the entry is aged
 
   // STARVATION
-  // An entry aged for another 128 units (2,048 cycles) is made urgent, one entry at a time, so that aged
-  // entries of a higher class cannot hold it back for good. The next one is taken once the last has left,
-  // searching from the entry after it, so that every such entry gets its turn.
+  // An entry aged for another 256 units (4,096 cycles, when the epoch meets its due value again) is made
+  // urgent, one entry at a time, so that aged entries of a higher class cannot hold it back for good. The
+  // next one is taken once the last has left, searching from the entry after it, so that every such entry
+  // gets its turn.
   logic [N-1:0] starve_wait;
   logic [N-1:0] starve_after;
   logic [N-1:0] starve_pick;
@@ -216,7 +215,8 @@ module msch_cmd_queue
   end
 
   // Column offset and last burst of the granted entry. The last burst drops auto-precharge while a younger
-  // entry of the same row is chained behind it, or where the implied PRE would break the bank's timing.
+  // entry of the same row is chained behind it. A request that may end with auto-precharge is granted only
+  // once its bank could take a PRE (hit_ap), so the bit needs no check here.
   always_comb begin
     col_offset = '0;
     col_last   = 1'b0;
@@ -229,7 +229,7 @@ module msch_cmd_queue
       end
     end
     col_last = col_last & g_col;
-    col_ap   = col_ap & g_col & (g_wr ? ap_write_ok[g_bank_id] : ap_read_ok[g_bank_id]);
+    col_ap   = col_ap & g_col;
   end
 
   assign ap_valid = col_ap;
@@ -464,7 +464,7 @@ module msch_cmd_queue
             urgent[e] <= 1'b1;
           end
           aged[e] <= aged[e] | (e_age_due[e] == age_epoch);
-          aged_long[e] <= aged_long[e] | (aged[e] & unit_start & ((e_age_due[e] ^ 8'h80) == age_epoch));
+          aged_long[e] <= aged_long[e] | (aged[e] & unit_start & (e_age_due[e] == age_epoch));
           // A rising urgent or aged bit asks for a new look at its bank.
           promote_pending[e] <= (promote_pending[e] & ~promote_onehot[e])
                               | (valid[e] & ~done[e] & e_deadline[e] & ~urgent[e] & (e_stamp[e] == now4[13:0]))
@@ -730,37 +730,9 @@ module msch_cmd_queue
     end
   end
 
-  // Misses of equal key take turns: the pick starts after the entry of the bank's last ACT.
-  logic [31:0][5:0] miss_turn;
-  logic [N-1:0]     miss_after;
-
-  always_comb begin
-    for (int e = 0; e < N; e++) begin
-      miss_after[e] = (6'(e) >= miss_turn[scan_bank]);
-    end
-  end
-
-  logic turn_clk;
-
-  msch_clock_gate u_turn_gate (
-    .clk     (clk),
-    .enable  (~rst_n | (g_valid & g_act)),
-    .test_en (test_en),
-    .gclk    (turn_clk)
-  );
-
-  always_ff @(posedge turn_clk) begin
-    if (!rst_n) begin
-      miss_turn <= '0;
-    end else begin
-      miss_turn[g_bank_id] <= g_entry + 6'd1;
-    end
-  end
-
   logic         found_spoiled;
   logic [N-1:0] found_heads;
   logic [N-1:0] found_misses;
-  logic [N-1:0] found_after;
   logic         found_hit_urgent;
   logic         found_hit_aged;
 
@@ -771,7 +743,6 @@ module msch_cmd_queue
       found_spoiled    <= 1'b0;
       found_heads      <= '0;
       found_misses     <= '0;
-      found_after      <= '0;
       found_hit_urgent <= 1'b0;
       found_hit_aged   <= 1'b0;
     end else begin
@@ -781,7 +752,6 @@ module msch_cmd_queue
                         | (link_valid & (link_bank_id == scan_bank));
       found_heads      <= head_hits;
       found_misses     <= miss_best;
-      found_after      <= miss_after;
       found_hit_urgent <= |(in_bank & hit & urgent);
       found_hit_aged   <= |(in_bank & hit & aged);
     end
@@ -805,7 +775,7 @@ module msch_cmd_queue
 
   always_comb begin
     head_onehot      = first_one(found_heads);
-    miss_onehot      = first_one((|(found_misses & found_after)) ? (found_misses & found_after) : found_misses);
+    miss_onehot      = first_one(found_misses);
     scan_hit_valid   = |found_heads;
     scan_hit_urgent  = found_hit_urgent;
     scan_hit_aged    = found_hit_aged;

@@ -32,8 +32,6 @@ module msch_select (
   input  logic [31:0]       pre_ready,
   input  logic [31:0]       rd_ready,
   input  logic [31:0]       wr_ready,
-  input  logic [31:0]       ap_read_ready,
-  input  logic [31:0]       ap_write_ready,
   input  logic [31:0]       idle_ok,
   input  logic [31:0]       bank_open,
   input  logic [31:0]       block,
@@ -102,45 +100,38 @@ module msch_select (
   logic [63:0]      cand_write;
   logic [63:0][5:0] key;
 
-  // A row miss closes an open row with queued hits when it is more urgent than the whole hit chain. An aged
-  // miss closes it when the chain is not aged, but not before the row has served the last column of one
-  // request since its ACT, so that a row opened for a request is not closed again before its column. Against
-  // an aged chain it waits for three requests since the ACT, which bounds its wait while the chain is
-  // refilled. The hits of that bank then wait, so that the precharge can meet its timing.
-  logic [31:0]      miss_over;
-  logic [31:0][1:0] served;
-  logic [31:0]      last_column;
+  // A row miss closes an open row with queued hits when it is more urgent than the whole hit chain, or aged
+  // and as urgent against a chain that is not aged. The aged case waits until the row has served the last
+  // column of one request since its ACT, so that a row opened for an entry that is not yet aged is not
+  // closed again before that entry's column. The hits of that bank then wait, so that the precharge can
+  // meet its timing.
+  logic [31:0] miss_over;
+  logic [31:0] fresh;
+  logic [31:0] last_column;
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
       last_column[b] = g_valid & (g_rd | g_wr) & col_last & ({g_rank, g_bank} == 5'(b));
       miss_over[b]   = miss_valid[b]
                      & ((miss_urgent[b] & ~hit_urgent[b])
-                        | ((miss_urgent[b] == hit_urgent[b]) & miss_aged[b] & ~hit_aged[b] & (served[b] != 2'd0))
-                        | ((miss_urgent[b] == hit_urgent[b]) & miss_aged[b] & hit_aged[b] & (served[b] == 2'd3)));
+                        | ((miss_urgent[b] == hit_urgent[b]) & miss_aged[b] & ~hit_aged[b] & ~fresh[b]));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      served <= '0;
+      fresh <= '0;
     end else begin
-      for (int b = 0; b < 32; b++) begin
-        if (grant_act[b]) begin
-          served[b] <= 2'd0;
-        end else if (last_column[b] && (served[b] != 2'd3)) begin
-          served[b] <= served[b] + 2'd1;
-        end
-      end
+      fresh <= grant_act | (fresh & ~last_column);
     end
   end
 
-  // A request that may end with auto-precharge waits until its implied PRE would meet the bank's timing.
+  // A request that may end with auto-precharge waits until its bank could take a PRE, so that the implied
+  // PRE, tRTP or tWR after its last column, meets the bank's tRAS, tWR and tRTP.
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      legal[2*b]      = hit_valid[b] & ~miss_over[b]
-                      & (hit_write[b] ? wr_ready[b] & (~hit_ap[b] | ap_write_ready[b])
-                                      : rd_ready[b] & (~hit_ap[b] | ap_read_ready[b]));
+      legal[2*b]      = hit_valid[b] & ~miss_over[b] & (~hit_ap[b] | pre_ready[b])
+                      & (hit_write[b] ? wr_ready[b] : rd_ready[b]);
       legal[2*b+1]    = miss_valid[b] & ~stale[b] & (~hit_valid[b] | miss_over[b])
                       & (bank_open[b] ? pre_ready[b] : act_ready[b]);
       key_base[2*b]   = {hit_urgent[b], hit_aged[b], hit_class[b], 1'b1};
