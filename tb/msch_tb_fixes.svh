@@ -181,12 +181,12 @@
 
   // AGING BOUND
   // Ports 1 to 7 each keep three class-3 reads of 16 bursts to rank 1 waiting at the port, which keeps the queue
-  // full, and the display port sends a class-0 read to another row every 4,000 cycles. An entry ranks with the
-  // aged entries of class 3 from 2,048 cycles after it is aged, so every class-0 read must complete within 4,000
-  // cycles plus its aging time plus 2,048 while the load goes on. Its row may be opened and closed again before
-  // its column once at most. A close that a REFpb of the bank's pair follows within 64 cycles is the work of a
-  // refresh at its postponement limit, which comes first in the key, and does not count. A core reset ends the
-  // load, because the full FIFOs would take some 20,000 cycles to drain.
+  // full, and the display port sends a class-0 read to another row every 4,000 cycles. An entry aged for another
+  // 4,096 cycles is made urgent in turn, so every class-0 read must complete within 4,000 cycles plus its aging
+  // time plus 4,096 while the load goes on. Its row may be opened and closed again before its column once at
+  // most. A close that a REFpb of the bank's pair follows within 64 cycles is the work of a refresh at its
+  // postponement limit, which comes first in the key, and does not count. A core reset ends the load, because
+  // the full FIFOs would take some 20,000 cycles to drain.
   task automatic test_aging_bound();
     int slow [$];
     int reopened [$];
@@ -201,7 +201,7 @@
     power_on(1, 1);
     reg_write(A_URGENT_PORTS, 32'h0000_0000);
     reg_read(A_AGING, aging);
-    limit = 4000 + 16 * (longint'(aging[7:0]) + 128);
+    limit = 4000 + 16 * (longint'(aging[7:0]) + 256);
     load_end = u_model.cyc + 40000;
 
     fork

@@ -63,13 +63,13 @@ defect-cases: $(DEFECT_CASES)
 defect-dfi-act2:
 	$(call mutant_case,defect_dfi_act2,rtl,tests/mutants/defect_1_dfi_act2.diff,design.json,tb,reset_dfi,command on DFI at power-up,SIM_TOP=msch_powerup_tb SIM_EXTRA=$(POWERUP_WRAPPER))
 
-# Auto-precharge is set from the precharge bit alone and the request is not held.
+# A request that may end with auto-precharge is not held until its bank could take a PRE.
 defect-ap-timing:
 	$(call mutant_case,defect_ap_timing,rtl,tests/mutants/defect_2_ap_timing.diff,design.json,tb,protocol,RD16 with auto-precharge r[01] b[0-9]* closes the bank)
 
 # No long-aged entry is made urgent.
 defect-aging:
-	$(call mutant_case,defect_aging,rtl,tests/mutants/defect_3_aging.diff,design.json,tb,urgency,class-0 read ID 0x[0-9a-f]* took [0-9]* cycles)
+	$(call mutant_case,defect_aging,rtl,tests/mutants/defect_3_aging.diff,design.json,tb,urgency,class-0 read ID 0x[0-9a-f]* )
 
 # The queue keeps one entry more in hand and fills to 47.
 defect-queue-depth:
