@@ -252,22 +252,19 @@ first:
 5. row hit (a column command to the open row) over row miss;
 6. the same direction as the last column command (read or write batching).
 
-Round robin breaks ties between banks. Row misses of equal key in one bank
-take turns, starting after the entry that took the bank's last ACT.
+Round robin breaks ties.
 
 A row miss in a bank whose open row still has a queued hit waits until the
 hits are served, unless a refresh at its limit needs that bank, or:
 
 * it is urgent and none of the hits is urgent;
 * it is aged, as urgent as the hits, none of the hits is aged, and the row
-  has served the last burst of one request since its ACT;
-* it is aged, as urgent as the hits, some hit is aged too, and the row has
-  served three requests since its ACT.
+  has served the last burst of one request since its ACT.
 
 So a row opened by an ACT is closed again before its first request's last
-burst only by an urgent miss or a refresh at its limit, and an aged miss
-waits for at most three requests of an aged hit chain that keeps growing.
-For the row-miss rule a request counts as queued
+burst only by an urgent miss or a refresh at its limit. An aged miss behind
+an aged hit chain that keeps growing is served once aging makes it urgent
+(see Aging). For the row-miss rule a request counts as queued
 from the second cycle after it enters the queue, because its row-hit bit is
 linked one cycle after the write. While a refresh at its limit is pending, no
 ACT and no column command goes to its bank pair.
@@ -317,12 +314,12 @@ Auto-precharge implies a PRE to the bank tWR after a WR16 and tRTP after a
 RD16.
 
 A request that may end with auto-precharge (precharge bit set, and no younger
-queued request to the same row) is held until its implied PRE meets tRAS from the
-bank's ACT, tWR from the bank's last WR16 and tRTP from its last RD16. Every
-burst of such a request waits for this, not only the last. The
-auto-precharge then counts as a PRE at the cycle of its implied PRE, and the
-next ACT to the bank waits tWR + tRPpb after a WR16 or tRTP + tRPpb after a
-RD16.
+queued request to the same row) is held until its bank could take a PRE,
+that is until tRAS from the bank's ACT, tWR from its last WR16 and tRTP from
+its last RD16 have passed, so its implied PRE meets all three. Every burst of
+such a request waits for this, not only the last. The auto-precharge then
+counts as a PRE at the cycle of its implied PRE, and the next ACT to the bank
+waits tWR + tRPpb after a WR16 or tRTP + tRPpb after a RD16.
 
 Refresh
 ~~~~~~~
@@ -513,7 +510,7 @@ enter after it takes effect. This is the aging of the reference article on
 DDR3 memory controllers ("Command queue"), which promotes a low-priority
 command after a programmable time.
 
-An entry that has been aged for another 128 units (2,048 cycles) is made
+An entry that has been aged for another 256 units (4,096 cycles) is made
 urgent, one entry at a time. The next one is taken once the last has left
 the queue, searching from the entry after it, so every such entry gets its
 turn and no aged entry waits on aged entries of a higher class for good.

@@ -335,10 +335,7 @@ Select key
 
 The key order is the interface's (Command selection). It is built from flop
 bits only: refresh at its limit, the latched urgent bit, the aged bit, the
-class, the row-hit bit and the batch direction. Round robin breaks ties
-between banks. Inside a bank, the rescan picks among row misses of equal key
-from the entry after the one that took the bank's last ACT (a 6-bit pointer
-per bank, loaded by the ACT), so misses of equal key take turns.
+class, the row-hit bit and the batch direction. Round robin breaks ties.
 Bank-group alternation needs no key bit, because tCCD_L in the readiness
 already bars a same-group column two cycles after the last.
 
@@ -350,13 +347,11 @@ When the miss wins, the hits of that bank wait, so that the PRE can meet its
 timing. The refresh PRE is exempt from the row-hit rule, and while such a
 refresh is pending no ACT and no column command goes to its bank pair.
 
-The select counts, per bank, the last bursts granted since the bank's ACT,
-up to three. An aged miss passes a hit chain that is not aged only once the
-count is one or more, which keeps it from closing a row opened for an entry
-that is not yet aged before that entry's column has gone. An aged miss
-passes an aged chain of the same urgency once the count is three, which
-bounds its wait while the chain keeps growing. An urgent miss passes a chain
-that is not urgent at once.
+The select keeps a bit per bank that the bank's ACT sets and the grant of a
+last burst to the bank clears. An aged miss passes a hit chain that is not
+aged only while the bit is clear, which keeps it from closing a row opened
+for an entry that is not yet aged before that entry's column has gone. An
+urgent miss passes a chain that is not urgent at once.
 
 Urgent entries
 ~~~~~~~~~~~~~~
@@ -435,13 +430,14 @@ RD16, and it must meet the bank's tRAS from its ACT and its tWR and tRTP
 from earlier columns, as any PRE must. The rule at the ports is the
 interface's (Auto-precharge).
 
-The tracker registers per bank whether a column at the next edge may carry
-auto-precharge, by comparing the bank's PRE wait with tWR and with tRTP. The
-queue marks a hit candidate whose request may end with auto-precharge (its
-precharge bit set and no younger entry chained behind it), and the select
-holds every burst of that request until the tracker allows it. The queue
-sets auto-precharge on the granted burst only where the tracker's check of
-that column allows it, so an auto-precharge never breaks the bank's timing.
+The queue marks a hit candidate whose request may end with auto-precharge
+(its precharge bit set and no younger entry chained behind it, both taken at
+the scan or link, so the mark can only be set where it need not be), and the
+select holds every burst of that request until the bank's PRE readiness is
+set. A PRE would then be legal, so the implied PRE, later by tRTP or tWR,
+meets the bank's timing, and an auto-precharge never breaks it. The hold is
+up to tWR - tRTP longer than a compare of the PRE wait with tRTP and tWR would
+make it, which saves two flags and two compares a bank.
 
 A column command with auto-precharge is broadcast as a PRE to its bank, so
 the row-hit bits clear and the tracker starts the bank's ACT wait at tWR +
@@ -513,15 +509,17 @@ programmable time.
 
 Aged entries still rank by class, so under a load that ages every entry an
 aged entry of a low class could wait on aged entries of a higher class for
-good. An entry aged for another 128 units (the epoch reaching its due value
-with the top bit inverted) is therefore made urgent, one entry at a time:
-the queue keeps the index of the entry it promoted, takes the next long-aged
-entry once that one has left, and searches from the index after it, so every
-long-aged entry gets its turn. The promotion sets the urgent bit and asks for
-a rescan, as a deadline does. Under the aging load of the urgency run, which
-keeps the queue full of 16-burst class-3 reads and sends a class-0 read every
-4,000 cycles, the longest class-0 read took at most 7,030 cycles in six seeds
-of each grade.
+good. An entry aged for another 256 units (the epoch meeting its due value a
+second time, on the compare that set its aged bit) is therefore made urgent,
+one entry at a time. The queue keeps the index of the entry it promoted,
+takes the next long-aged entry once that one has left, and searches from the
+index after it, so every long-aged entry gets its turn. The promotion sets
+the urgent bit and asks for a rescan, as a deadline does. Under the aging
+load of the urgency run, which keeps the queue full of 16-burst class-3 reads
+and sends a class-0 read every 4,000 cycles, the longest class-0 read took
+6,713 to 7,180 cycles in seeds 1 to 6 at the 6400 grade and 6,694 to 7,104
+at the 7500 grade, in the simulator, against 4,096 cycles to the promotion
+plus the class's aging time of 2,048.
 
 Port arbitration
 ~~~~~~~~~~~~~~~~
