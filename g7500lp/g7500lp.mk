@@ -8,7 +8,8 @@ G7500LP_SIGNOFF  := signoff/$(DESIGN)_7500_lp.toml
 G7500LP_SETTINGS := g7500lp/flow/settings.tcl
 G7500LP_PLAN     := g7500lp/flow/spare_plan.tcl
 G7500LP_PNR      := $(G7500LP_BUILD)/pnr
-G7500LP_VARS := $(call g7500_vars,$(G7500LP_BUILD),$(G7500LP_JSON),$(G7500LP_SETTINGS)) \
+# The grade builds its netlist for area, since the mends' logic leaves little of the floorplan rules' band.
+G7500LP_VARS := $(call g7500_vars,$(G7500LP_BUILD),$(G7500LP_JSON),$(G7500LP_SETTINGS)) SYNTH_FOR_AREA=1 \
 	PNR_SPARES=$(G7500LP_PLAN) PNR_SPARE_INPUTS="$(G7500LP_PLAN) $(G7500S_PLAN) $(G7500LP_SETTINGS) $(G7500_SETTINGS)"
 
 G7500LP_STAGES := synth floorplan place cts route eco finish gds views final-picture unit-paths
