@@ -353,7 +353,10 @@
     check_counters();
     check_registers();
 
-    // Video urgency survives the configuration resets.
+    // Video urgency survives the configuration resets. Refresh is off for the case: its GPU stream keeps the
+    // rank's refresh rotation waiting at the case's bank pair until the debt reaches its limit, and that
+    // REFpb's tRFCpb alone is close to the case's 250 cycles of slack.
+    reg_write(A_CTRL, 32'h0000_0005);
     urgent_port_case(P_VID, 40, 0);
   endtask
 
