@@ -55,10 +55,11 @@ grade_lane() {
 
 # 7500 GRADE LAYOUT LANE
 # The 3.1 layout with the trial thread count, the floorplan rules on its placement, its power alone from the
-# sign-off command, the breakdown's bad case on that run, and the early sign-off of its placement.
+# sign-off command, the breakdown's bad case on that run, and the early sign-off of its placement. The layout
+# leaves the grade's bench to the other lane, which patches it first, so that the two do not patch it at once.
 power_lane() {
   printf 'source g7500lp/flow/settings.tcl\nset thread_count %d\n' "$power_threads" > "$log_dir/power_threads.tcl"
-  step g7500lp-layout make g7500lp-all G7500LP_SETTINGS="$log_dir/power_threads.tcl" SYNTH_THREADS="$power_threads"
+  step g7500lp-layout make g7500lp-pnr G7500LP_SETTINGS="$log_dir/power_threads.tcl" SYNTH_THREADS="$power_threads"
   step g7500lp-check-place make g7500lp-check-place G7500LP_SETTINGS="$log_dir/power_threads.tcl"
   step g7500lp-power signoff run signoff/macrame_msch_7500_lp.toml --only power -j "$power_threads" \
     --out build/signoff/g7500lp_ci
