@@ -6,7 +6,9 @@ its core clock at 937.5 MHz. Ports, pins, registers, reset values and every
 rule of the interface note (doc/interface.rst) hold as written for release
 1.1. Releases 2.1 and 2.2 keep them, except that release 2.2 resets TIMING0
 to TIMING5 to a LPDDR5X-7500 part's values. Release 3.0 has release 2.2's
-interface exactly, its reset values included. This note gives only what
+interface exactly, its reset values included. Release 3.1, the grade's
+current release, has release 3.0's reset values and the interface note's
+rules as release 1.2 has them (the nine mends). This note gives only what
 differs, and the note's cycle counts are cycles of the faster clock.
 
 Clocks
@@ -49,7 +51,7 @@ Timing registers
 ----------------
 
 In releases 2.0 and 2.1, TIMING0 to TIMING5 reset to the same values as in
-release 1.1; releases 2.2 and 3.0 reset them to the values of a LPDDR5X-7500
+release 1.1; releases 2.2, 3.0 and 3.1 reset them to the values of a LPDDR5X-7500
 part (see "Reset values of release 2.2" below). The release 1.1 values
 count 1.25 ns cycles and are the slowest legal values for LPDDR5X-6400, so
 at 1.0666 ns every field that stands for a time is too short for a
@@ -114,7 +116,7 @@ TIMING5     tRTRS     [7:0]       4          cycles            4
 The words that software reads after the joint reset:
 
 ==========  =======  ==============  ==============
-register    address  2.0, 2.1        2.2, 3.0
+register    address  2.0, 2.1        2.2, 3.0, 3.1
 ==========  =======  ==============  ==============
 TIMING0     0x010    0x3022_0F0F     0x3928_1212
 TIMING1     0x014    0x0402_1004     0x0402_1305
@@ -129,7 +131,7 @@ What software sees on each release of the grade:
 - Releases 2.0 and 2.1: after the joint reset the registers hold the
   LPDDR5X-6400 values above. Software must write all six before it sets
   CTRL.enable.
-- Releases 2.2 and 3.0: after the joint reset the registers hold the
+- Releases 2.2, 3.0 and 3.1: after the joint reset the registers hold the
   LPDDR5X-7500 values, and traffic may start without a TIMING write. A part
   whose data sheet needs longer times is written as before.
 - On every release, software that writes the six registers before enabling
