@@ -2034,6 +2034,81 @@ static IR drop at peak (sign-off)             1.49% (estimate)    1.47% (estimat
 cones beyond one insertion                    13 (2.1)            0
 ============================================  ==================  ==================
 
+
+Releases 1.2 and 3.1: the mends
+-------------------------------
+
+Release 1.2 is the LPDDR5X-6400 grade and release 3.1 the LPDDR5X-7500 grade,
+each with nine defects of the earlier releases mended at their causes and
+laid out afresh in the 1.0 slot. Release 1.2 is release 1.1's function
+(URGENT_PORTS included) with the mends, in ``rtl/``, laid out with the 1.0
+flow. Release 3.1 is release 3.0's function with the same mends, in
+``g7500lp/rtl/``, laid out with the 3.0 flow and spare plan. The rules that
+the mends give are the interface's, each in its own section:
+
+=====================================  =========================================
+defect of the earlier releases         rule after the mend (interface section)
+=====================================  =========================================
+ACT-2 slot decoded from DFI's own      ACT-2 only of a granted ACT-1, held in a
+output, stuck at power-up              flop that reset clears (Resets)
+auto-precharge against tRAS and tWR    request held until its bank could take a
+                                       PRE (Auto-precharge)
+aged low class waiting for good        long-aged entry made urgent in turn
+                                       (Aging, Command selection)
+queue filled to 47                     fills to 48 (Request path and latency)
+readiness dropped without a grant      only the granted bank (Command selection)
+no column for some WCK settings        WCK runs to the CAS's first column (WCK)
+head longer than the depth blocked     a full bucket passes any head (Bandwidth
+                                       regulator)
+auto-precharge wait wrapped at 0 and   full sum up to 510, 0 for no spacing
+stopped at 255                         (Timing rules, Registers)
+recovery covered only tRAS, tWR and    511 cycles before the PREabs (Resets)
+tRFCpb at the values now
+=====================================  =========================================
+
+Cost and layout
+~~~~~~~~~~~~~~~
+
+The first form of the mends started at 54.63% (1.2) and 55.38% (3.1, with
+spares) by the floorplan check, against its band of 51 to 53%. The hold of
+auto-precharge requests on the bank's PRE readiness, in place of per-bank
+compares, the long-aged bit on the compare that already sets the aged bit,
+one flag per bank for the row rule and no turn pointer for tied misses
+brought release 1.2 to 52.47%. Release 3.1 builds its netlist for area (the
+best of four seeds), 9,377.7 um2 against 9,466.7 um2, and starts at 52.91%
+with spares (52.47% without). Its ECO stage repairs setup to 90 ps by
+threshold swaps and sizing, which the starting utilization does not count,
+so that the queue's rescan and starvation-pick endpoints keep room for a
+spare gate: the reach report counts 6 cones beyond a one-gate insertion
+against its bound of 13, where a repair to 60 ps by swaps left 34.
+
+Results
+~~~~~~~
+
+Both releases were signed off on the build of commit b535599's inputs, one
+``make signoff`` with ``--record`` (``runs/r24_releases_1v2_3v1_mends.rst``).
+
+=====================================  ==================  ==================
+figure                                 1.2 (6400)          3.1 (7500)
+=====================================  ==================  ==================
+sign-off                               SIGNOFF PASS, 28    SIGNOFF PASS, 29
+setup at SS                            +72.7 ps            +89.1 ps
+hold at FF / SS                        +10.8 / +29.7 ps    +2.3 / +17.3 ps
+starting utilization                   52.47%              52.91% (52.47%
+                                                           without spares)
+cells synthesized / placed             51,666 / 62,220     51,016 / 62,037
+logic and clock power, peak            10.202 mW           9.228 mW (goal
+                                                           9.990)
+SLVT share, final netlist              4.84%               8.37%
+cones beyond a one-gate insertion      no spares           6 (at most 13)
+mutants caught, all / control          28/30, 18/20        29/30, 18/20
+coverage, lines / branches             100%, 99.1%         100%, 99.1%
+bench figures                          500, 9              500, 9
+=====================================  ==================  ==================
+
+The mutants that survive are listed in the README's open items; no better
+test was written for them in these releases.
+
 Open items
 ----------
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Times are of 2026-12-20, and of 2026-12-21 or 2026-12-22 where a row says so. Slack is
+One row per run that decided something. Times are of 2026-12-20, and of 2026-12-21, 2026-12-22 or 2026-12-23 where a row says so. Slack is
 the worst setup slack at SS and the worst hold slack at FF, in ps. Area is the
 standard-cell area without the 2,341 um2 of the ten SRAMs.
 
@@ -597,3 +597,45 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - 0
      - 8,633 (3.0)
      - r23_release_3v0_power.rst
+   * - 12-23 01:11 first layouts of 1.2 and 3.1
+     - second-step RTL (531fd65)
+     - GDS, floorplan check
+     - +71.1 / +42.5 (layout tool)
+     - 0
+     - +10.1 / +4.4
+     - 0
+     - n/a
+     - 11,659 / 11,682 (layout tool)
+     - r24_releases_1v2_3v1_mends.rst
+   * - 12-23 02:27 whole sign-off of 1.2 and 3.1
+     - third-step RTL, 3.1 built for area (c65ce3b)
+     - 3.1 SIGNOFF PASS (29); 1.2 FAIL on the configuration-reset run's
+       video case; 3.1 reach 34 cones
+     - +72.7 / +66.4
+     - 0
+     - +10.8 / +1.0
+     - 0
+     - 0
+     - 8,746 / 8,786
+     - r24_releases_1v2_3v1_mends.rst
+   * - 12-23 02:48 3.1 ECO stage to 90 ps with sizing
+     - b535599
+     - GDS, reach report 6 cones (pass)
+     - +75.8 (layout tool)
+     - 0
+     - +10.1
+     - 0
+     - n/a
+     - n/a
+     - r24_releases_1v2_3v1_mends.rst
+   * - 12-23 03:43 ``make signoff --record`` of 1.2 and 3.1
+     - build of b535599's inputs
+     - SIGNOFF PASS 1.2 (28) and 3.1 (29), every own check and the power
+       checks
+     - +72.7 / +89.1
+     - 0
+     - +10.8 / +2.3
+     - 0
+     - 0
+     - 8,746 / 8,793
+     - r24_releases_1v2_3v1_mends.rst

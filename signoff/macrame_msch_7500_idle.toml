@@ -29,10 +29,11 @@ sdc = ["constraints/shift.sdc"]
 
 # POWER
 # The window is the start of the refresh run, after CTRL.enable is set and before the first request
-# (cycles 302 to 1492 of 1.066 ns). Every port is quiet and every bank is closed, and each rank gets a REFpb
-# every tpbR2pbR (85 cycles), because the debt starts at the postponement limit. That is above the steady
-# rate of one per tREFIpb (97 cycles), so the figure is on the safe side. The idle run has no such window,
-# since it sends its next request as soon as the channel has been idle for four cycles.
+# (cycles 302 to 1492 of 1.066 ns). Every port is quiet and every bank is closed. The window opens in the
+# recovery's 511-cycle wait after the release, and after the PREabs each rank gets a REFpb every tpbR2pbR
+# (85 cycles), because the debt starts at the postponement limit. That is above the steady rate of one per
+# tREFIpb (97 cycles), so the figure is on the safe side. The idle run has no such window, since it sends
+# its next request as soon as the channel has been idle for four cycles.
 # macro_mw is left out, so each SRAM counts only its Liberty power with its clock running and no access.
 [power]
 workload = "test=refresh"
