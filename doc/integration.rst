@@ -667,61 +667,60 @@ to 33.8 um away and the nearest complete cluster up to 34.8 um away (the
 reach report's areas left by used spares); every other kind and area is
 within its 20 um as in release 2.1.
 
-Power budget (release 3.0)
+Power budget (release 3.1)
 --------------------------
 
-Release 3.0 is the grade's second tape-out base: release 2.2's function,
-ports, registers and reset values, laid out afresh in the same slot with
+Release 3.1 is the grade's current release: release 3.0's ports, registers
+and reset values with the nine mends, laid out afresh in the same slot with
 the same grid, bump map and SRAM places (``make g7500-check-dropin`` and
-``make g7500-check-grid`` with ``G7500_RELEASE=3.0``). It gates more of its
-clock, so its power differs from 2.2's. Figures are from the sign-off's
-power at TT on the peak workload (16,119 ns, all ports saturated) and on an
+``make g7500-check-grid`` with ``G7500_RELEASE=3.1``). Figures are from the
+sign-off's power at TT on the peak workload (all ports saturated) and on an
 idle window (the start of the refresh run, 1,268 ns: channel enabled, no
-requests, per-bank refresh running), split by ``make power-breakdown``:
+requests, the recovery's wait and per-bank refresh), split by ``make
+power-breakdown`` (``runs/r24_releases_1v2_3v1_mends.rst``):
 
-=============================================  =========  =========  =========  =========
-group, mW                                      2.2 peak   3.0 peak   2.2 idle   3.0 idle
-=============================================  =========  =========  =========  =========
-SRAMs by Liberty                               4.829      4.827      1.289      1.289
-clock tree buffers                             3.248      2.813      3.231      2.787
-clock gates                                    0.169      0.376      0.130      0.287
-register clock pins                            5.184      2.935      5.257      2.817
-register internal                              0.597      0.715      0.098      0.106
-combinational                                  2.451      2.552      0.473      0.451
-leakage                                        0.105      0.102      0.114      0.111
-logic and clock                                11.754     9.494      9.303      6.559
-total at Liberty                               16.583     14.321     10.592     7.848
-sign-off ``power_mw`` (SRAMs plus 2.17 mW      38.283     36.021     n/a        n/a
+=============================================  =========  =========
+group, mW                                      3.1 peak   3.1 idle
+=============================================  =========  =========
+SRAMs by Liberty                               4.921      1.289
+clock tree buffers                             2.497      2.474
+clock gates                                    0.383      0.285
+register clock pins                            3.045      2.911
+register internal                              0.718      0.090
+combinational                                  2.489      0.411
+leakage                                        0.095      0.103
+logic and clock                                9.228      6.274
+total at Liberty                               14.149     7.563
+sign-off ``power_mw`` (SRAMs plus 2.17 mW      35.849     n/a
 each)
-=============================================  =========  =========  =========  =========
+=============================================  =========  =========
 
-For the SoC's budget a channel draws 9.5 mW of logic and clock at the peak
-and 6.6 mW when idle, plus its ten SRAMs at the accounting's 2.34 mW each
+For the SoC's budget a channel draws 9.3 mW of logic and clock at the peak
+and 6.3 mW when idle, plus its ten SRAMs at the accounting's 2.34 mW each
 at the peak; the idle figure counts each SRAM at its Liberty power with its
-clock running and no access. The idle window has a REFpb every 85 cycles,
-above the steady rate of one every 97, so the idle figures are on the high
-side. All SRAM figures are estimates.
+clock running and no access. The idle window has a REFpb every 85 cycles
+after the recovery, above the steady rate of one every 97, so the idle
+figures are on the high side. All SRAM figures are estimates.
 
-IR drop at the new peak, on the 3.0 layout with the power report of its
-sign-off run (``make g7500-ir-peak G7500_RELEASE=3.0``,
-``runs/r23_release_3v0_power.rst``):
+IR drop at the peak, on the 3.1 layout with the power report of its
+sign-off run (``make g7500-ir-peak G7500_RELEASE=3.1``):
 
 =================================================================  =======  =======  =====
-IR drop, release 3.0                                               VDD      VSS      limit
+IR drop, release 3.1                                               VDD      VSS      limit
 =================================================================  =======  =======  =====
-1.25 x peak power, each SRAM at 2.34 mW (41.1 mW, 58.7 mA a rail)  1.97%    1.71%    2.67%
-1.25 x peak power, SRAMs at Liberty plus ``macro_mw`` (45.0 mW)    2.14%    1.73%    3%
-peak power, sign-off (36.0 mW)                                     1.47%    1.26%    2.4%
+1.25 x peak power, each SRAM at 2.34 mW (40.8 mW, 58.3 mA a rail)  1.96%    1.70%    2.68%
+1.25 x peak power, SRAMs at Liberty plus ``macro_mw`` (44.8 mW)    2.14%    1.72%    3%
+peak power, sign-off (35.8 mW)                                     1.46%    1.26%    2.4%
 =================================================================  =======  =======  =====
 
-At 58.7 mA a rail the package's 39 mohm drops 0.33%, which leaves the block
-2.67%; the SoC's package limit of 39 mohm a rail stays as for release 2.0.
-The map is ``runs/g7500lp_ir_map.png``. The hand-off folder
-``build/handoff/3.0`` (``make g7500lp-handoff``) holds the views, the IR
-map, the bump table and the digests of the 3.0 DEF, netlist and GDS, which
-``g7500lp/base_3.0.csv`` pins for a later metal fix. Its spares are 2.1's
-plan without the TIMING extras (629 cells, 78.0 um2), and the reach report
-finds no endpoint beyond a one-gate insertion.
+At 58.3 mA a rail the package's 39 mohm drops 0.32%, which leaves the block
+2.68%; the SoC's package limit of 39 mohm a rail stays as for release 2.0.
+The hand-off folder ``build/handoff/3.1`` (``make g7500lp-handoff``) holds
+the views, the IR map, the bump table and the digests of the 3.1 DEF,
+netlist and GDS, which ``g7500lp/base_3.1.csv`` pins for a later metal fix.
+Its spares are 2.1's plan without the TIMING extras (629 cells, 78.0 um2),
+and the reach report finds 6 endpoints beyond a one-gate insertion, within
+its bound of 13.
 
 Not run
 -------
