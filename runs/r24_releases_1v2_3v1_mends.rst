@@ -147,7 +147,16 @@ first CI run of the tree failed its 3.1 layout step, because the layout and
 the bench lane patched the 7500 bench at once; the layout lane now builds the
 layout alone.
 
-@RELRUN@
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit e4a82b3,
+empty build folder and environment, exit 0 in 3,863 s:
+
+::
+
+   SIGNOFF PASS macrame_msch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS macrame_msch_7500_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   base_digest: macrame_msch.def matches f22e0029614047e3
+   base_digest: macrame_msch.v matches 297c7e8aaff3b7c4
+   base_digest: macrame_msch.gds matches 9527f605ed4cdfd7
 
 Not run or left open
 --------------------

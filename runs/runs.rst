@@ -639,3 +639,14 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - 0
      - 8,746 / 8,793
      - r24_releases_1v2_3v1_mends.rst
+   * - 12-23 04:48 ``make signoff --release`` of 1.2 and 3.1
+     - clean clone of e4a82b3, empty build folder and environment
+     - SIGNOFF PASS 1.2 (29) and 3.1 (30, ``record`` compared); every own
+       check and the power checks; 3.1 matches its base digests; 3,863 s
+     - +72.7 / +89.1
+     - 0
+     - +10.8 / +2.3
+     - 0
+     - 0
+     - 8,746 / 8,793
+     - r24_releases_1v2_3v1_mends.rst
