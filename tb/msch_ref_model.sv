@@ -1298,8 +1298,10 @@ module msch_ref_model (
   localparam int URGENT_BOUND = 38;    // cycles from a passed deadline until no plain ACT may pass the entry
   localparam int STALE_BOUND  = 36;    // cycles from the grant that closes a bank until its ACT can be granted
   localparam int QUIET_BEFORE = 64;    // no request to the bank accepted this long before the window
+  localparam int ACT_LAG      = 4;     // cycles from a bank's ACT turning legal by its own timing until it is on DFI
 
   longint bk_close_t  [2][16];      // last PRE or auto-precharge column on DFI
+  longint act_legal_t [2][16];      // first cycle of the bank's current run of cycles with its ACT legal
   longint last_bank_accept [32];
   longint cfg_busy_t;
   longint urgent_longest;           // longest wait of a judged urgent request for its ACT after its deadline
@@ -1434,6 +1436,14 @@ module msch_ref_model (
     end else begin
       act_now = 0;
     end
+    // A bank whose ACT turns legal late, as after tRFCpb of its pair, gets the tracker's readiness, the grant and
+    // the two edges to DFI after that before the stale bound judges it.
+    for (int r = 0; r < 2; r++) begin
+      for (int b = 0; b < 16; b++) begin
+        if (!act_bank_ready(r, b)) act_legal_t[r][b] = -NEVER;
+        else if (act_legal_t[r][b] == -NEVER) act_legal_t[r][b] = cyc;
+      end
+    end
     if (!bounds_steady()) return;
     waiting = -1;
 
@@ -1459,7 +1469,7 @@ module msch_ref_model (
           if (!surely_queued(k, waiting)) continue;
           stale_watched++;
           if (cyc - bk_close_t[r][b] > stale_longest) stale_longest = cyc - bk_close_t[r][b];
-          if (cyc - bk_close_t[r][b] > STALE_BOUND)
+          if (cyc - bk_close_t[r][b] > STALE_BOUND && cyc - act_legal_t[r][b] >= ACT_LAG)
             fail($sformatf("ACT of port %0d ID 0x%h to r%0d b%0d legal in a free slot %0d cycles after the bank closed",
                            req[k].port, req[k].id, r, b, cyc - bk_close_t[r][b]));
           break;
@@ -1490,6 +1500,7 @@ module msch_ref_model (
         bk_ready_t[r][b] = NEVER;
         bk_pre_t[r][b] = NEVER;
         bk_close_t[r][b] = NEVER;
+        act_legal_t[r][b] = -NEVER;
         bk_rd_t[r][b] = NEVER;
         bk_rtp[r][b] = 0;
         bk_wr_t[r][b] = NEVER;

@@ -177,6 +177,59 @@
     end
     timing_restore();
     drain(4000);
+    test_ap_cost();
+  endtask
+
+  // AUTO-PRECHARGE COST
+  // A lone request of 16 bursts with the precharge bit to a closed bank of an idle channel at the reset values,
+  // then the same request without the bit, which finds the bank closed again by the first one's auto-precharge.
+  // Only the last burst carries the auto-precharge and waits for the bank to take a PRE, tWR (writes) or tRTP
+  // (reads) after the request's previous burst. A wait longer than tWCKIDLE stops WCK, and the burst then also
+  // waits for a new CAS, granted tWCKIDLE + 1 after the previous burst, and tWCKSYNC. The last burst may so come
+  // at most max(tWR or tRTP, that CAS wait) - tCCD_L cycles later than without the bit.
+  task automatic ap_cost_case(bit write, int bank, int rank, output longint cost, output longint bound);
+    int with_bit;
+    int without_bit;
+    longint t_with;
+    longint t_without;
+    int t_ccd_l;
+    int t_recovery;
+    int t_wck;
+    int t_wait;
+    t_ccd_l = int'(timing_base[1][31:24]);
+    t_recovery = write ? int'(timing_base[2][31:24]) : int'(timing_base[3][7:0]);
+    t_wck = int'(timing_base[4][31:24]) + 1 + int'(timing_base[4][23:16]);
+    t_wait = (t_recovery > int'(timing_base[4][31:24]) && t_wck > t_recovery) ? t_wck : t_recovery;
+    bound = (t_wait > t_ccd_l) ? t_wait - t_ccd_l : 0;
+    wait_idle(3000);
+    send_wait(P_CPU, next_req(P_CPU, 0, bank, rank, 'h1a0 + bank, write, 15, 2, 65535, 1), with_bit);
+    wait_done(with_bit, 3000);
+    wait_idle(3000);
+    send_wait(P_CPU, next_req(P_CPU, 0, bank, rank, 'h1b0 + bank, write, 15, 2, 65535, 0), without_bit);
+    wait_done(without_bit, 3000);
+    t_with = u_model.req[with_bit].last_t - u_model.req[with_bit].accept_t;
+    t_without = u_model.req[without_bit].last_t - u_model.req[without_bit].accept_t;
+    cost = t_with - t_without;
+    $display("auto-precharge cost: 16 %s bursts r%0d b%0d, ACT %0d and %0d cycles after acceptance, last burst %0d cycles with the bit and %0d without, %0d later (at most %0d)",
+             write ? "WR16" : "RD16", rank, bank, u_model.req[with_bit].act_t - u_model.req[with_bit].accept_t,
+             u_model.req[without_bit].act_t - u_model.req[without_bit].accept_t, t_with, t_without, cost, bound);
+    if (!u_model.req[with_bit].auto_pre) bench_fail("auto-precharge cost case not exercised: the last burst went without it");
+    if (u_model.req[with_bit].act_t - u_model.req[with_bit].accept_t != u_model.req[without_bit].act_t - u_model.req[without_bit].accept_t)
+      bench_fail("auto-precharge cost case: the two requests did not find the bank alike");
+    if (cost > bound)
+      bench_fail($sformatf("auto-precharge cost: last %s burst %0d cycles later with the precharge bit than without, at most %0d",
+                           write ? "WR16" : "RD16", cost, bound));
+  endtask
+
+  task automatic test_ap_cost();
+    longint cost;
+    longint bound;
+    watchdog_cycles = u_model.cyc + 20000;
+    for (int rank = 0; rank < 2; rank++) begin
+      ap_cost_case(1, 5, rank, cost, bound);
+      ap_cost_case(0, 6, rank, cost, bound);
+    end
+    drain(2000);
   endtask
 
   // AGING BOUND

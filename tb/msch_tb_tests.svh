@@ -139,7 +139,9 @@
   // earlier each pass, so that the PRE would fall while it is in its port, in the arbiter register or in the
   // queue. A PRE granted up to the accepting edge comes before the acceptance could be seen, and is not judged.
   // The last eight passes repeat the lead of 4 cycles from every port, since each port's handshake must hold
-  // idle precharge off by itself.
+  // idle precharge off by itself. Refresh is off for the case: a REFpb of the case's pair, whose tRFCpb at the
+  // 7500 grade's reset values (263 cycles) outlasts the case's 200-cycle wait for its first read, would put a
+  // pass out of step.
   task automatic idle_intake_case();
     int idx;
     int hit_idx;
@@ -157,6 +159,7 @@
     int port;
     bank = 6;
     row = 'h2A5;
+    reg_write(A_CTRL, 32'h0000_0005);
 
     // WHEN THE ROW CLOSES BY ITSELF
     wait_idle(3000);
@@ -204,6 +207,7 @@
                              port, u_model.req[hit_idx].id, accepted, first_cmd - accepted));
     end
     if (judged < 16) bench_fail($sformatf("intake case judged on %0d passes only", judged));
+    reg_write(A_CTRL, 32'h0000_0007);
   endtask
 
   // IDLE
