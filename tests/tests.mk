@@ -55,7 +55,7 @@ reset-dfi-7500: g7500lp-source
 # Each case puts one mended defect back into a copy of the 6400 grade's RTL, and the run that holds its directed
 # test must fail with that test's first error.
 DEFECT_CASES := defect-dfi-act2 defect-ap-timing defect-aging defect-queue-depth defect-grant-bank defect-wck \
-	defect-regulator defect-ap-wait defect-recovery
+	defect-regulator defect-ap-wait defect-recovery defect-ap-every-burst
 .PHONY: defect-cases $(DEFECT_CASES)
 defect-cases: $(DEFECT_CASES)
 
@@ -94,3 +94,7 @@ defect-ap-wait:
 # Recovery waits out tRAS, tWR and tRFCpb at the values in the registers now.
 defect-recovery:
 	$(call mutant_case,defect_recovery,rtl,tests/mutants/defect_9_recovery.diff,design.json,tb,core_reset,PREab r0 while pair [0-7] is in tRFCpb)
+
+# Every burst of a request that may end with auto-precharge waits for its bank to take a PRE, not only the last.
+defect-ap-every-burst:
+	$(call mutant_case,defect_ap_every_burst,rtl,tests/mutants/defect_10_ap_every_burst.diff,design.json,tb,protocol,auto-precharge cost: last WR16 burst [0-9]* cycles later)

@@ -57,7 +57,7 @@ module msch_cmd_queue
   output logic [31:0]               hit_valid,
   output logic [31:0]               hit_write,
   output logic [31:0]               hit_urgent,
-  output logic [31:0]               hit_ap,        // the head may end its request with auto-precharge
+  output logic [31:0]               hit_ap,        // the head's next burst is its last and may carry auto-precharge
   output logic [31:0]               hit_aged,
   output logic [31:0][1:0]          hit_class,
   output logic [31:0][5:0]          hit_entry,
@@ -215,7 +215,7 @@ module msch_cmd_queue
   end
 
   // Column offset and last burst of the granted entry. The last burst drops auto-precharge while a younger
-  // entry of the same row is chained behind it. A request that may end with auto-precharge is granted only
+  // entry of the same row is chained behind it. A last burst that may carry auto-precharge is granted only
   // once its bank could take a PRE (hit_ap), so the bit needs no check here.
   always_comb begin
     col_offset = '0;
@@ -235,6 +235,18 @@ module msch_cmd_queue
   assign ap_valid = col_ap;
   assign ap_write = g_wr;
   assign ap_bank  = g_bank_id;
+
+  // A grant after which the entry's next burst is its last and may carry auto-precharge. It marks the bank
+  // stale, so that the scan that follows sets the bank's mark (hit_ap) for that burst alone.
+  logic [N-1:0] next_last;
+  logic         g_next_ap;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      next_last[e] = (issued[e] + 4'd1 == e_length[e]);
+    end
+    g_next_ap = |(g_onehot & e_precharge & tail & next_last);
+  end
 
   // BROADCAST OF ACT AND CLOSE
   // Row-hit bits follow each ACT, PRE, PREab and auto-precharge one edge after the grant, with the row
@@ -335,6 +347,7 @@ module msch_cmd_queue
   logic [1:0]          link_class;
   logic                link_offered;  // already offered as a row miss at the write
   logic                link_row_match;
+  logic                link_last;     // a request of one burst
   logic [4:0]          link_bank_id;
   logic                link_b_here;
   logic                link_hit;
@@ -371,6 +384,7 @@ module msch_cmd_queue
     link_class     <= w_req.cls;
     link_offered   <= w_closed;
     link_row_match <= w_row_match;
+    link_last      <= (w_req.length == 4'd0);
   end
 
   assign link_bank_id = {link_rank, link_bank};
@@ -517,7 +531,7 @@ module msch_cmd_queue
         held_at_last <= (w_req.length == 4'd0);
       end else begin
         held_issued  <= held_issued + 4'd1;
-        held_at_last <= (held_issued + 4'd1 == e_length[e]);
+        held_at_last <= next_last[e];
       end
     end
 
@@ -610,7 +624,8 @@ module msch_cmd_queue
   // BANK RESCAN
   // One bank a cycle is searched for its row-hit chain head and its best row miss. Banks touched by a
   // grant come first, then banks with a newly urgent or aged entry, then a sweep over all banks. A plain
-  // last burst is searched at once, while an ACT or a close waits a cycle for the row-hit bits.
+  // last burst, and a burst after which the last may carry auto-precharge, are searched at once, while an
+  // ACT or a close waits a cycle for the row-hit bits.
   logic [31:0] stale_set;
   logic [31:0] slow_set;
   logic [31:0] slow_set_late;
@@ -636,7 +651,7 @@ module msch_cmd_queue
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      inval_hit[b]  = g_valid & (g_bank_id == 5'(b)) & (g_act | g_pre | col_last | col_ap);
+      inval_hit[b]  = g_valid & (g_bank_id == 5'(b)) & (g_act | g_pre | col_last | col_ap | (g_col & g_next_ap));
       inval_miss[b] = g_valid & (g_bank_id == 5'(b)) & (g_act | g_pre | col_ap);
       slow_set[b]   = inval_miss[b];
       quick_set[b]  = inval_hit[b] & ~inval_miss[b];
@@ -780,7 +795,7 @@ module msch_cmd_queue
     scan_hit_urgent  = found_hit_urgent;
     scan_hit_aged    = found_hit_aged;
     scan_hit_write   = |(head_onehot & e_write);
-    scan_hit_ap      = |(head_onehot & e_precharge & tail);
+    scan_hit_ap      = |(head_onehot & e_precharge & tail & at_last);
     scan_hit_class   = '0;
     scan_miss_valid  = |found_misses;
     scan_miss_write  = |(miss_onehot & e_write);
@@ -914,7 +929,7 @@ module msch_cmd_queue
         held_hit_entry  <= '0;
       end else if (hit_link_load) begin
         held_hit_write  <= link_write;
-        held_hit_ap     <= link_precharge;
+        held_hit_ap     <= link_precharge & link_last;
         held_hit_urgent <= link_urgent;
         held_hit_aged   <= link_aged;
         held_hit_class  <= link_class;

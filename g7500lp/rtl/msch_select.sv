@@ -126,8 +126,9 @@ module msch_select (
     end
   end
 
-  // A request that may end with auto-precharge waits until its bank could take a PRE, so that the implied
-  // PRE, tRTP or tWR after its last column, meets the bank's tRAS, tWR and tRTP.
+  // The last burst of a request that may end with auto-precharge waits until its bank could take a PRE, so
+  // that the implied PRE, tRTP or tWR after that burst, meets the bank's tRAS, tWR and tRTP. The request's
+  // other bursts carry no auto-precharge and do not wait for it.
   always_comb begin
     for (int b = 0; b < 32; b++) begin
       legal[2*b]      = hit_valid[b] & ~miss_over[b] & (~hit_ap[b] | pre_ready[b])
