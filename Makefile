@@ -32,26 +32,26 @@ function:
 early: $(BUILD)/pnr/2_place.def
 	signoff run $(SIGNOFF) --early $(BUILD)/pnr/2_place.def $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
-# The two grades, release 1.2 (LPDDR5X-6400) and release 3.1 (LPDDR5X-7500), each with its own checks. The
+# The two grades, release 1.3 (LPDDR5X-6400) and release 3.2 (LPDDR5X-7500), each with its own checks. The
 # two layouts are built one after the other, and the two sign-off runs, each followed by its release's own
-# checks, run side by side, each pinned to SIGNOFF_RELEASE_CORES cores. The power checks of 3.1 follow.
+# checks, run side by side, each pinned to SIGNOFF_RELEASE_CORES cores. The power checks of 3.2 follow.
 # SIGNOFF_FLAGS=--release applies the release bars to both runs.
 SIGNOFF_SIDE ?= 2
 SIGNOFF_RELEASE_CORES ?= 4
 SIGNOFF_FLAGS ?=
 RELEASE_SIGNOFF = signoff run $(SIGNOFF_FLAGS) -j $(SIGNOFF_RELEASE_CORES)
-.PHONY: signoff-1.2 signoff-3.1
+.PHONY: signoff-1.3 signoff-3.2
 signoff:
 	$(MAKE) --no-print-directory all g7500lp-all
-	$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE) -O signoff-3.1 signoff-1.2
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE) -O signoff-3.2 signoff-1.3
 	$(MAKE) --no-print-directory g7500lp-power-checks
 
 # Each of these expects its release built, as make signoff leaves it.
-signoff-1.2:
+signoff-1.3:
 	$(RELEASE_SIGNOFF) $(SIGNOFF) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory -k own-checks
 
-signoff-3.1:
+signoff-3.2:
 	$(RELEASE_SIGNOFF) $(G7500LP_SIGNOFF) --out $(BUILD)/signoff/g7500lp
 	$(MAKE) --no-print-directory g7500lp-own-checks
 
@@ -140,10 +140,10 @@ handoff_items = \
 	bump_grid.csv=$(1)/bump_grid.csv,bump-grid,$(1)/bump_grid.log \
 	views_check.txt=$(2)/report.txt,check-views,-
 
-# Releases 1.2 and 3.1, each in a folder of its own.
+# Releases 1.3 and 3.2, each in a folder of its own.
 handoff: all check-views ir-map bump-grid g7500lp-handoff
-	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.2 $(call handoff_items,$(PNR_DIR),$(BUILD)/views_check)
-	cat $(HANDOFF_DIR)/1.2/manifest.csv
+	python3 scripts/handoff.py --out $(HANDOFF_DIR)/1.3 $(call handoff_items,$(PNR_DIR),$(BUILD)/views_check)
+	cat $(HANDOFF_DIR)/1.3/manifest.csv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/ci $(BUILD)/views_check $(BUILD)/handoff $(BUILD)/eco \
@@ -153,7 +153,7 @@ clean:
 
 # RELEASE 1.1
 # Release 1.1's ECO on the routed 1.0 database. These rules run at commit 2492c93, where rtl/ and tb/ hold the
-# 1.0 sources; they are outside the build and CI, since rtl/ and tb/ now hold release 1.2, to which the
+# 1.0 sources; they are outside the build and CI, since rtl/ and tb/ now hold release 1.3, to which the
 # patches no longer apply. The ECO's RTL and testbench are patched copies under $(ECO_DIR)/src, renewed only
 # when a source or patch changes.
 ECO_DIR     := $(BUILD)/eco
@@ -288,7 +288,7 @@ eco-picture: $(ECO_PNR)/eco.png
 $(ECO_PNR)/eco.png: $(ECO_PNR)/final.def $(PNR_DIR)/final.def scripts/eco_picture.py
 	/usr/bin/python3 scripts/eco_picture.py --start $(PNR_DIR)/final.def --final $(ECO_PNR)/final.def --output $@
 
-# The grade's own checks judge release 2.2's or 3.1's layout when G7500_RELEASE names it. The folders are set ahead of
+# The grade's own checks judge release 2.2's or 3.2's layout when G7500_RELEASE names it. The folders are set ahead of
 # the grade's rules, whose prerequisites name them, and the sub-makes that they start keep the layout's
 # files, which the flow's stage rules would otherwise make again from a floorplan.
 ifeq ($(G7500_RELEASE),2.2)
@@ -297,7 +297,7 @@ override G7500_CHECK_VARS = $(G7500M_VARS) $(G7500M_KEEP)
 override G7500_CHECK_SIGNOFF = signoff/$(DESIGN)_7500_metal.toml
 override G7500_CHECK_TAG = g7500m
 endif
-ifeq ($(G7500_RELEASE),3.1)
+ifeq ($(G7500_RELEASE),3.2)
 override G7500_CHECK_BUILD = $(BUILD)/g7500lp
 override G7500_CHECK_VARS = $(G7500LP_VARS)
 override G7500_CHECK_SIGNOFF = signoff/$(DESIGN)_7500_lp.toml

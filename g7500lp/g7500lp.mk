@@ -1,4 +1,4 @@
-# LPDDR5X-7500 GRADE, RELEASE 3.1
+# LPDDR5X-7500 GRADE, RELEASE 3.2
 # The RTL of g7500lp/rtl, synthesized and laid out with the grade's settings and the 2.1 spare plan less its
 # TIMING extras, in the slot of release 1.0.
 
@@ -57,9 +57,9 @@ g7500lp-signoff-record: g7500lp-all
 
 include tools/g7500lp_proof.mk
 
-# OWN CHECKS OF RELEASE 3.1
-# Every own check of release 2.1 runs on the 3.1 layout through the grade's rules, given its folders by
-# G7500_RELEASE=3.1 (see the Makefile), then the checks of the release itself.
+# OWN CHECKS OF RELEASE 3.2
+# Every own check of release 2.1 runs on the 3.2 layout through the grade's rules, given its folders by
+# G7500_RELEASE=3.2 (see the Makefile), then the checks of the release itself.
 G7500LP_GRADE_CHECKS := g7500-slvt-final g7500-check-floorplan g7500-check-dropin g7500-check-dropin-case g7500-check-grid \
 	g7500-check-grid-case g7500-ir-peak g7500-ir-peak-case g7500-scan-shift g7500-check-views g7500-clock-report
 G7500LP_CHECKS := g7500lp-slvt g7500lp-xcheck g7500lp-reach g7500lp-reach-case g7500lp-base-check g7500lp-base-check-case \
@@ -68,7 +68,7 @@ G7500LP_CHECKS := g7500lp-slvt g7500lp-xcheck g7500lp-reach g7500lp-reach-case g
 
 g7500lp-own-checks:
 	status=0; \
-	$(MAKE) --no-print-directory -k $(G7500LP_GRADE_CHECKS) G7500_RELEASE=3.1 || status=1; \
+	$(MAKE) --no-print-directory -k $(G7500LP_GRADE_CHECKS) G7500_RELEASE=3.2 || status=1; \
 	$(MAKE) --no-print-directory -k $(G7500LP_CHECKS) || status=1; \
 	exit $$status
 
@@ -105,7 +105,7 @@ g7500lp-reach-case: g7500lp-reach
 
 # Endpoint setup slack at SS of the layout.
 g7500lp-slack-histogram: g7500lp-reach
-	python3 scripts/slack_histogram.py 3.1=$(G7500LP_PNR)/final_slack.tsv --output $(G7500LP_PNR)/slack_histogram.txt
+	python3 scripts/slack_histogram.py 3.2=$(G7500LP_PNR)/final_slack.tsv --output $(G7500LP_PNR)/slack_histogram.txt
 
 g7500lp-spare-picture: $(G7500LP_PNR)/spares.png
 
@@ -115,7 +115,7 @@ $(G7500LP_PNR)/spares.png: $(G7500LP_PNR)/final.def scripts/floorplan_picture.py
 # TAPE-OUT BASE
 # The digests of the signed-off layout, committed by make g7500lp-base-pin on that build. The bad case is a
 # copy of the DEF with one cell moved.
-G7500LP_BASE_PIN := g7500lp/base_3.1.csv
+G7500LP_BASE_PIN := g7500lp/base_3.2.csv
 G7500LP_BASE_FILES = --file $(DESIGN).def=$(1) --file $(DESIGN).v=$(G7500LP_PNR)/final.v \
 	--file $(DESIGN).gds=$(G7500LP_PNR)/final.gds
 .PHONY: g7500lp-base-pin g7500lp-base-check g7500lp-base-check-case
@@ -135,10 +135,10 @@ g7500lp-base-check-case: g7500lp-pnr
 
 # HAND-OFF
 # The views, the IR map and bump table of case b, and the digests of the DEF, netlist and GDS.
-G7500LP_HANDOFF = $(HANDOFF_DIR)/3.1
+G7500LP_HANDOFF = $(HANDOFF_DIR)/3.2
 .PHONY: g7500lp-handoff
 g7500lp-handoff: g7500lp-all
-	$(MAKE) --no-print-directory g7500-check-views g7500-ir-map g7500-bump-grid G7500_RELEASE=3.1
+	$(MAKE) --no-print-directory g7500-check-views g7500-ir-map g7500-bump-grid G7500_RELEASE=3.2
 	python3 scripts/handoff.py --out $(G7500LP_HANDOFF) \
 	  $(call handoff_items,$(G7500LP_PNR),$(BUILD)/views_check_g7500lp,$(G7500_SDC)) \
 	  $(DESIGN).def=$(G7500LP_PNR)/final.def,finish,$(G7500LP_PNR)/6_final.log
@@ -153,5 +153,5 @@ g7500lp-handoff: g7500lp-all
 .PHONY: g7500lp-power-checks
 g7500lp-power-checks:
 	$(MAKE) --no-print-directory idle-power
-	$(MAKE) --no-print-directory power-breakdown POWER_RUNS="3.1=$(BUILD)/signoff/g7500lp 3.1-idle=$(POWER_DIR)/idle"
+	$(MAKE) --no-print-directory power-breakdown POWER_RUNS="3.2=$(BUILD)/signoff/g7500lp 3.2-idle=$(POWER_DIR)/idle"
 	$(MAKE) --no-print-directory power-breakdown-case

@@ -3,7 +3,7 @@
 # clock-only power of its flops from a timing session on its own database, parasitics and activity.
 OPENROAD    ?= openroad
 POWER_DIR   := build/power
-POWER_RUNS  ?= 3.1=build/signoff/g7500lp
+POWER_RUNS  ?= 3.2=build/signoff/g7500lp
 POWER_CASE  := $(POWER_DIR)/case_refresh_dropped
 
 .PHONY: power-breakdown power-breakdown-case idle-power
@@ -28,7 +28,7 @@ power-breakdown:
 # of the refresh unit dropped. It passes only when the breakdown fails on that unit's annotated share and on
 # nothing else.
 POWER_CASE_RUN ?= build/signoff/g7500lp
-POWER_CASE_LABEL ?= 3.1
+POWER_CASE_LABEL ?= 3.2
 
 power-breakdown-case:
 	@$(call POWER_REGISTERS,$(POWER_CASE_LABEL)=$(POWER_CASE_RUN))

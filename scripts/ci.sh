@@ -54,7 +54,7 @@ grade_lane() {
 }
 
 # 7500 GRADE LAYOUT LANE
-# The 3.1 layout with the trial thread count, the floorplan rules on its placement, its power alone from the
+# The 3.2 layout with the trial thread count, the floorplan rules on its placement, its power alone from the
 # sign-off command, the breakdown's bad case on that run, and the early sign-off of its placement. The layout
 # leaves the grade's bench to the other lane, which patches it first, so that the two do not patch it at once.
 power_lane() {
