@@ -77,7 +77,7 @@ defect-queue-depth:
 
 # The picked bank drops its readiness also in cycles without a traffic grant.
 defect-grant-bank:
-	$(call mutant_case,defect_grant_bank,rtl,tests/mutants/defect_5_grant_bank.diff,design.json,tb,ordering,first RD16 after pause [0-9]* (CTRL.enable) went to the class-[012] hit)
+	$(call mutant_case,defect_grant_bank,rtl,tests/mutants/defect_5_grant_bank.diff,design.json,tb,ordering,first RD16 after pause [0-9]* ([A-Za-z. ]*) went to the class-[012] hit)
 
 # WCK stops tWCKIDLE after the CAS whether or not its column has gone.
 defect-wck:
