@@ -522,6 +522,43 @@
     end
     reg_write(A_REGULATOR + 12'(4 * P_GPU), 32'h0000_0000);
     drain(4000);
+    test_regulator_burst();
+  endtask
+
+  // REGULATOR BURST
+  // Each port in turn, regulated at 1/256 bursts per cycle with a depth of 4 bursts, gets five one-burst reads to
+  // closed banks at once after its bucket has filled. A full bucket passes four heads back to back; the fifth is
+  // eligible only once the bucket holds a burst again, some 256 cycles after the fourth took the last one. The
+  // ACTs follow the queue entries by the same pipeline delay, and tFAW alone would hold the fifth some 20 cycles.
+  task automatic test_regulator_burst();
+    int idx [5];
+    longint t0;
+    longint fourth;
+    longint fifth;
+    watchdog_cycles = u_model.cyc + 20000;
+    for (int p = 0; p < 8; p++) begin
+      wait_idle(3000);
+      reg_write(A_REGULATOR + 12'(4 * p), 32'h8004_0001);
+      cycles(1100);
+      @(negedge clk);
+      for (int k = 0; k < 5; k++) txq[p].push_back(next_req(p, 0, 8 + k, k % 2, 'h680 + 8 * p + k, 0, 0, 1, 65535, 0));
+      t0 = u_model.cyc;
+      while (txq[p].size() != 0 && u_model.cyc - t0 < 100) @(negedge clk);
+      for (int k = 0; k < 5; k++) idx[k] = u_model.req.size() - 5 + k;
+      foreach (idx[k]) wait_done(idx[k], 1000);
+      fourth = u_model.req[idx[3]].act_t - u_model.req[idx[0]].act_t;
+      fifth = u_model.req[idx[4]].act_t - u_model.req[idx[0]].act_t;
+      $display("regulator burst: port %0d, ACT of the fourth head +%0d and of the fifth +%0d cycles after the first",
+               p, fourth, fifth);
+      if (u_model.req[idx[0]].act_t < 0 || u_model.req[idx[3]].act_t < 0 || u_model.req[idx[4]].act_t < 0)
+        bench_fail($sformatf("regulator burst case of port %0d not exercised: a request took no ACT", p));
+      else if (fourth > 60)
+        bench_fail($sformatf("port %0d with a full bucket of 4 let its fourth head go %0d cycles after the first", p, fourth));
+      else if (fifth < 200)
+        bench_fail($sformatf("port %0d let a fifth head go %0d cycles after the first, beyond its full bucket of 4", p, fifth));
+      reg_write(A_REGULATOR + 12'(4 * p), 32'h0000_0000);
+    end
+    drain(4000);
   endtask
 
   // AUTO-PRECHARGE WAIT
@@ -673,8 +710,9 @@
       reg_write(A_CTRL, 32'h0000_0005);
       timing_restore();
 
-      // tRFCpb of pair 0, shortened by a write during the recovery's wait
-      reg_write(A_TIMING4, set_rfc(timing_base[4], 242));
+      // tRFCpb of pair 0, shortened by a write during the recovery's wait. At 480 cycles the rule reaches close
+      // to the recovery's 511, so a shorter wait of any kind lets the PREab into the pair's tRFCpb.
+      reg_write(A_TIMING4, set_rfc(timing_base[4], 480));
       reg_write(A_CTRL, 32'h0000_0007);
       begin
         longint seen [2];
@@ -698,7 +736,7 @@
         reg_write(A_TIMING4, set_rfc(timing_base[4], 30));
         wait_recovery(2000);
         reset_follow(refreshed, 8 * pass, 'h940);
-        $display("reset case tRFCpb 242, 30 written in the wait: recovery PREab %0d cycles and ACT to the pair %0d cycles after the REFpb",
+        $display("reset case tRFCpb 480, 30 written in the wait: recovery PREab %0d cycles and ACT to the pair %0d cycles after the REFpb",
                  u_model.recovery_done_t - refresh_t, u_model.bk_act_t[refreshed][8 * pass] - refresh_t);
       end
       reg_write(A_CTRL, 32'h0000_0005);
