@@ -3,19 +3,19 @@ macrame_msch,bench_act_latency_cycles,9
 macrame_msch,bench_hit_columns_per_kcycle,500
 macrame_msch,bench_peak_from_ns,1323
 macrame_msch,bench_peak_to_ns,20224
-macrame_msch,cell_area_um2,8745.74
+macrame_msch,cell_area_um2,8793.37
 macrame_msch,core_area_um2,17962.1
 macrame_msch,die_area_um2,18582.1
 macrame_msch,excepted_endpoints,20
 macrame_msch,exceptions,4
-macrame_msch,hold_slack_ns,0.010776
+macrame_msch,hold_slack_ns,0.010813
 macrame_msch,max_delays_ns,1.25
 macrame_msch,period_ns,1.25
-macrame_msch,power_mw,33.6045
-macrame_msch,setup_slack_ns,0.072746
-macrame_msch,synth_cells,51666
-macrame_msch,timed_endpoints,50037
-macrame_msch,wire_length_um,423500
+macrame_msch,power_mw,33.6747
+macrame_msch,setup_slack_ns,0.076514
+macrame_msch,synth_cells,51896
+macrame_msch,timed_endpoints,50042
+macrame_msch,wire_length_um,422103
 macrame_msch-eco,bench_act_latency_cycles,9
 macrame_msch-eco,bench_hit_columns_per_kcycle,500
 macrame_msch-eco,bench_peak_from_ns,1323
@@ -54,20 +54,20 @@ macrame_msch_7500_lp,bench_act_latency_cycles,9
 macrame_msch_7500_lp,bench_hit_columns_per_kcycle,500
 macrame_msch_7500_lp,bench_peak_from_ns,1128
 macrame_msch_7500_lp,bench_peak_to_ns,17247
-macrame_msch_7500_lp,cell_area_um2,8793.27
+macrame_msch_7500_lp,cell_area_um2,8848.76
 macrame_msch_7500_lp,core_area_um2,17962.1
 macrame_msch_7500_lp,die_area_um2,18582.1
 macrame_msch_7500_lp,excepted_endpoints,20
 macrame_msch_7500_lp,exceptions,4
-macrame_msch_7500_lp,hold_slack_ns,0.002252
-macrame_msch_7500_lp,logic_clock_power_mw,9.22777
+macrame_msch_7500_lp,hold_slack_ns,0.0092
+macrame_msch_7500_lp,logic_clock_power_mw,9.69946
 macrame_msch_7500_lp,max_delays_ns,1.0666
 macrame_msch_7500_lp,period_ns,1.0666
-macrame_msch_7500_lp,power_mw,35.8486
-macrame_msch_7500_lp,setup_slack_ns,0.089072
-macrame_msch_7500_lp,synth_cells,51016
-macrame_msch_7500_lp,timed_endpoints,51009
-macrame_msch_7500_lp,wire_length_um,433017
+macrame_msch_7500_lp,power_mw,36.2667
+macrame_msch_7500_lp,setup_slack_ns,0.079166
+macrame_msch_7500_lp,synth_cells,50938
+macrame_msch_7500_lp,timed_endpoints,51014
+macrame_msch_7500_lp,wire_length_um,444741
 macrame_msch_7500_metal,bench_act_latency_cycles,9
 macrame_msch_7500_metal,bench_hit_columns_per_kcycle,500
 macrame_msch_7500_metal,bench_peak_from_ns,1128
