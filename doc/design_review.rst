@@ -341,7 +341,8 @@ is that of commit 345e24a, signed off in ``runs/r11_closure_signoff.rst``.
        link, promotion or PRE in it, 6,597 cycles in the worst case
        (specification, Stale-bank wait).
      - free-slot check in every run (ACT legal more than 36 cycles after
-       the closing command); no run shows a longer wait
+       the closing command, and legal for 4 cycles); no run shows a longer
+       wait
      - bound stated, passes
    * - D
      - ``scan_en`` was never timed. Both sign-off modes held it by case

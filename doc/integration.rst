@@ -667,59 +667,60 @@ to 33.8 um away and the nearest complete cluster up to 34.8 um away (the
 reach report's areas left by used spares); every other kind and area is
 within its 20 um as in release 2.1.
 
-Power budget (release 3.1)
+Power budget (release 3.2)
 --------------------------
 
-Release 3.1 is the grade's current release: release 3.0's ports, registers
-and reset values with the nine mends, laid out afresh in the same slot with
-the same grid, bump map and SRAM places (``make g7500-check-dropin`` and
-``make g7500-check-grid`` with ``G7500_RELEASE=3.1``). Figures are from the
-sign-off's power at TT on the peak workload (all ports saturated) and on an
-idle window (the start of the refresh run, 1,268 ns: channel enabled, no
-requests, the recovery's wait and per-bank refresh), split by ``make
-power-breakdown`` (``runs/r24_releases_1v2_3v1_mends.rst``):
+Release 3.2 is the grade's current release: release 3.0's ports, registers
+and reset values with the nine mends and the auto-precharge hold on the last
+burst only, laid out afresh in the same slot with the same grid, bump map
+and SRAM places (``make g7500-check-dropin`` and ``make g7500-check-grid``
+with ``G7500_RELEASE=3.2``). Figures are from the sign-off's power at TT on
+the peak workload (all ports saturated) and on an idle window (the start of
+the refresh run, 1,268 ns: channel enabled, no requests, the recovery's wait
+and per-bank refresh), split by ``make power-breakdown``
+(``runs/r25_releases_1v3_3v2_ap_hold.rst``):
 
 =============================================  =========  =========
-group, mW                                      3.1 peak   3.1 idle
+group, mW                                      3.2 peak   3.2 idle
 =============================================  =========  =========
-SRAMs by Liberty                               4.921      1.289
-clock tree buffers                             2.497      2.474
-clock gates                                    0.383      0.285
-register clock pins                            3.045      2.911
-register internal                              0.718      0.090
-combinational                                  2.489      0.411
-leakage                                        0.095      0.103
-logic and clock                                9.228      6.274
-total at Liberty                               14.149     7.563
-sign-off ``power_mw`` (SRAMs plus 2.17 mW      35.849     n/a
+SRAMs by Liberty                               4.867      1.289
+clock tree buffers                             2.794      2.770
+clock gates                                    0.379      0.283
+register clock pins                            3.069      2.938
+register internal                              0.724      0.090
+combinational                                  2.597      0.439
+leakage                                        0.135      0.146
+logic and clock                                9.699      6.666
+total at Liberty                               14.566     7.955
+sign-off ``power_mw`` (SRAMs plus 2.17 mW      36.267     n/a
 each)
 =============================================  =========  =========
 
-For the SoC's budget a channel draws 9.3 mW of logic and clock at the peak
-and 6.3 mW when idle, plus its ten SRAMs at the accounting's 2.34 mW each
+For the SoC's budget a channel draws 9.7 mW of logic and clock at the peak
+and 6.7 mW when idle, plus its ten SRAMs at the accounting's 2.34 mW each
 at the peak; the idle figure counts each SRAM at its Liberty power with its
 clock running and no access. The idle window has a REFpb every 85 cycles
 after the recovery, above the steady rate of one every 97, so the idle
 figures are on the high side. All SRAM figures are estimates.
 
-IR drop at the peak, on the 3.1 layout with the power report of its
-sign-off run (``make g7500-ir-peak G7500_RELEASE=3.1``):
+IR drop at the peak, on the 3.2 layout with the power report of its
+sign-off run (``make g7500-ir-peak G7500_RELEASE=3.2``):
 
 =================================================================  =======  =======  =====
-IR drop, release 3.1                                               VDD      VSS      limit
+IR drop, release 3.2                                               VDD      VSS      limit
 =================================================================  =======  =======  =====
-1.25 x peak power, each SRAM at 2.34 mW (40.8 mW, 58.3 mA a rail)  1.96%    1.70%    2.68%
-1.25 x peak power, SRAMs at Liberty plus ``macro_mw`` (44.8 mW)    2.14%    1.72%    3%
-peak power, sign-off (35.8 mW)                                     1.46%    1.26%    2.4%
+1.25 x peak power, each SRAM at 2.34 mW (41.4 mW, 59.1 mA a rail)  1.97%    1.72%    2.67%
+1.25 x peak power, SRAMs at Liberty plus ``macro_mw`` (45.3 mW)    2.15%    1.73%    3%
+peak power, sign-off (36.3 mW)                                     1.47%    1.27%    2.4%
 =================================================================  =======  =======  =====
 
-At 58.3 mA a rail the package's 39 mohm drops 0.32%, which leaves the block
-2.68%; the SoC's package limit of 39 mohm a rail stays as for release 2.0.
-The hand-off folder ``build/handoff/3.1`` (``make g7500lp-handoff``) holds
-the views, the IR map, the bump table and the digests of the 3.1 DEF,
-netlist and GDS, which ``g7500lp/base_3.1.csv`` pins for a later metal fix.
-Its spares are 2.1's plan without the TIMING extras (629 cells, 78.0 um2),
-and the reach report finds 6 endpoints beyond a one-gate insertion, within
+At 59.1 mA a rail the package's 39 mohm drops 0.33%, which leaves the block
+2.67%; the SoC's package limit of 39 mohm a rail stays as for release 2.0.
+The hand-off folder ``build/handoff/3.2`` (``make g7500lp-handoff``) holds
+the views, the IR map, the bump table and the digests of the 3.2 DEF,
+netlist and GDS, which ``g7500lp/base_3.2.csv`` pins for a later metal fix.
+Its spares are 2.1's plan without the TIMING extras (611 cells, 76.0 um2),
+and the reach report finds 5 endpoints beyond a one-gate insertion, within
 its bound of 13.
 
 Not run

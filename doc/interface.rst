@@ -313,13 +313,26 @@ and no other valid queue entry hits the same row when the burst is granted.
 Auto-precharge implies a PRE to the bank tWR after a WR16 and tRTP after a
 RD16.
 
-A request that may end with auto-precharge (precharge bit set, and no younger
-queued request to the same row) is held until its bank could take a PRE,
-that is until tRAS from the bank's ACT, tWR from its last WR16 and tRTP from
-its last RD16 have passed, so its implied PRE meets all three. Every burst of
-such a request waits for this, not only the last. The auto-precharge then
-counts as a PRE at the cycle of its implied PRE, and the next ACT to the bank
-waits tWR + tRPpb after a WR16 or tRTP + tRPpb after a RD16.
+The last burst of a request that may end with auto-precharge (precharge bit
+set, and no younger queued request to the same row) is held until its bank
+could take a PRE, that is until tRAS from the bank's ACT, tWR from its last
+WR16 and tRTP from its last RD16 have passed, so its implied PRE meets all
+three. The request's other bursts go as they would without the bit. A
+request to the same row queued while the last burst is held takes the
+auto-precharge from it, and the held burst still waits until its bank could
+take a PRE. A hold longer than tWCKIDLE stops WCK, and the burst then also
+waits for a new CAS, granted tWCKIDLE + 1 cycles after the previous column
+command to the rank, and tWCKSYNC after it. The auto-precharge counts as a
+PRE at the cycle of its implied PRE, and the next ACT to the bank waits
+tWR + tRPpb after a WR16 or tRTP + tRPpb after a RD16.
+
+The cost of the hold, for a request of two or more bursts going tCCD_L apart
+on an otherwise idle channel, once tRAS from its ACT has passed by its
+second-to-last burst: the last burst comes at most t - tCCD_L cycles later
+with the precharge bit than without it, where t is tWR after WR16 bursts and
+tRTP after RD16 bursts, or tWCKIDLE + 1 + tWCKSYNC where that is larger and
+t exceeds tWCKIDLE. At the reset values that is 35 cycles for WR16 and 4 for
+RD16.
 
 Refresh
 ~~~~~~~

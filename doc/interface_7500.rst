@@ -6,10 +6,17 @@ its core clock at 937.5 MHz. Ports, pins, registers, reset values and every
 rule of the interface note (doc/interface.rst) hold as written for release
 1.1. Releases 2.1 and 2.2 keep them, except that release 2.2 resets TIMING0
 to TIMING5 to a LPDDR5X-7500 part's values. Release 3.0 has release 2.2's
-interface exactly, its reset values included. Release 3.1, the grade's
-current release, has release 3.0's reset values and the interface note's
-rules as release 1.2 has them (the nine mends). This note gives only what
-differs, and the note's cycle counts are cycles of the faster clock.
+interface exactly, its reset values included. Release 3.1 has release 3.0's
+reset values and the interface note's rules as release 1.2 has them (the
+nine mends). Release 3.2, the grade's current release, has the same reset
+values and the rules as release 1.3 has them, whose auto-precharge hold
+keeps only the last burst of a request back (Auto-precharge). This note
+gives only what differs, and the note's cycle counts are cycles of the
+faster clock.
+
+At this grade's reset values (tWR 46, tRTP 10, tCCD_L 4, tWCKIDLE 38,
+tWCKSYNC 8) the cost bound of the interface note's Auto-precharge section is
+43 cycles for WR16, set by the WCK restart (38 + 1 + 8), and 6 for RD16.
 
 Clocks
 ------
@@ -51,7 +58,7 @@ Timing registers
 ----------------
 
 In releases 2.0 and 2.1, TIMING0 to TIMING5 reset to the same values as in
-release 1.1; releases 2.2, 3.0 and 3.1 reset them to the values of a LPDDR5X-7500
+release 1.1; releases 2.2 to 3.2 reset them to the values of a LPDDR5X-7500
 part (see "Reset values of release 2.2" below). The release 1.1 values
 count 1.25 ns cycles and are the slowest legal values for LPDDR5X-6400, so
 at 1.0666 ns every field that stands for a time is too short for a
@@ -116,7 +123,7 @@ TIMING5     tRTRS     [7:0]       4          cycles            4
 The words that software reads after the joint reset:
 
 ==========  =======  ==============  ==============
-register    address  2.0, 2.1        2.2, 3.0, 3.1
+register    address  2.0, 2.1        2.2 to 3.2
 ==========  =======  ==============  ==============
 TIMING0     0x010    0x3022_0F0F     0x3928_1212
 TIMING1     0x014    0x0402_1004     0x0402_1305
@@ -131,7 +138,7 @@ What software sees on each release of the grade:
 - Releases 2.0 and 2.1: after the joint reset the registers hold the
   LPDDR5X-6400 values above. Software must write all six before it sets
   CTRL.enable.
-- Releases 2.2, 3.0 and 3.1: after the joint reset the registers hold the
+- Releases 2.2 to 3.2: after the joint reset the registers hold the
   LPDDR5X-7500 values, and traffic may start without a TIMING write. A part
   whose data sheet needs longer times is written as before.
 - On every release, software that writes the six registers before enabling

@@ -282,7 +282,11 @@ of its entry. This leaves out:
 * the order of the bursts of one request (the check "bursts of a request
   out of order" cannot fail);
 * a link whose same-row predecessor has had a column but still has a burst
-  left.
+  left;
+* the grant after which an entry's last burst, with auto-precharge possible,
+  is next, which in the RTL (releases 1.3 and 3.2) invalidates the hit
+  register and asks for a search at once, as a plain last burst does. The
+  model does not have it, at one or two bursts per request.
 
 With two bursts per request the model did not finish in 300 s on two
 threads (13.2 million states explored, no error). With the bank order of

@@ -260,10 +260,13 @@ New entries are offered to their bank's registers:
 * An offer that meets a stale bank is not taken and asks for a rescan of
   the bank.
 
-A grant marks its bank stale. ACT, PRE and a burst with auto-precharge clear
-both registers, and their rescan request is raised a cycle later, with the
-broadcast, so that the search sees the new hit bits. A plain last burst
-clears only the hit register and asks for a rescan at once. A newly urgent
+ACT, PRE, a last burst and a burst after which the last may carry
+auto-precharge mark their bank stale. ACT, PRE and a burst with
+auto-precharge clear both registers, and their rescan request is raised a
+cycle later, with the broadcast, so that the search sees the new hit bits.
+A plain last burst, and a burst after which the last may carry
+auto-precharge (Auto-precharge), clear only the hit register and ask for a
+rescan at once. A newly urgent
 or aged entry also asks for a rescan of its bank. The miss candidate of a
 stale bank is not granted.
 
@@ -293,8 +296,9 @@ At 48 entries and 32 banks the wait follows from the RTL as below. Cycle g
 is the one in which the queue sees the grant that marks bank b stale, so b
 is stale from g+1.
 
-* The rescan request of b is raised in cycle g for a plain last burst and in
-  g+1 for ACT, PRE and auto-precharge. Call that cycle c.
+* The rescan request of b is raised in cycle g for a plain last burst and a
+  burst before an auto-precharge last burst, and in g+1 for ACT, PRE and
+  auto-precharge. Call that cycle c.
 * The engine picks one bank a cycle. A request that has waited a cycle is
   served round robin from the bank after the one scanned last, and the pick
   only moves up until it wraps to the lowest requested bank. Each bank is
@@ -317,9 +321,12 @@ pattern comes near it, and no rule of the interface is broken by it.
 The testbench checks the event-free bound in every run. After a PRE or an
 auto-precharge column closes a bank, a free DFI slot in which an ACT for a
 queued request to that bank is legal must not come more than 36 cycles
-after the closing command. A bank is judged only while no request to it has
-been accepted from 64 cycles before the close, and no urgent or aged rise in
-it is due near the window. A request counts as queued once its port stages,
+after the closing command once the ACT has been legal for 4 cycles. The 4
+cycles (the tracker's readiness, the grant and the two edges to DFI) count
+only where the bank's own timing makes its ACT legal late, as after a REFpb
+of its pair. A bank is judged only while no request to it has been accepted
+from 64 cycles before the close, and no urgent or aged rise in it is due
+near the window. A request counts as queued once its port stages,
 the group hold and two cycles for every unfinished request have passed, and
 only while at most 44 requests are unfinished. In the eleven runs of
 ``runs/r09_review_findings.rst`` no judged bank left a free slot unused.
@@ -430,14 +437,28 @@ RD16, and it must meet the bank's tRAS from its ACT and its tWR and tRTP
 from earlier columns, as any PRE must. The rule at the ports is the
 interface's (Auto-precharge).
 
-The queue marks a hit candidate whose request may end with auto-precharge
-(its precharge bit set and no younger entry chained behind it, both taken at
-the scan or link, so the mark can only be set where it need not be), and the
-select holds every burst of that request until the bank's PRE readiness is
-set. A PRE would then be legal, so the implied PRE, later by tRTP or tWR,
-meets the bank's timing, and an auto-precharge never breaks it. The hold is
-up to tWR - tRTP longer than a compare of the PRE wait with tRTP and tWR would
-make it, which saves two flags and two compares a bank.
+The queue marks a bank whose hit candidate's next burst is its last and may
+carry auto-precharge: its precharge bit set, no younger entry chained behind
+it, and its next burst the last, all taken at the scan or at the link. A
+column grant after which the entry's next burst is its last, with its
+precharge bit set and no entry behind it, marks the bank stale like a plain
+last burst, so that the scan that follows, at once, sets the mark for that
+burst. The select holds a marked burst until the bank's PRE readiness is
+set; the request's other bursts are not held. A PRE would then be legal, so
+the implied PRE, later by tRTP or tWR, meets the bank's timing, and an
+auto-precharge never breaks it. The mark can only be set where it need not
+be: an entry linked behind the held burst removes its auto-precharge, and
+the burst still waits for the PRE readiness.
+
+The cost is checked by the ``protocol`` run (a lone 16-burst WR16 and RD16
+request at the reset values, both ranks): the last burst comes at most
+t - tCCD_L cycles later with the precharge bit than without it, t being
+tWR (WR16) or tRTP (RD16), or tWCKIDLE + 1 + tWCKSYNC where the hold outlasts
+tWCKIDLE and WCK must start again (interface, Auto-precharge). At the reset
+values that is 35 and 4 cycles in the 6400 grade and 43 and 6 in the 7500
+grade, whose WCK restart (38 + 1 + 8 cycles) comes after tWR (46). A compare
+of each bank's PRE wait with tWR and tRTP would let the last burst go at its
+normal cadence, at two compares and two flags a bank.
 
 A column command with auto-precharge is broadcast as a PRE to its bank, so
 the row-hit bits clear and the tracker starts the bank's ACT wait at tWR +
@@ -2051,8 +2072,8 @@ defect of the earlier releases         rule after the mend (interface section)
 =====================================  =========================================
 ACT-2 slot decoded from DFI's own      ACT-2 only of a granted ACT-1, held in a
 output, stuck at power-up              flop that reset clears (Resets)
-auto-precharge against tRAS and tWR    request held until its bank could take a
-                                       PRE (Auto-precharge)
+auto-precharge against tRAS and tWR    last burst held until its bank could take
+                                       a PRE (Auto-precharge)
 aged low class waiting for good        long-aged entry made urgent in turn
                                        (Aging, Command selection)
 queue filled to 47                     fills to 48 (Request path and latency)
@@ -2108,6 +2129,33 @@ bench figures                          500, 9              500, 9
 
 The mutants that survive are listed in the README's open items; no better
 test was written for them in these releases.
+
+Releases 1.3 and 3.2: auto-precharge hold
+-----------------------------------------
+
+Releases 1.3 (6400 grade) and 3.2 (7500 grade) hold only the last burst of
+a request that may end with auto-precharge, in both RTLs, with the mark and
+its cost as Auto-precharge above states. The change costs a term in the
+stale condition of the bank candidates and the ``at_last`` bit in the
+scan's mark.
+
+Both layouts were built afresh with the flows of 1.2 and 3.1
+(``runs/r25_releases_1v3_3v2_ap_hold.rst``):
+
+=====================================  ==================  ==================
+figure                                 1.3 (6400)          3.2 (7500)
+=====================================  ==================  ==================
+sign-off                               SIGNOFF PASS, 28    SIGNOFF PASS, 29
+setup at SS                            +76.5 ps            +79.2 ps
+hold at FF / SS                        +10.8 / +27.8 ps    +9.2 / +15.8 ps
+starting utilization                   52.63%              52.79% (52.37%
+                                                           without spares)
+cells synthesized / placed             51,896 / 63,035     50,938 / 62,611
+logic and clock power, peak            10.203 mW           9.699 mW (goal
+                                                           9.990)
+SLVT share, final netlist              10.59%              13.20%
+cones beyond a one-gate insertion      no spares           5 (at most 13)
+=====================================  ==================  ==================
 
 Open items
 ----------
