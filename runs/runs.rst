@@ -650,3 +650,45 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - 0
      - 8,746 / 8,793
      - r24_releases_1v2_3v1_mends.rst
+   * - 12-23 07:28 3.2 placement, mark updated per bank
+     - per-bank form of the auto-precharge mark
+     - placement, floorplan check FAIL (53.04% with spares)
+     - -22.8 (placement)
+     - -99.6
+     - n/a
+     - n/a
+     - n/a
+     - 9,403.0 (synthesis)
+     - r25_releases_1v3_3v2_ap_hold.rst
+   * - 12-23 07:37 3.2 placement, quick rescan for the mark
+     - rescan form (c3fd5aa)
+     - placement, floorplan check pass (52.79% with spares)
+     - -3.8 (placement)
+     - -3.8
+     - n/a
+     - n/a
+     - n/a
+     - 9,359.0 (synthesis)
+     - r25_releases_1v3_3v2_ap_hold.rst
+   * - 12-23 08:39 ``make signoff --record`` of 1.3 and 3.2
+     - build of 35f7de6's inputs
+     - SIGNOFF PASS 1.3 (28) and 3.2 (29), every own check and the power
+       checks; 3,128 s
+     - +76.5 / +79.2
+     - 0
+     - +10.8 / +9.2
+     - 0
+     - 0
+     - 8,793 / 8,849
+     - r25_releases_1v3_3v2_ap_hold.rst
+   * - 12-23 09:48 ``make signoff --release`` of 1.3 and 3.2
+     - clean clone of eebb177, empty build folder and environment
+     - SIGNOFF PASS 1.3 (29) and 3.2 (30, ``record`` compared); every own
+       check and the power checks; 3.2 matches its base digests; 3,367 s
+     - +76.5 / +79.2
+     - 0
+     - +10.8 / +9.2
+     - 0
+     - 0
+     - 8,793 / 8,849
+     - r25_releases_1v3_3v2_ap_hold.rst
