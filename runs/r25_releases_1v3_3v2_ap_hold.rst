@@ -171,3 +171,6 @@ tests:
 
 CI (``bash .ci/run``) on a clean clone of commit eebb177 with an empty
 environment, beside the release run: 20 passed, 0 failed in 1,130 s.
+On a clean clone of commit e55f812 (documents and records after eebb177),
+alone on the machine: 20 passed, 0 failed in 1,213 s, 13 s over the 20-minute
+aim.
