@@ -320,7 +320,8 @@ WR16 and tRTP from its last RD16 have passed, so its implied PRE meets all
 three. The request's other bursts go as they would without the bit. A
 request to the same row queued while the last burst is held takes the
 auto-precharge from it, and the held burst still waits until its bank could
-take a PRE. A hold longer than tWCKIDLE stops WCK, and the burst then also
+take a PRE. If the burst is held until tWCKIDLE or more cycles after the
+previous column command to the rank, WCK stops, and the burst then also
 waits for a new CAS, granted tWCKIDLE + 1 cycles after the previous column
 command to the rank, and tWCKSYNC after it. The auto-precharge counts as a
 PRE at the cycle of its implied PRE, and the next ACT to the bank waits
@@ -328,11 +329,13 @@ tWR + tRPpb after a WR16 or tRTP + tRPpb after a RD16.
 
 The cost of the hold, for a request of two or more bursts going tCCD_L apart
 on an otherwise idle channel, once tRAS from its ACT has passed by its
-second-to-last burst: the last burst comes at most t - tCCD_L cycles later
-with the precharge bit than without it, where t is tWR after WR16 bursts and
-tRTP after RD16 bursts, or tWCKIDLE + 1 + tWCKSYNC where that is larger and
-t exceeds tWCKIDLE. At the reset values that is 35 cycles for WR16 and 4 for
-RD16.
+second-to-last burst: the last burst comes at most T - tCCD_L cycles later
+with the precharge bit than without it. The hold lasts H cycles from the
+second-to-last burst, H being the larger of t and 4, and t being tWR after
+WR16 bursts and tRTP after RD16 bursts. T is H where H is below tWCKIDLE,
+and otherwise the larger of H and tWCKIDLE + 1 + tWCKSYNC, a tWCKSYNC of 0
+counting as 1 (one command per cycle). At the reset values that is 35
+cycles for WR16 and 4 for RD16.
 
 Refresh
 ~~~~~~~

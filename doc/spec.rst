@@ -443,22 +443,22 @@ it, and its next burst the last, all taken at the scan or at the link. A
 column grant after which the entry's next burst is its last, with its
 precharge bit set and no entry behind it, marks the bank stale like a plain
 last burst, so that the scan that follows, at once, sets the mark for that
-burst. The select holds a marked burst until the bank's PRE readiness is
-set; the request's other bursts are not held. A PRE would then be legal, so
-the implied PRE, later by tRTP or tWR, meets the bank's timing, and an
-auto-precharge never breaks it. The mark can only be set where it need not
-be: an entry linked behind the held burst removes its auto-precharge, and
-the burst still waits for the PRE readiness.
+burst. The mark reaches the select 4 cycles after that grant, so a last
+burst that may carry auto-precharge goes at least 4 cycles after the burst
+before it, whatever tWR and tRTP are. The select holds a marked burst until
+the bank's PRE readiness is set; the request's other bursts are not held. A
+PRE would then be legal, so the implied PRE, later by tRTP or tWR, meets the
+bank's timing, and an auto-precharge never breaks it. The mark can only be
+set where it need not be: an entry linked behind the held burst removes its
+auto-precharge, and the burst still waits for the PRE readiness.
 
 The cost is checked by the ``protocol`` run (a lone 16-burst WR16 and RD16
-request at the reset values, both ranks): the last burst comes at most
-t - tCCD_L cycles later with the precharge bit than without it, t being
-tWR (WR16) or tRTP (RD16), or tWCKIDLE + 1 + tWCKSYNC where the hold outlasts
-tWCKIDLE and WCK must start again (interface, Auto-precharge). At the reset
-values that is 35 and 4 cycles in the 6400 grade and 43 and 6 in the 7500
-grade, whose WCK restart (38 + 1 + 8 cycles) comes after tWR (46). A compare
-of each bank's PRE wait with tWR and tRTP would let the last burst go at its
-normal cadence, at two compares and two flags a bank.
+request at the reset values, both ranks) against the bound of the interface
+note's Auto-precharge section. At the reset values that bound is 35 and 4
+cycles in the 6400 grade and 43 and 6 in the 7500 grade, whose WCK restart
+(38 + 1 + 8 cycles) comes after tWR (46). A compare of each bank's PRE wait
+with tWR and tRTP would let the last burst go at its normal cadence, at two
+compares and two flags a bank.
 
 A column command with auto-precharge is broadcast as a PRE to its bank, so
 the row-hit bits clear and the tracker starts the bank's ACT wait at tWR +
