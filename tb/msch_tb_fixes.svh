@@ -183,10 +183,8 @@
   // AUTO-PRECHARGE COST
   // A lone request of 16 bursts with the precharge bit to a closed bank of an idle channel at the reset values,
   // then the same request without the bit, which finds the bank closed again by the first one's auto-precharge.
-  // Only the last burst carries the auto-precharge and waits for the bank to take a PRE, tWR (writes) or tRTP
-  // (reads) after the request's previous burst. A wait longer than tWCKIDLE stops WCK, and the burst then also
-  // waits for a new CAS, granted tWCKIDLE + 1 after the previous burst, and tWCKSYNC. The last burst may so come
-  // at most max(tWR or tRTP, that CAS wait) - tCCD_L cycles later than without the bit.
+  // Only the last burst carries the auto-precharge and waits for the bank to take a PRE. It may come at most the
+  // bound of the interface note's Auto-precharge section later than without the bit.
   task automatic ap_cost_case(bit write, int bank, int rank, output longint cost, output longint bound);
     int with_bit;
     int without_bit;
@@ -199,7 +197,9 @@
     t_ccd_l = int'(timing_base[1][31:24]);
     t_recovery = write ? int'(timing_base[2][31:24]) : int'(timing_base[3][7:0]);
     t_wck = int'(timing_base[4][31:24]) + 1 + int'(timing_base[4][23:16]);
-    t_wait = (t_recovery > int'(timing_base[4][31:24]) && t_wck > t_recovery) ? t_wck : t_recovery;
+    if (timing_base[4][23:16] == 8'd0) t_wck = t_wck + 1;
+    t_wait = (t_recovery > 4) ? t_recovery : 4;
+    if (t_wait >= int'(timing_base[4][31:24]) && t_wck > t_wait) t_wait = t_wck;
     bound = (t_wait > t_ccd_l) ? t_wait - t_ccd_l : 0;
     wait_idle(3000);
     send_wait(P_CPU, next_req(P_CPU, 0, bank, rank, 'h1a0 + bank, write, 15, 2, 65535, 1), with_bit);
