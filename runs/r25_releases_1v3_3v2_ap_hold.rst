@@ -17,8 +17,9 @@ channel at the reset values, then the same request without the bit (the
 first one's auto-precharge has closed the bank again), for WR16 and RD16 on
 both ranks. The last burst may come at most t - tCCD_L cycles later with the
 bit, t being tWR (WR16) or tRTP (RD16), or tWCKIDLE + 1 + tWCKSYNC where the
-hold outlasts tWCKIDLE and WCK has to start again. On the RTL of commit
-c7549df, seed 1:
+hold outlasts tWCKIDLE and WCK has to start again (that statement of the
+bound is right at the reset values only; ``r26_ap_cost_bound.rst`` has the
+corrected bound and its sweep). On the RTL of commit c7549df, seed 1:
 
 ::
 

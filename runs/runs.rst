@@ -692,3 +692,24 @@ standard-cell area without the 2,341 um2 of the ten SRAMs.
      - 0
      - 8,793 / 8,849
      - r25_releases_1v3_3v2_ap_hold.rst
+   * - 12-23 14:52 auto-precharge cost sweep, both grades
+     - RTL of eebb177, bench of af8f3e3 and of c399928 with a sweep task
+     - simulation: 214 cases per grade; old bound exceeded in 98, corrected
+       bound met in all (exactly in the 172 with tWCKIDLE above tCCD_L)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r26_ap_cost_bound.rst
+   * - 12-23 15:05 CI (``.ci/run``)
+     - clean clone of c399928, empty environment, alone on the machine
+     - 20 passed, 0 failed in 1,232 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r26_ap_cost_bound.rst
